@@ -40,7 +40,9 @@
       "+test=core_reset +ring_ns=52.29",
       "+test=ring +ring_ns=52.29",
       "+test=pages",
-      "+test=collide"
+      "+test=collide",
+      "+test=tags",
+      "+test=ring_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,7 +34,7 @@ set ring_outside [at_mean_arrival ring_clk]
 set stream_inputs [get_ports {job_valid job_data[*] job_last est_valid est_data[*] est_tag[*] est_last resp_ready}]
 set_input_delay {*}$outside -max 5.2 $stream_inputs
 set_input_delay {*}$outside -min 0.0 $stream_inputs
-set stream_outputs [get_ports {job_ready job_err est_ready resp_valid resp_data[*]}]
+set stream_outputs [get_ports {job_ready job_err est_ready resp_valid resp_data[*] resp_last resp_tag[*]}]
 set_output_delay {*}$outside -max 6.5 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 set gram_inputs [get_ports {gram_req gram_addr[*] gram_release}]
 set_input_delay {*}$outside -max 6.5 $gram_inputs
 set_input_delay {*}$outside -min 0.0 $gram_inputs
-set gram_outputs [get_ports {gram_ack gram_data[*] gram_valid gram_page}]
+set gram_outputs [get_ports {gram_ack gram_data[*] gram_valid gram_page gram_tag[*]}]
 set_output_delay {*}$outside -max 7.0 $gram_outputs
 set_output_delay {*}$outside -min 0.0 $gram_outputs
 

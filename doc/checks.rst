@@ -60,7 +60,8 @@ together at a falling edge of the core clock.
      - Value
    * - Outputs judged
      - ``job_ready``, ``job_err``, ``est_ready``, ``resp_valid``,
-       ``gram_ack``, ``gram_valid``, ``gram_page`` and ``scan_out`` at every
+       ``resp_last``, ``resp_tag``, ``gram_ack``, ``gram_valid``,
+       ``gram_page``, ``gram_tag`` and ``scan_out`` at every
        falling edge of ``clk``, ``ring_dout`` at every falling edge of
        ``ring_clk``
    * - Window

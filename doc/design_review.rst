@@ -107,3 +107,65 @@ in the Burgee-SMG verification manual.
        checked when the outline is fixed.
      - the floorplan check in CI, and global routing with no overflow at the
        macro edges (not yet run)
+
+A second reading of the plan against the requirements, again without running
+any tool, gave the cases below. Each was then tried on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - Responses and Gram pages carry no slot tag, so after a rejected job
+       or a core reset in mid-slot the data detector pairs a slot's
+       responses with the wrong matrix, and every later slot stays shifted.
+     - serious
+     - ``resp_last`` and ``resp_tag`` travel with every response word and
+       ``gram_tag`` with the offered page. A core reset abandons the slot's
+       responses and its page.
+     - bench runs ``core_reset`` (three cut frames, and a rejection after a
+       lost set) and ``tags``, with the tag and last-word checks on every run
+   * - R13
+     - The met5 supply straps cross every macro east to west, so a modem net
+       that leaves a reserved met4 group at a macro halo cannot cross the
+       macro on met5 as the plan intends.
+     - serious
+     - Each met5 strap is cut back to the supply rings at the macro's east
+       and west edges, so met5 is free over the rest of every macro.
+     - the power grid stage (strap cuts and connectivity), and the rule
+       report on the routed database, which fails on any met5 shape over a
+       macro between its rings
+   * - R14
+     - In scan capture the ring registers run on ``clk`` through the clock
+       mux, so the configuration and status crossings become same-clock
+       paths whose hold no mode checks. The placed design missed hold there
+       by 0.16 ns at ff (status toggle to its ring-side synchronizer).
+     - serious
+     - A fourth sign-off mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0),
+       at both corners. The flow repairs after the tree with both test
+       controls free, so shift and capture paths get hold repair.
+     - sign-off timing in mode ``capture`` at ss and ff
+   * - R15
+     - The tag comparison modulo 16 is defined, but not how the modem
+       numbers slots. Numbering by timeslot (0 to 6) makes a new subframe's
+       first set look older than a waiting job, so slots are lost and one
+       runs on a set from 5 ms later.
+     - moderate
+     - The sequencer and estimator number jobs and sets consecutively modulo
+       16. The comparison in the intake was already as required.
+     - bench run ``tags`` (wrap from 15 to 0 after a lost set, and sets 7
+       and 8 or more ahead)
+   * - R16
+     - A ring reset clears the update toggle, which the core saw as an
+       update only after an odd number of updates, so slots during a ring
+       reset used the default or the loaded shift depending on that count.
+     - serious
+     - The core also takes the default when it sees the ring reset asserted,
+       and holds its status toggle at 0 until the ring restarts.
+     - bench run ``ring_hold`` (one update, two updates, and ``ring_upd`` held
+       through the reset)

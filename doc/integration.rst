@@ -74,6 +74,19 @@ two-stage synchronizers, so the top level needs no reset synchronization. A
 reset of one domain leaves the other running; the interface manual gives what
 each does and the minimum width of two cycles of its own clock.
 
+Slot tags
+---------
+
+The block does not number slots itself. The slot sequencer and the midamble
+estimator must number their jobs and estimate sets consecutively modulo 16,
+with one number for each slot, because the block pairs a job with its set by
+that number. The job's tag comes back as ``resp_tag`` on every response word
+and as ``gram_tag`` with the offered page. A core reset cuts the slot in
+progress, so its responses end without ``resp_last`` and its page is never
+offered. The data detector must drop the words it holds of a slot whose
+``resp_last`` had not arrived when the core reset was applied. The next word
+after the reset is the first of a new slot.
+
 Timing budgets
 --------------
 

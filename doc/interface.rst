@@ -66,6 +66,14 @@ Ports
      - out
      - 24
      - one response chip, {I, Q}
+   * - ``resp_last``
+     - out
+     - 1
+     - marks the last word of a slot's responses
+   * - ``resp_tag``
+     - out
+     - 4
+     - slot tag of the job whose responses are on ``resp_data``
    * - ``gram_req``
      - in
      - 1
@@ -90,6 +98,10 @@ Ports
      - out
      - 1
      - the page offered
+   * - ``gram_tag``
+     - out
+     - 4
+     - slot tag of the job that wrote the offered page
    * - ``gram_release``
      - in
      - 1
@@ -299,6 +311,16 @@ fastest). Each word is r[j, a, p] as defined in the specification (section
 "Convolver"), {I, Q}, 12 bits each, two's complement. ``resp_ready`` low holds
 the stream at any point, for any number of cycles, and stalls the slot.
 
+``resp_last`` and ``resp_tag`` travel with each word and are defined while
+``resp_valid`` is high. ``resp_last`` is high on word 62K-1 only, the slot's
+last word. ``resp_tag`` is the slot tag of the job that started the slot, on
+every word of the slot. The next slot can start before the last words of a
+slot have been transferred, and its words follow the word with ``resp_last``.
+
+A core reset abandons the slot. Its remaining words are never sent, so the
+slot's responses end without ``resp_last``, and the next word after the reset
+is word 0 of a new slot.
+
 Gram read port
 --------------
 
@@ -326,9 +348,9 @@ Page control
 ------------
 
 ``gram_valid`` rises when a slot's last partial sum has been written and no
-other page is offered. ``gram_page`` then names the page, and it does not
-change while ``gram_valid`` is high. Pages are offered in the order their
-slots finished.
+other page is offered. ``gram_page`` then names the page, and ``gram_tag``
+holds the slot tag of the job that wrote it. Neither changes while
+``gram_valid`` is high. Pages are offered in the order their slots finished.
 
 A release is ``gram_release`` high at an edge where ``gram_valid`` is high.
 After a release at edge n, ``gram_valid`` is low at edge n+1, so a release held
@@ -392,10 +414,12 @@ is RING1.
 
 The core captures CFG into its copy within four ``clk`` cycles after the
 ``ring_clk`` edge of each ``ring_upd``, within four cycles after its own reset
-ends, and within four cycles after the ring reset ends. Each capture also
-returns STATUS to the ring, where RING1 shows it from the third ``ring_clk``
-edge after the capture on. A slot uses the copy that stood at its start, so a
-``ring_upd`` during a slot changes only later slots.
+ends, and within four cycles after the ring reset ends. It also takes the
+default, 4, within four ``clk`` cycles after ``ring_rst_n`` falls. Each capture
+outside the ring reset also returns STATUS to the ring, where RING1 shows it
+from the third ``ring_clk`` edge after the capture on. A slot uses the copy
+that stood at its start, so a ``ring_upd`` during a slot changes only later
+slots.
 
 Resets
 ------
@@ -406,17 +430,22 @@ Resets
    * - reset
      - effect
    * - core (``rst_n``)
-     - Ends any slot. ``job_ready``, ``est_ready``, ``resp_valid``,
-       ``gram_ack``, ``gram_valid`` and ``job_err`` are low from the assertion
-       until the synchronizer releases the core. Both pages are free, and the
-       next slot writes page 0. Job buffer and tap store are empty, and the
-       reject count is 0. The ring keeps running, and its CFG is captured
-       again when the core reset ends.
+     - Ends any slot. The slot's response stream stops without ``resp_last``,
+       and a page that was being written or offered is abandoned.
+       ``job_ready``, ``est_ready``, ``resp_valid``, ``resp_last``,
+       ``gram_ack``, ``gram_valid`` and ``job_err`` are low, and ``resp_tag``
+       and ``gram_tag`` are 0, from the assertion until the synchronizer
+       releases the core. Both pages are free, and the next slot writes page
+       0. Job buffer and tap store are empty, and the reject count is 0. The
+       ring keeps running, and its CFG is captured again when the core reset
+       ends.
    * - ring (``ring_rst_n``)
      - RING0, RING1 and CFG return to their reset values and ``ring_en`` and
        ``ring_upd`` are ignored until the synchronizer releases the ring. The
-       core keeps running; a slot in progress keeps its shift, and the core
-       copy takes the default when the ring reset ends.
+       core keeps running. A slot in progress keeps its shift. The core copy
+       takes the default when the ring reset is asserted and again when it
+       ends, whatever the number of earlier updates, and slots that start in
+       between use a shift of 4.
 
 The synchronizers release each domain at the second rising edge of its clock
 after the reset input rises. Ready flip-flops rise at the third edge, so a

@@ -24,6 +24,12 @@ accumulation crossbar adds these sums into four Gram banks. When the slot's
 last sum is written, its page is offered to the Cholesky unit on the Gram
 read port, while the next slot writes the other page.
 
+The modem's slot sequencer and midamble estimator number their jobs and
+estimate sets consecutively modulo 16, one number for each slot, and send it
+as the tag. The job's tag goes with every word of the slot's responses and
+with its Gram page, so the data detector and the Cholesky unit can tell which
+slot they hold.
+
 .. list-table:: Units
    :header-rows: 1
 
@@ -112,6 +118,12 @@ slot start at edge T gives the first memory write at edge T+5 and the first
 response transfer at edge T+6 at the earliest. A skid buffer ahead of the response port holds the words in
 flight when ``resp_ready`` falls, so the pipeline stops without losing a word.
 A chip is written to memory in the same cycle that it enters the skid buffer.
+
+The convolver takes the job's tag at the slot start. Each word enters the skid
+buffer with that tag and with a last mark, set on word 62K-1 only, and both
+leave with the word as ``resp_tag`` and ``resp_last``. They travel with the
+word because the next slot can start while the last words of a slot still
+wait in the skid buffer.
 
 Gram matrix
 -----------
@@ -288,6 +300,10 @@ response read has left the read pipeline. The port offers the
 finished page once the other page has been released, and a new slot starts
 only when its page is free, so at most one page is written and one offered.
 
+Each page has a tag register, written with the job's tag when a slot starts on
+that page. When the port offers a page, ``gram_tag`` takes that page's tag
+together with ``gram_valid`` and ``gram_page``.
+
 Configuration and clocks
 ------------------------
 
@@ -295,10 +311,15 @@ The ring registers run on ``ring_clk``. ``ring_upd`` copies RING0 to CFG and
 flips a toggle, which crosses to the core through a two-stage synchronizer;
 the core captures CFG when it sees the toggle change, which is at least two
 ``clk`` cycles after CFG settled. The core also captures when its own reset
-ends and when the synchronized ring reset ends, so its copy never depends on
-the number of earlier updates. Each capture snapshots STATUS and flips a
-second toggle back to the ring, which loads the snapshot when it sees that
-toggle change.
+ends. It takes the default, 4, when it sees the synchronized ring reset
+asserted and again when it sees it released. A ring reset clears the update
+toggle, which shows as a change only when the toggle was 1, so without the
+capture at the assertion the copy would depend on the number of earlier
+updates. Each capture snapshots STATUS and flips a second toggle back to the
+ring, which loads the snapshot when it sees that toggle change. The ring
+restarts its side of that toggle at 0, so the core holds the toggle at 0 while
+it sees the ring reset and sets it to 1 at the capture that follows the
+release.
 
 In test mode ``clock_mux`` puts the ring registers on ``clk``, the reset
 synchronizers pass their inputs through and every SRAM is deselected.
@@ -310,8 +331,11 @@ Both resets are asserted asynchronously and released by a two-stage
 synchronizer in their own domain. A reset of one domain leaves the other
 running. A core reset ends any slot and empties every buffer; the contents of
 the memories are then undefined and no page is offered until a new slot
-finishes. A ring reset restores the ring's registers, and the core takes the
-default configuration for slots that start after the ring reset ends.
+finishes. The slot's responses stop without a last mark, and both pages are
+freed, so a page that was being written or offered is abandoned. A ring reset
+restores the ring's registers, and the core takes the default configuration
+from its assertion, so slots that start during the ring reset or after it,
+before the next update, use a shift of 4.
 
 Design review
 -------------

@@ -28,7 +28,10 @@ lag 0, the 31-bit range, every job rule and the pairing outcomes.
 tracks which frames leave the job buffer or the tap store taken, which
 transfer decides each rejection, and which slot each pairing starts, with the
 shift that the slot takes. A scenario may change the configuration only while
-no paired slot is waiting to start, so the shift of every slot is fixed.
+no paired slot is waiting to start, so the shift of every slot is fixed. A
+ring reset may also be held over later steps. Every slot paired while it is
+held must then start before the reset ends, and the bench fails a slot whose
+first word comes after ``ring_rst_n`` has risen.
 
 Case files
 ----------
@@ -74,7 +77,9 @@ then steps, then an end word. The top byte of each word gives its kind.
      - wait until both senders are idle
    * - 12
      - expect
-     - add a slot to the expected queue, with the way its page is released
+     - add a slot to the expected queue, with its tag in bits 11:8, the way
+       its page is released in 3:0, and bit 12 set when it must start in a
+       held ring reset
    * - 13
      - wait for responses
      - wait until a slot has sent a given number of words
@@ -88,7 +93,8 @@ then steps, then an end word. The top byte of each word gives its kind.
      - core reset
      - assert ``rst_n`` for some cycles, optionally with ``gram_req`` high in
        reset and up to the second edge after release, and Gram reads from
-       the third edge
+       the third edge; bit 17 marks a reset that must cut a response frame,
+       and the bench fails it when no frame is in progress
    * - 17
      - ring update
      - shift a byte into RING0 and pulse ``ring_upd``
@@ -97,8 +103,10 @@ then steps, then an end word. The top byte of each word gives its kind.
      - one ``ring_clk`` cycle with ``ring_en``, optionally with ``ring_upd``
    * - 19
      - ring reset
-     - assert ``ring_rst_n``, optionally toggling ``ring_en`` and
-       ``ring_upd`` during the reset
+     - assert ``ring_rst_n`` for some ring cycles, optionally toggling
+       ``ring_en`` and ``ring_upd`` during the reset; with bit 17, assert it
+       and hold it over the steps that follow, optionally with ``ring_upd``
+       high throughout; with bit 18, release the held reset
    * - 1a
      - release
      - read a held page again, then release it for one or two cycles
@@ -152,7 +160,17 @@ together with the last request, or held until a release step.
    * - ``resp_valid``, ``resp_data``
      - every transferred word equals the model, in order and per slot; no
        word while no slot is expected; valid and data held while
-       ``resp_ready`` is low
+       ``resp_ready`` is low; after a core reset, the next word is word 0 of
+       the next expected slot, so no word of a cut frame follows the reset
+   * - ``resp_last``
+     - in every cycle where ``resp_valid`` is high, high on word 62K-1 of
+       the slot's frame and low on every other word
+   * - ``resp_tag``
+     - in every cycle where ``resp_valid`` is high, the tag of the job whose
+       frame is being sent
+   * - ``gram_tag``
+     - the tag of the offered slot when ``gram_valid`` rises, unchanged while
+       ``gram_valid`` stays high
    * - ``gram_ack``
      - high at exactly the fourth edge after each request taken outside reset,
        and at no other edge
@@ -179,14 +197,17 @@ together with the last request, or held until a release step.
        RING1 after every shift on ``clk``
    * - all of the above
      - ``job_ready``, ``est_ready``, ``resp_valid``, ``gram_ack``,
-       ``gram_valid`` and ``job_err`` low from the assertion of ``rst_n`` to
-       the third edge after its release, and in test mode exactly while
-       ``rst_n`` is low; no request taken before the third edge
+       ``gram_valid``, ``job_err`` and ``resp_last`` low, and ``resp_tag``
+       and ``gram_tag`` 0, from the assertion of ``rst_n`` to the third edge
+       after its release, and in test mode exactly while ``rst_n`` is low; no
+       request taken before the third edge
 
-A run prints one line for each page offered, up to eight mismatches, and ends
-with ``BENCH PASS`` or ``BENCH FAIL``. After the first mismatch it stops
-within 200 cycles. Every wait has a limit of 20,000 cycles and the run as a
-whole a limit of 100,000 cycles, each ending in ``BENCH FAIL``.
+A run prints one line for each page offered, one for each frame cut by a core
+reset, up to eight mismatches, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+A wrong ``resp_tag`` is reported once a slot, so that it does not hide other
+mismatches. After the first mismatch the run stops within 200 cycles. Every
+wait has a limit of 20,000 cycles and the run as a whole a limit of 100,000
+cycles, each ending in ``BENCH FAIL``.
 
 Runs
 ----
@@ -225,8 +246,13 @@ Runs
        ports, ``gram_req`` high in reset and at the first two edges after
        release, and reads from the third edge; in mid-job and in mid-set with the word held across the
        reset; in mid-slot with a page held on offer; after an even and an odd
-       number of updates; the next slot on page 0 with the captured shift
-     - R1, R3
+       number of updates; the next slot on page 0 with the captured shift.
+       Three of the resets cut a response frame, which then shows no
+       ``resp_last`` and no further word, and the next frame starts at word 0
+       with its own slot's tag. After the last of them, a job loses its set
+       to a wrong length (33 words) and is rejected by the newer set, and the
+       following frame and page carry the newer slot's tag
+     - R1, R2, R3
    * - ``+test=ring +ring_ns=52.29``
      - shifts, a shift with ``ring_upd`` high, updates with STATUS readback,
        ``ring_upd`` during a slot, ring reset alone in mid-slot after an even
@@ -249,8 +275,23 @@ Runs
        single-column passes at K = 7 and K = 13, whose hits two cycles apart
        fall on banks 1 and 3 (K = 1 in the other runs covers bank 0)
      - R8
+   * - ``+test=tags``
+     - jobs tagged 12 to 15 and then 0 to 2 across the wrap; set 15 of 31
+       words is discarded and set 0, one newer, rejects job 15 with
+       ``job_err`` and then serves job 0; sets 9 and 14, eight and thirteen
+       ahead of job 1, are older and discarded without an error; set 9, seven
+       ahead of job 2, is newer and rejects it, then serves a job tagged 9
+     - R2
+   * - ``+test=ring_hold``
+     - a shift of 6 loaded with one update; ``ring_rst_n`` alone asserted in
+       mid-slot and held while that slot finishes at shift 6 and two more
+       start and finish at shift 4, then a slot after the release at shift 4;
+       then a shift of 6 loaded with two updates (the update toggle back at
+       0), and ``ring_rst_n`` held with ``ring_upd`` high while one slot
+       starts and finishes at shift 4
+     - R1
 
-All seven runs together take under 3 s of simulation on the RTL.
+All nine runs together take about 3 s of simulation on the RTL.
 
 Slot rate
 ---------
@@ -277,16 +318,34 @@ simulation, and ``scan_en`` is never raised, because it would shift the
 chains of a netlist. The exact cycle in which ``job_ready`` or ``est_ready``
 rises is free, and only the bounds above are checked.
 
+``resp_last`` and ``resp_tag`` are compared only while ``resp_valid`` is high,
+and ``gram_tag`` only while ``gram_valid`` is high, because the interface
+defines them only then. Outside that, the three are compared only in a core
+reset. The bound of four ``clk`` edges on the capture at the assertion of
+``ring_rst_n`` is not measured, because the first slot in a held ring reset
+starts some tens of cycles after the assertion.
+
 Mutants
 -------
 
-The sign-off command's mutant check ran on the five-element RTL with the seven
-runs above (``signoff run --only coverage,mutants``). It caught 30 of 30
-mutants over all modules and 19 of 20 in control logic. The survivor takes
-the reset away from the first stage of the synchronizer that brings the
-STATUS toggle into the ring domain (``u_cfg_ring.status_sync.stage1``). Its
-only effect is that stage's value in the first ring cycle after a ring reset,
-which the synchronizer's second stage and the toggle comparison absorb within
-two ring cycles, inside the window where ``ring_dout`` is not compared. No
-run of the bench reaches it, and it stays listed here as a known weakness of
-the bench.
+The sign-off command's coverage and mutant checks ran on the RTL with the tag
+outputs and the ring-reset capture, with the nine runs above (``signoff run
+--only lock,design,bench,coverage,mutants``). Coverage was 99.6% of lines and
+99.1% of branches. The mutant check caught 29 of 30 mutants over all modules
+and 19 of 20 in control logic, and two survived.
+
+The first survivor inverts the value that the core's STATUS toggle rests at
+while the core sees a ring reset (1 instead of 0 in ``u_cfg_ring``). The ring
+side of the toggle is held in reset over the same window and the capture
+after the release forces the toggle to 1, so the mutant can only make the
+ring load the snapshot of the ring-reset capture one ring cycle earlier than
+the snapshot of the release capture. The two snapshots differ only when a job
+is rejected inside the ring reset, and ``ring_dout`` is not compared in that
+window (see Not checked), so no run reaches it.
+
+The second takes the reset away from the first stage of the synchronizer that
+brings the STATUS toggle into the ring domain
+(``u_cfg_ring.status_sync.stage1``). Its only effect is that stage's value in
+the first ring cycle after a ring reset, which the synchronizer's second stage
+and the toggle comparison absorb within two ring cycles, inside the same
+window. Both stay listed here as known weaknesses of the bench.

@@ -22,8 +22,22 @@ proc open_corners {name {tree_built 1}} {
     }
     set ::clock_tree_built $tree_built
     read_sdc constraints/func.sdc
+    if {$tree_built} {
+        free_test_controls
+    }
     source $platform_rc
     set_dont_use {sky130_fd_sc_hd__*lpflow* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__edf*}
+}
+
+# Repair after the tree also covers scan shift and capture, where the ring registers run on clk
+# and the configuration and status crossings become same-clock paths, so the test controls are
+# left free. Sign-off holds them by case analysis in each mode.
+# The ring ports keep their ring_clk budgets, so the paths from them to the ring registers on clk,
+# which only test mode makes and the tester times at 20 MHz, are cut here.
+proc free_test_controls {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set_false_path -from [get_ports {ring_en ring_upd ring_din[*]}] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -to [get_ports {ring_dout[*]}]
 }
 
 # Setup and hold at both corners in func, with whatever parasitics the stage has loaded.

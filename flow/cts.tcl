@@ -769,6 +769,7 @@ dict for {name nets} $trunk_nets {
 # is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+free_test_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners 9_cts_tree

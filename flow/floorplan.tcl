@@ -206,6 +206,7 @@ proc floorplan_at {core_width core_height} {
         }
     }
     utl::info FLW 18 [format "rows end at x %.2f um, west of the Gram banks" [expr {$keep_x / double($units)}]]
+    set ::gram_keep_x $keep_x
 
     tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -241,6 +242,11 @@ for {set round 1} {$round <= 6} {incr round} {
         $round $core_width $core_height $tap_area $planned]
     if {abs($planned - $target_utilization) < $utilization_tolerance / 4} break
 }
+
+# The global placer does not read the rows, so without a blockage it spreads cells over the Gram
+# columns and legalization piles them against the ends of the rows.
+set core [$block getCoreArea]
+odb::dbBlockage_create $block $gram_keep_x [$core yMin] [$core xMax] [$core yMax]
 
 # ports
 # Each edge takes its interfaces in table order, bits from 0 up, west and east from the south,

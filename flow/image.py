@@ -14,6 +14,7 @@ COLOURS = {
     "tap": (235, 235, 235),
     "pin": (230, 160, 0),
     "band": (245, 225, 225),
+    "overflow": (200, 0, 200),
 }
 
 database = odb.dbDatabase.create()
@@ -69,6 +70,15 @@ for bterm in block.getBTerms():
         box = bpin.getBBox()
         reach = int(6 * SCALE * units)
         fill(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach, COLOURS["pin"])
+
+# overflowing routing cells from a global-route congestion report, if one is given
+if len(sys.argv) > 4:
+    marker = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    for line in open(sys.argv[4]):
+        found = marker.search(line)
+        if found:
+            x0, y0, x1, y1 = (float(value) * units for value in found.groups())
+            fill(x0, y0, x1, y1, COLOURS["overflow"])
 
 raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 

@@ -30,12 +30,71 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # sram grids
-# The core's met5 straps run over every macro and drop onto its met4 supply pins.
+# The core's met5 straps drop onto the met4 supply rings at each macro's east and west edges.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $response_master $gram_master] \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
+
+# met5 lanes over the macros
+# The modem's nets cross a macro on met5, north to south, so each met5 strap is cut back to the
+# supply rings at the macro's east and west edges and the rest of the macro is left open.
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set lanes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set ring_reach 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "met4"} continue
+                set west [$box xMax]
+                set east [expr {[$master getWidth] - [$box xMin]}]
+                set ring_reach [expr {max($ring_reach, min($west, $east))}]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    lappend lanes [list [expr {[$box xMin] + $ring_reach}] [$box yMin] [expr {[$box xMax] - $ring_reach}] [$box yMax]]
+}
+set cut_straps 0
+foreach net_name [list $supply_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] ne $met5} continue
+            set y0 [$sbox yMin]
+            set y1 [$sbox yMax]
+            set pieces [list [list [$sbox xMin] [$sbox xMax]]]
+            foreach lane $lanes {
+                lassign $lane lane_x0 lane_y0 lane_x1 lane_y1
+                if {$y1 <= $lane_y0 || $y0 >= $lane_y1} continue
+                if {[$sbox isVia]} {
+                    if {[$sbox xMax] > $lane_x0 && [$sbox xMin] < $lane_x1} {
+                        utl::error FLW 60 "met5 via of $net_name inside a macro lane"
+                    }
+                    continue
+                }
+                set pieces [clip_span $pieces $lane_x0 $lane_x1]
+            }
+            if {[$sbox isVia] || [llength $pieces] == 1 && [lindex $pieces 0] eq [list [$sbox xMin] [$sbox xMax]]} {
+                continue
+            }
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            foreach piece $pieces {
+                lassign $piece x0 x1
+                odb::dbSBox_create $swire $met5 $x0 $y0 $x1 $y1 $shape
+            }
+            incr cut_straps
+        }
+    }
+}
+utl::info FLW 61 "met5 straps cut back at [llength $lanes] macros: $cut_straps"
+
 check_power_grid -net $supply_net
 check_power_grid -net $ground_net
 

@@ -33,7 +33,7 @@ set gram_orients {R0 R0}
 # ports, edge by edge, in the order of the interface table
 set pin_edges {
     west {clk rst_n job_valid job_ready job_data job_last job_err est_valid est_ready est_data est_tag est_last}
-    east {resp_valid resp_ready resp_data gram_req gram_addr gram_ack gram_data gram_valid gram_page gram_release}
+    east {resp_valid resp_ready resp_data resp_last resp_tag gram_req gram_addr gram_ack gram_data gram_valid gram_page gram_tag gram_release}
     north {ring_clk ring_rst_n ring_en ring_upd ring_din ring_dout}
     south {test_mode scan_en scan_in scan_out}
 }

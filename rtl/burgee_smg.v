@@ -16,12 +16,15 @@ module burgee_smg #(
   output resp_valid,
   input resp_ready,
   output [23:0] resp_data,
+  output resp_last,
+  output [3:0] resp_tag,
   input gram_req,
   input [9:0] gram_addr,
   output gram_ack,
   output [63:0] gram_data,
   output gram_valid,
   output gram_page,
+  output [3:0] gram_tag,
   input gram_release,
   input ring_clk,
   input ring_rst_n,
@@ -69,6 +72,7 @@ module burgee_smg #(
   wire slot_pending;
   wire [4:0] slot_columns;
   wire [15:0] slot_scramble;
+  wire [3:0] slot_tag;
   wire [16*11-1:0] col_desc;
   wire [32*24-1:0] taps;
   wire slot_start;
@@ -98,6 +102,7 @@ module burgee_smg #(
     .slot_pending(slot_pending),
     .slot_columns(slot_columns),
     .slot_scramble(slot_scramble),
+    .slot_tag(slot_tag),
     .col_desc(col_desc),
     .taps(taps),
     .slot_start(slot_start),
@@ -113,6 +118,7 @@ module burgee_smg #(
     .cfg_shift(cfg_shift),
     .slot_columns(slot_columns),
     .slot_scramble(slot_scramble),
+    .slot_tag(slot_tag),
     .col_desc(col_desc),
     .taps(taps),
     .conv_busy(conv_busy),
@@ -120,6 +126,8 @@ module burgee_smg #(
     .resp_valid(resp_valid),
     .resp_ready(resp_ready),
     .resp_data(resp_data),
+    .resp_last(resp_last),
+    .resp_tag(resp_tag),
     .mem_we(mem_we),
     .mem_ant(mem_ant),
     .mem_addr(mem_addr),
@@ -356,9 +364,11 @@ module burgee_smg #(
     .gram_data(gram_data),
     .gram_valid(gram_valid),
     .gram_page(gram_page),
+    .gram_tag(gram_tag),
     .gram_release(gram_release),
     .slot_start(slot_start),
     .slot_page(slot_page),
+    .slot_tag(slot_tag),
     .slot_done(slot_done),
     .done_page(done_page),
     .page_free(page_free),

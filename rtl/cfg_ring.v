@@ -14,7 +14,7 @@ module cfg_ring (
 
   wire ring_clock;
 
-  // the released ring reset is also data to the core, which takes the default when it rises
+  // the ring reset is also data to the core, which takes the default when it falls and when it rises
   /* verilator lint_off SYNCASYNCNET */
   wire ring_live_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -101,14 +101,17 @@ module cfg_ring (
     .q(ring_live_core)
   );
 
-  // captures: core reset end once both synchronizers have filled, each update, ring reset end
+  // captures: core reset end once both synchronizers have filled, each update, ring reset both ways
   wire startup = wake[1] & ~armed;
   wire update_seen_now = armed & (update_toggle_core ^ update_seen);
+  wire ring_stop = armed & ~ring_live_core & ring_seen;
   wire ring_restart = armed & ring_live_core & ~ring_seen;
-  wire capture = startup | update_seen_now | ring_restart;
+  wire capture = startup | update_seen_now | ring_stop | ring_restart;
 
-  // a ring reset end takes the default rather than sampling cfg, which may move on the next ring edge
-  wire [2:0] cfg_next = (ring_restart & ~update_seen_now) ? 3'd4 : cfg;
+  // A ring reset start takes the default whatever the update count, since the toggle it clears
+  // shows as an update only when it was 1. A ring reset end takes the default rather than sampling
+  // cfg, which may move on the next ring edge.
+  wire [2:0] cfg_next = (ring_stop | (ring_restart & ~update_seen_now)) ? 3'd4 : cfg;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,9 +131,12 @@ module cfg_ring (
         cfg_core <= cfg_next;
         snapshot <= {reject_count, cfg_next};
       end
-      // the ring restarts its own toggle at 0, so the first return after a ring reset forces a 1
+      // The ring restarts its own toggle at 0, so the toggle rests at 0 while the ring reset is
+      // seen and the first return after it forces a 1.
       if (ring_restart) begin
         status_toggle <= 1'b1;
+      end else if (~ring_live_core) begin
+        status_toggle <= 1'b0;
       end else if (capture) begin
         status_toggle <= ~status_toggle;
       end

@@ -6,6 +6,7 @@ module convolver (
   input [2:0] cfg_shift,
   input [4:0] slot_columns,
   input [15:0] slot_scramble,
+  input [3:0] slot_tag,
   input [16*11-1:0] col_desc,
   input [32*24-1:0] taps,
   output conv_busy,
@@ -13,6 +14,8 @@ module convolver (
   output resp_valid,
   input resp_ready,
   output [23:0] resp_data,
+  output resp_last,
+  output [3:0] resp_tag,
   output mem_we,
   output mem_ant,
   output [8:0] mem_addr,
@@ -68,6 +71,7 @@ module convolver (
   reg issuing;
   reg done_q;
   reg [2:0] shift;
+  reg [3:0] tag;
   reg [9:0] issue_position;
   reg [9:0] write_position;
   reg [8:0] progress;
@@ -77,6 +81,8 @@ module convolver (
   reg stage4_valid;
   reg out_valid;
   reg skid_valid;
+  reg out_last;
+  reg [3:0] out_tag;
 
   // the pipeline moves only while the skid register is empty
   wire advance = ~skid_valid;
@@ -84,6 +90,7 @@ module convolver (
   wire write = stage4_valid & advance;
   wire [4:0] last_column = slot_columns - 5'd1;
   wire [9:0] last_word = {5'd30, last_column[3:0], 1'b1};
+  wire write_last = write_position == last_word;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,6 +98,7 @@ module convolver (
       issuing <= 1'b0;
       done_q <= 1'b0;
       shift <= 3'd4;
+      tag <= 4'd0;
       issue_position <= 10'd0;
       write_position <= 10'd0;
       progress <= 9'd0;
@@ -99,11 +107,12 @@ module convolver (
       issuing <= 1'b1;
       done_q <= 1'b0;
       shift <= cfg_shift;
+      tag <= slot_tag;
       issue_position <= 10'd0;
       write_position <= 10'd0;
       progress <= 9'd0;
     end else begin
-      done_q <= write & (write_position == last_word);
+      done_q <= write & write_last;
       if (issue) begin
         issue_position <= next_word(issue_position, last_column);
         issuing <= issue_position != last_word;
@@ -111,7 +120,7 @@ module convolver (
       if (write) begin
         write_position <= next_word(write_position, last_column);
         progress <= progress + {8'd0, write_position[0]};
-        busy <= write_position != last_word;
+        busy <= ~write_last;
       end
     end
   end
@@ -258,10 +267,14 @@ module convolver (
   );
 
   // skid buffer ahead of the response port; the word enters it at its memory write
+  // Each word carries its last mark and its frame's tag, because the next slot can start while
+  // the last words of a frame still wait for resp_ready.
   wire out_load = (write | skid_valid) & (~out_valid | resp_ready);
   wire skid_load = write & out_valid & ~resp_ready;
   wire [23:0] out_word;
   wire [23:0] skid_word;
+  wire skid_last;
+  wire [3:0] skid_tag;
 
   gated_register #(.WIDTH(24)) out (
     .clk(clk),
@@ -271,21 +284,27 @@ module convolver (
     .q(out_word)
   );
 
-  gated_register #(.WIDTH(24)) skid (
+  gated_register #(.WIDTH(29)) skid (
     .clk(clk),
     .enable(skid_load),
     .scan_en(scan_en),
-    .d(stage4_word),
-    .q(skid_word)
+    .d({write_last, tag, stage4_word}),
+    .q({skid_last, skid_tag, skid_word})
   );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_tag <= 4'd0;
     end else begin
       out_valid <= out_load | (out_valid & ~resp_ready);
       skid_valid <= skid_load | (skid_valid & ~resp_ready);
+      if (out_load) begin
+        out_last <= skid_valid ? skid_last : write_last;
+        out_tag <= skid_valid ? skid_tag : tag;
+      end
     end
   end
 
@@ -293,6 +312,8 @@ module convolver (
   assign conv_done = done_q;
   assign resp_valid = out_valid;
   assign resp_data = out_word;
+  assign resp_last = out_last;
+  assign resp_tag = out_tag;
   assign mem_we = write;
   assign mem_ant = write_position[0];
   assign mem_addr = {write_position[4:1], write_position[9:5]};

@@ -8,9 +8,11 @@ module gram_port (
   output [63:0] gram_data,
   output reg gram_valid,
   output reg gram_page,
+  output reg [3:0] gram_tag,
   input gram_release,
   input slot_start,
   input slot_page,
+  input [3:0] slot_tag,
   input slot_done,
   input done_page,
   output [1:0] page_free,
@@ -90,6 +92,7 @@ module gram_port (
   // Pages finish one at a time and the next slot needs a free page, so at most one page
   // waits to be offered.
   wire [1:0] finished;
+  wire [2*4-1:0] page_tags;
   wire release_now = gram_valid & gram_release;
   wire offer = !gram_valid & (|finished);
 
@@ -97,11 +100,13 @@ module gram_port (
     if (!rst_n) begin
       gram_valid <= 1'b0;
       gram_page <= 1'b0;
+      gram_tag <= 4'd0;
     end else if (release_now) begin
       gram_valid <= 1'b0;
     end else if (offer) begin
       gram_valid <= 1'b1;
       gram_page <= finished[1];
+      gram_tag <= finished[1] ? page_tags[7:4] : page_tags[3:0];
     end
   end
 
@@ -109,6 +114,15 @@ module gram_port (
   generate
     for (p = 0; p < 2; p = p + 1) begin : page
       reg [1:0] state;
+      reg [3:0] tag;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tag <= 4'd0;
+        end else if (slot_start & (slot_page == p)) begin
+          tag <= slot_tag;
+        end
+      end
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,6 +140,7 @@ module gram_port (
 
       assign page_free[p] = state == FREE;
       assign finished[p] = state == FINISHED;
+      assign page_tags[4*p +: 4] = tag;
     end
   endgenerate
 

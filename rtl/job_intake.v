@@ -17,6 +17,7 @@ module job_intake (
   output slot_pending,
   output [4:0] slot_columns,
   output [15:0] slot_scramble,
+  output [3:0] slot_tag,
   output [16*11-1:0] col_desc,
   output [32*24-1:0] taps,
   input slot_start,
@@ -279,6 +280,7 @@ module job_intake (
   assign slot_pending = job_decided & ~job_rejected & expanded & set_full & same_tag & ~slot_running;
   assign slot_columns = expand_column;
   assign slot_scramble = scramble;
+  assign slot_tag = job_tag;
   assign reject_count = reject_total;
 
 endmodule

@@ -29,7 +29,7 @@ proc um {value} {
 }
 
 # each check keeps its count and its first few messages
-set checks {reserved trunk padding power_layer}
+set checks {reserved trunk padding power_layer macro_lane}
 foreach check $checks {
     set violations($check) 0
     set messages($check) {}
@@ -295,6 +295,42 @@ if {$wires_present} {
     }
 }
 
+# met5 over the macros, kept open between each macro's east and west supply rings for the
+# modem's nets, supply straps included
+set lanes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set ring_reach 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "met4"} continue
+                set ring_reach [expr {max($ring_reach, min([$box xMax], [$master getWidth] - [$box xMin]))}]
+            }
+        }
+    }
+    if {!$ring_reach} {
+        utl::error CHK 7 "macro [$inst getName] has no met4 supply ring"
+    }
+    set box [$inst getBBox]
+    lappend lanes [list [$inst getName] [expr {[$box xMin] + $ring_reach}] [$box yMin] [expr {[$box xMax] - $ring_reach}] [$box yMax]]
+}
+foreach net [$block getNets] {
+    if {![supply $net] && !$wires_present} continue
+    foreach shape [net_shapes $net] {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ni $rule_power_only_layers} continue
+        foreach lane $lanes {
+            lassign $lane name lane_x0 lane_y0 lane_x1 lane_y1
+            if {$x1 > $lane_x0 && $x0 < $lane_x1 && $y1 > $lane_y0 && $y0 < $lane_y1} {
+                violation macro_lane "net [$net getName] has $layer at ([um $x0] [um $y0]) ([um $x1] [um $y1]) over $name"
+            }
+        }
+    }
+}
+
 # padding
 set padded [dict create]
 foreach name $rule_padded_masters {
@@ -352,7 +388,7 @@ puts "rule check on $database, $mode mode"
 puts [format "%-12s %-10s %10s" check state violations]
 set failed 0
 foreach check $checks {
-    set counted [expr {$mode eq "placement" && $check ne "padding" ? 0 : 1}]
+    set counted [expr {$mode eq "placement" && $check ni {padding macro_lane} ? 0 : 1}]
     if {!$judged($check)} {
         set state [expr {$counted ? "unjudged" : "skipped"}]
         set count -
@@ -382,8 +418,8 @@ foreach check $checks {
 foreach note $notes {
     puts "note: $note"
 }
-puts [format "%d bands of %d reserved tracks, %d clock trunk nets and %d leaf nets from %s, %d padded cells, %d fill and decap cells left out" \
-    [llength $bands] $rule_reserved_group [llength $trunk_nets] $leaf_nets [join $roots " and "] $padded_cells $spacers]
+puts [format "%d macros with open met5 lanes, %d bands of %d reserved tracks, %d clock trunk nets and %d leaf nets from %s, %d padded cells, %d fill and decap cells left out" \
+    [llength $lanes] [llength $bands] $rule_reserved_group [llength $trunk_nets] $leaf_nets [join $roots " and "] $padded_cells $spacers]
 if {$wires_present} {
     puts [format "signal and clock nets with wires %d of %d, clock pin access below %s %.1f um" \
         $routed $to_route [lindex $rule_clock_trunk_layers 0] [expr {$access_length / double($units)}]]

@@ -22,6 +22,17 @@ sdc = ["constraints/ring.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Capture cycles are issued by the tester at its scan rate, like the shift cycles between them.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
 # the layout is made with the run-time LEF, which adds antenna gate areas to the input pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,5 +1,6 @@
 #!/bin/bash
-# A flop's padding taken by a neighbour and a signal wire on a reserved track must each fail the rule check.
+# A flop's padding taken by a neighbour, a signal wire on a reserved track and a met5 strap across a
+# macro must each fail the rule check.
 set -u
 database=${1:?usage: check_rules_spoiled.sh DATABASE OUT_DIR}
 out=${2:?usage: check_rules_spoiled.sh DATABASE OUT_DIR}
@@ -43,5 +44,17 @@ if [ -z "$net" ]; then
     exit 1
 fi
 expect_failure reserved full "reserved: net $net has met4 "
+
+# met5 across a macro
+if ! CHECK_DB=$database SPOILED_DB=$out/lane.odb $openroad tests/cases/spoil_lane.tcl > "$out/spoil_lane.log" 2>&1; then
+    echo "could not spoil $database, see $out/spoil_lane.log"
+    exit 1
+fi
+macro=$(sed -n 's/^spoiled: VDD has a met5 strap across \(\S*\) .*/\1/p' "$out/spoil_lane.log")
+if [ -z "$macro" ]; then
+    echo "no spoiled macro named in $out/spoil_lane.log"
+    exit 1
+fi
+expect_failure lane placement "over $macro"
 
 exit $status

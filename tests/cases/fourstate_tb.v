@@ -24,12 +24,15 @@ module fourstate_tb;
   wire resp_valid;
   reg resp_ready;
   wire [23:0] resp_data;
+  wire resp_last;
+  wire [3:0] resp_tag;
   reg gram_req;
   reg [9:0] gram_addr;
   wire gram_ack;
   wire [63:0] gram_data;
   wire gram_valid;
   wire gram_page;
+  wire [3:0] gram_tag;
   reg gram_release;
   reg ring_clk;
   reg ring_rst_n;
@@ -58,12 +61,15 @@ module fourstate_tb;
     .resp_valid(resp_valid),
     .resp_ready(resp_ready),
     .resp_data(resp_data),
+    .resp_last(resp_last),
+    .resp_tag(resp_tag),
     .gram_req(gram_req),
     .gram_addr(gram_addr),
     .gram_ack(gram_ack),
     .gram_data(gram_data),
     .gram_valid(gram_valid),
     .gram_page(gram_page),
+    .gram_tag(gram_tag),
     .gram_release(gram_release),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
@@ -124,7 +130,7 @@ module fourstate_tb;
   always @(negedge clk) begin
     if (checking) begin
       core_cycles = core_cycles + 1;
-      samples = samples + 8;
+      samples = samples + 11;
       if (job_ready !== 1'b0 && job_ready !== 1'b1) report_unknown("job_ready", job_ready, 1, 0);
       if (job_err !== 1'b0 && job_err !== 1'b1) report_unknown("job_err", job_err, 1, 1);
       if (est_ready !== 1'b0 && est_ready !== 1'b1) report_unknown("est_ready", est_ready, 1, 2);
@@ -133,6 +139,9 @@ module fourstate_tb;
       if (gram_valid !== 1'b0 && gram_valid !== 1'b1) report_unknown("gram_valid", gram_valid, 1, 5);
       if (gram_page !== 1'b0 && gram_page !== 1'b1) report_unknown("gram_page", gram_page, 1, 6);
       if (^scan_out === 1'bx) report_unknown("scan_out", scan_out, 8, 7);
+      if (resp_last !== 1'b0 && resp_last !== 1'b1) report_unknown("resp_last", resp_last, 1, 9);
+      if (^resp_tag === 1'bx) report_unknown("resp_tag", resp_tag, 4, 10);
+      if (^gram_tag === 1'bx) report_unknown("gram_tag", gram_tag, 4, 11);
     end
   end
 
@@ -189,10 +198,11 @@ module fourstate_tb;
       $fatal(1);
     end
     if (unknowns != 0) begin
-      $display("fourstate FAILED: unknown control outputs:%0s%0s%0s%0s%0s%0s%0s%0s%0s",
+      $display("fourstate FAILED: unknown control outputs:%0s%0s%0s%0s%0s%0s%0s%0s%0s%0s%0s%0s",
         seen[0] ? " job_ready" : "", seen[1] ? " job_err" : "", seen[2] ? " est_ready" : "",
         seen[3] ? " resp_valid" : "", seen[4] ? " gram_ack" : "", seen[5] ? " gram_valid" : "",
-        seen[6] ? " gram_page" : "", seen[7] ? " scan_out" : "", seen[8] ? " ring_dout" : "");
+        seen[6] ? " gram_page" : "", seen[7] ? " scan_out" : "", seen[8] ? " ring_dout" : "",
+        seen[9] ? " resp_last" : "", seen[10] ? " resp_tag" : "", seen[11] ? " gram_tag" : "");
       $fatal(1);
     end
     $display("fourstate PASSED: every control output known in every sampled cycle");
