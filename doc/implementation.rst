@@ -109,8 +109,15 @@ south edge and its read data its north edge, so each channel carries the write
 bus of the bank above and the read bus of the bank below. With cells in the
 channels, global routing overflowed there by about 12,000 (run record "Gram
 channels kept for routing"), and with the channels kept for routing by 787.
-Cells that the global placer leaves east of the rows' end are moved up to
-1.1 mm west when they are legalized.
+
+The global placer does not read the rows, so a placement blockage covers the
+Gram columns from the west halo to the core's east edge. Without it the placer
+spread cells over the columns, and legalization piled them in a wall against
+the ends of the rows, where the overflow of 787 lay. With the blockage, global
+routing of the placed design had no overflow (run record "Placement blockage
+over the Gram columns"). Buffers that repair places on long nets to the banks
+still legalize against the row ends, in two small wedges by the top and
+bottom bank rows.
 
 Each macro's top edge lies 0.46 to 0.96 um above a multiple of 6.9 um, the
 global routing cell, so that the pins along the top edge share a routing
@@ -167,14 +174,19 @@ and VNB, the SRAMs through vccd1 and vssd1.
    * - met5
      - 1.60 um
      - 27.20 um
-     - across the core, over the macros, offset 13.6 um
+     - across the core, offset 13.6 um, cut back over each macro
 
 The met4 pitch equals the period of the reserved bands, so each pair of
 straps stays in the free 24 tracks of its period with at least 5.4 um to
-either band. The met5 straps run over every macro, where each one drops onto
-the macro's met4 supply ring (vccd1 and vssd1 along its east and west
-edges): a Gram macro is crossed by 14 or 15 straps. The met5 straps are the
-block's supply pins. Both nets pass the connectivity check of the grid.
+either band. A reserved met4 group stops at a macro's halo, and the modem's
+net on it crosses the macro on met5, north to south. Each met5 strap that
+meets a macro therefore ends on the macro's met4 supply ring (vccd1 and vssd1
+along its east and west edges, 6.5 um deep), where it drops onto the ring, and
+met5 is free over the rest of the macro: 467 um of each Gram macro's 480 um
+and 670 um of each response macro's 683 um. The grid stage cuts 120 straps so,
+and the rule script fails any met5 shape between a macro's rings. The met5
+straps are the block's supply pins. Both nets pass the connectivity check of
+the grid.
 
 Clock plan
 ----------
@@ -208,7 +220,9 @@ only tighten the kit.
      - a routing obstruction on 8 adjacent tracks in every 32 (7.36 um in
        every 29.44 um) across the core, cut at each macro's halo
    * - clock trunks on met3 and met4
-     - clock nets take the routing layers met3 to met4
+     - non-leaf clock nets take the routing layers met3 to met4; a net that
+       reaches a register or clock gate is a leaf net to the global router,
+       so every clock gate hangs on a leaf buffer
    * - padding on flops and cells with five or more signal pins
      - one site on each side of 205 masters, set before every legalization
        and repair

@@ -9,7 +9,7 @@ set units [$block getDbUnitsPerMicron]
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set inverter_master [[ord::get_db] findMaster $trunk_inverter]
 set stage_length 700.0
-set tap_sinks 1000
+set tap_sinks 400
 
 proc um {value} {
     global units
@@ -253,7 +253,10 @@ foreach tap $taps {
     incr index
 }
 
-# The hub is the point of the centre region from which the farthest tap is nearest.
+# The hub is the point of the centre region that makes the longest path from the port, root and
+# branch together, shortest. A hub placed for the branches alone sat in the middle of the core,
+# and the west strip, 240 um from the port, was then clocked over 4,400 um of trunk.
+lassign [pin_location [lindex [$clock_port getBPins] 0]] port_x port_y
 set best {}
 for {set x [expr {$response_x1 + $macro_halo + 20}]} {$x < $spine_x} {set x [expr {$x + 20}]} {
     for {set y [expr {$core_y0 + 100}]} {$y < $gram_top} {set y [expr {$y + 20}]} {
@@ -261,14 +264,16 @@ for {set x [expr {$response_x1 + $macro_halo + 20}]} {$x < $spine_x} {set x [exp
         foreach tap $taps {
             set reach [expr {max($reach, [path_length [tap_path [list $x $y] $tap]])}]
         }
-        if {$best eq {} || $reach < [lindex $best 0]} {
-            set best [list $reach $x $y]
+        set root [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best eq {} || $root + $reach < [lindex $best 0] + [lindex $best 1]} {
+            set best [list $root $reach $x $y]
         }
     }
 }
-lassign $best hub_reach hub_x hub_y
+lassign $best root_reach hub_reach hub_x hub_y
 set hub [list $hub_x $hub_y]
-utl::info FLW 52 [format "hub at (%.0f, %.0f) um, farthest tap %.0f um beyond it" $hub_x $hub_y $hub_reach]
+utl::info FLW 52 [format "hub at (%.0f, %.0f) um, %.0f um from the port, farthest tap %.0f um beyond it" \
+    $hub_x $hub_y $root_reach $hub_reach]
 
 # trunk cells and nets
 proc make_net {name} {
@@ -331,7 +336,6 @@ set trunk_cells [dict create]
 set trunk_nets [dict create]
 
 # root: along the south edge from the port, then up to the hub
-lassign [pin_location [lindex [$clock_port getBPins] 0]] port_x port_y
 set hub_net [make_net clk_hub]
 set root_path [list [list $port_x $port_y] [list $hub_x $port_y] $hub]
 set root_stages [stages_for [path_length $root_path]]
@@ -537,22 +541,38 @@ proc spread {net} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# A clock gate drives its groups slowly (1.3 ns for eight of them, 1.0 ns for two 400 um apart),
-# so a clkbuf_16 beside the gate drives them when there are more than two or they lie far apart.
+# Clock gates are sized up and drive up to three leaf buffers themselves. A gate with more
+# groups, or groups far apart, gets a clkbuf_16 beside it: an sdlclkp_4 driving eight groups over
+# 300 um took 1.0 ns and left the leaf buffers a 1 ns slew. The gates stay behind a leaf buffer,
+# because the global router takes a net that reaches a clock gate for a leaf net and would route
+# it on met1 and met2, below the trunk layers.
+proc is_clock_gate {inst} {
+    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set leaf_count 0
+set gates 0
+set buffered_gates 0
 foreach name $tree_nets {
     set net [$block findNet $name]
     set groups [drive_groups $net $group_size]
     if {[string match clk_tap_* $name]} continue
-    if {$groups > 2 || [spread $net] > 150} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y
-            }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[is_clock_gate $driver]} {
+            $driver swapMaster $gate_master
+            incr gates
+        }
+        if {$groups > 3 || [spread $net] > 200} {
+            lassign [$driver getLocation] x y
+            delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y
+            incr buffered_gates
         }
     }
 }
+utl::info FLW 58 "$gates clock gates sized to [$gate_master getName], $buffered_gates with a clkbuf_16"
 utl::info FLW 57 "$leaf_count leaf buffers under [llength $tree_nets] taps and clock gates"
 
 # SRAM clock pins on the nearest leaf of the register tree
@@ -756,13 +776,9 @@ for {set round 1} {$round <= 2} {incr round} {
     report_tree $measured "leaf balance, round $round"
 }
 
-# trunk nets at double width and spacing
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-dict for {name nets} $trunk_nets {
-    foreach net $nets {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
+# The trunk nets keep the default width and spacing. With the trunks at double width and
+# spacing, global routing still overflowed after 30 iterations, at 0.3 and 0.2 on met1 and met2
+# as at 0.45, 0.35 and 0.1 on met1 to met3, and the router began to drop the rule net by net.
 
 # timing with the tree
 # The port budgets count from the mean arrival at the registers, which is known once the tree

@@ -4,21 +4,27 @@ apply_routing_rules
 apply_padding
 
 # Capacity kept back for the detailed router on the two lower layers, which the cell pins and
-# the rails already crowd. The Gram columns leave their buses only the row channels and the
-# 20 um gap between the columns, so met3 and met4 keep their full capacity.
+# the rails already crowd. met4 has a quarter of its tracks reserved and met3 carries the Gram
+# buses through the row channels, so both keep their full capacity. These settings routed the
+# placed design with no overflow.
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/10_congestion.rpt \
+    -allow_congestion -verbose
 
-# The buses between the Gram columns and the crossbar and read port overflow the row channels
-# (about 30,000 overflows after three iterations, most of them on paths across the Gram macros),
-# and further iterations took a minute each without clearing them, so global routing stops after
-# five and the detailed router takes over.
-global_route -congestion_iterations 5 -congestion_report_file $build_dir/reports/10_congestion.rpt -allow_congestion -verbose
-
-# No repair on these parasitics: the overflow in the Gram channels sends nets on detours that the
-# detailed router does not take, and repair_design spent over ten minutes in its first pass on them.
+# repair on global-route parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corners 10_grouted_first
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+apply_padding
+detailed_placement
+global_route -end_incremental -allow_congestion
 
 # antennas
 # The diodes are legalized without the padding, so the cells are legalized again and the nets
@@ -31,7 +37,6 @@ global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/10_antennas.rpt
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corners 10_grouted
 save_stage 10_grouted

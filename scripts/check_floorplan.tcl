@@ -204,16 +204,27 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getName] ni $signal_layers} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-            break
+    set outside {}
+    $iterator begin $wire
+    while {$outside eq {} && [$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getName] ni $signal_layers} {
+                set outside [[$shape getTechLayer] getName]
+                break
+            }
         }
+    }
+    if {$outside ne {}} {
+        fail "net [$net getName] is routed on $outside"
     }
 }
 
