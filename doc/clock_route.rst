@@ -2,11 +2,10 @@ Clock tree and routing
 ======================
 
 The core clock is distributed by an inverter trunk placed by script from the
-port to sixteen taps, one level of clock buffers under each tap and each clock
+port to 27 taps, one level of clock buffers under each tap and each clock
 gate, and delay buffers that bring the early registers up to the latest ones.
 The tree builder of the flow is not used. Routing keeps signals on met1 to
-met4, trunk nets on met3 and met4 at double width and spacing, and the
-reserved met4 bands free.
+met4, non-leaf clock nets on met3 and met4, and the reserved met4 bands free.
 
 Clock tree
 ----------
@@ -15,74 +14,60 @@ Trunk
 ~~~~~
 
 The trunk is built from ``clkinv_16`` and starts at the ``clk`` pin. A root
-branch runs along the south edge of the core to the column of the hub and up
-to the hub, which is the point of the centre region from which the farthest
-tap is nearest. One hub inverter for every five taps (four here) drives the
-first inverters of its share of the branches, one branch for each tap. Each branch follows the channels between the
-macros:
+branch of four inverters runs along the south edge of the core to the column
+of the hub and up to the hub. The hub is the point of the centre region that
+makes the longest path from the port, root and branch together, shortest. One
+hub inverter for every five taps drives the first inverters of its share of
+the branches, one branch for each tap. Each branch follows the channels
+between the macros:
 
 * centre and north taps go straight from the hub,
-* west and response taps run through the channel between the response
-  memories,
-* Gram, east and SRAM taps climb a spine 4 um west of the west Gram column's
-  halo and turn east along their row channel.
+* Gram and SRAM taps climb a spine 4 um west of the west Gram column's halo
+  and turn east along their row channel,
+* west and response taps are fed by an inverter after the root's first, at
+  the port, and climb the west strip, then turn east through the channel
+  between the response memories where their tap lies there.
+
+From the hub, the west taps arrived 2.4 to 2.5 ns after the clock edge, and
+they set the insertion delay. Fed from the root, they arrive at 1.2 to 1.4 ns
+and are balanced up to the others.
 
 The inverters of a branch stand at equal steps of at most 700 um along its
 path, each driving one step, so that a step of about 600 um costs 0.27 ns at
 ss. A pair of inverters at one place costs 0.33 ns for the same step. Every
-path from the port to a tap holds an even number of inverters, and every
-trunk net has the non-default rule ``clock_trunk`` (double width and spacing
-on met3 and met4).
+path from the port to a tap holds an even number of inverters. Trunk nets
+keep the default width and spacing: at double width and spacing, global
+routing still overflowed after 30 iterations and the router began to drop the
+rule net by net.
 
 Sinks are grouped by the free region that they stand in, and a region whose
-registers exceed 1,000 is halved at the median along its longer side. A
-clock gate counts as the registers behind it. The tap sits at the centroid of
-its sinks.
-
-.. list-table:: Taps
-   :header-rows: 1
-
-   * - tap
-     - region
-     - registers
-   * - ``west_1``, ``west_2``
-     - west strip, lower and upper half
-     - 787, 682
-   * - ``response``
-     - between and around the response memories
-     - 323
-   * - ``centre_1`` to ``centre_6``
-     - between the response and the Gram columns
-     - 465 to 973 each
-   * - ``north``
-     - above the Gram rows in the centre (configuration ring)
-     - 22
-   * - ``gram1``, ``gram2``, ``gram3``
-     - the row channels of the Gram columns
-     - 208, 67, 240
-   * - ``east``
-     - the Gram read-port strip
-     - 82
-   * - ``sram_gram0``, ``sram_gram4``
-     - the channels below and above the Gram columns
-     - four SRAM clock pins each
+registers exceed 400 is halved at the median along its longer side until no
+part does. A clock gate counts as the registers behind it. The tap sits at
+the centroid of its sinks. The 27 taps are five in the west strip and the
+response column, sixteen in the centre, ``north`` (the configuration ring,
+22 registers) and five SRAM taps for the clock pins that face the channels
+below and between the Gram rows.
 
 Leaves
 ~~~~~~
 
 Each tap and each clock gate drives one level of ``clkbuf_16``, each buffer
 at the centre of a group of at most 12 loads found by k-means on the load
-positions. A clock gate whose groups are more than two or lie more than
-150 um apart drives them through one more ``clkbuf_16`` beside it. The tree
-builder was tried first, with the taps as its roots: it gave three levels of
-``clkbuf_16`` with fanouts of two to four ahead of each clock gate and two
-levels behind it, 1.0 to 2.4 ns at ss from the tap, against 0.3 to 1.4 ns
-for the single level.
+positions. The clock gates are sized to ``sdlclkp_4``. A gate whose leaf
+buffers are more than three, or lie more than 200 um apart, drives them
+through one ``clkbuf_16`` beside it for each cluster of up to three. A single
+``sdlclkp_4`` driving eight groups over 300 um took 1.0 ns and left its leaf
+buffers a slew of 1 ns, and a single ``clkbuf_16`` driving six of them took
+0.5 ns.
+
+Each clock gate stays behind a leaf buffer of its tap. The global router
+takes a net that reaches a clock gate's clock pin for a leaf net and would
+route it on met1 and met2, so a gate on a tap's own net would put that trunk
+net below met3.
 
 SRAM clock pins are taken off the clock net before the leaves are built and
-joined to the nearest leaf buffer's net afterwards, at most 165 um away. The four
-pins that face the channels below and above the Gram columns, where no
-register stands, have taps of their own.
+joined to the nearest leaf buffer's net afterwards, at most 100 um away, or
+hang on the SRAM taps.
 
 Balance
 ~~~~~~~
@@ -90,67 +75,41 @@ Balance
 Balancing works on the placement estimate at ss, after legalization. Every
 tap whose latest register is earlier than that of the latest tap gets
 inverter pairs added to its branch, each worth about 0.18 ns with a short
-wire, in three rounds. Registers and SRAM pins that are still early are then
-delayed by ``clkbuf_8`` cells inserted after their leaf buffer, about 0.25 ns
-each and rounded down, in two rounds. Clock gates on the same leaf net are
-not delayed, so that their registers do not slip further.
+wire, in three rounds. The count is rounded down, because a pair too many
+raised the insertion delay by 0.15 ns over the three rounds. Registers and
+SRAM pins that are still early are then delayed by ``clkbuf_8`` cells
+inserted after their leaf buffer, about 0.25 ns each and rounded down, in two
+rounds. Clock gates on the same leaf net are not delayed, so that their
+registers do not slip further.
 
 Ring clock
 ~~~~~~~~~~
 
 ``ring_clk`` reaches the 33 ring registers through the clock multiplexer,
-which ``clk`` reaches on its other input from the ``north`` tap. Like a clock
-gate, the multiplexer drives a ``clkbuf_16`` and three leaf buffers behind
-it. In ``func`` and ``ring``
-the ring registers are clocked by ``ring_clk`` only, so they are left out of
-the core clock's figures.
-
-Budget
-~~~~~~
-
-.. list-table:: Clock budget at ss (placement estimate)
-   :header-rows: 1
-
-   * - part
-     - budget (ns)
-     - measured (ns)
-   * - port and root branch to the hub (four inverters)
-     -
-     - 1.32
-   * - hub inverters
-     -
-     - 0.32
-   * - branches to the farthest taps (three inverters)
-     -
-     - 0.75 to 0.87
-   * - trunk, port to tap
-     - 2.1
-     - 1.84 to 2.50
-   * - leaf buffer, clock gate and gate's buffers, tap to register
-     - 1.4
-     - 0.30 to 1.76
-   * - insertion delay, before balance
-     - 4.0
-     - 4.26
-   * - insertion delay and skew, after balance
-     - 4.0, 0.7
-     - 4.45, 0.26
-
-The trunk meets its share at every tap but the two west taps and the far
-Gram taps, which are 0.2 to 0.4 ns over. The latest leaf path runs through
-a clock gate of the west strip, whose registers are spread over 350 um. The
-insertion delay misses 4.0 ns by 0.45 ns.
+which ``clk`` reaches on its other input from the ``north`` tap. In ``func``
+and ``ring`` the ring registers are clocked by ``ring_clk`` only, so they are
+left out of the core clock's figures. In ``capture`` and ``shift`` they are
+clocked by ``clk`` through the multiplexer, about 0.8 ns after the core
+registers around them.
 
 Timing after the tree
 ---------------------
 
 Once the tree is built, ``::clock_tree_built`` is set and the mode's
 constraints are read again, so that the port budgets count from the mean
-arrival of the built tree. Setup and hold are then repaired with both Liberty
-corners loaded (``ss_100C_1v60`` and ``ff_n40C_1v95``, the SRAMs' typical view
-at both), hold with a margin of 0.05 ns, and the new cells are legalized with
-the padding applied. The global routing stage repairs the design rules,
-setup and hold once more on routing parasitics.
+arrival of the built tree. ``test_mode`` and ``scan_en`` are then left free,
+so that repair also sees the scan shift paths and the capture paths, where the
+ring registers run on ``clk`` and the configuration and status crossings
+become same-clock paths. Before the tree was repaired so, the capture path
+from the core's STATUS toggle to its ring-side synchronizer missed hold by
+0.16 ns at ff. The ring ports keep their ``ring_clk`` budgets, so the paths
+between them and the ring registers on ``clk``, which only test mode makes,
+are cut in the flow (sign-off times them in ``shift`` and ``capture`` against
+the tester). Setup and hold are then repaired with both Liberty corners
+loaded (``ss_100C_1v60`` and ``ff_n40C_1v95``, the SRAMs' typical view at
+both), hold with a margin of 0.05 ns, and the new cells are legalized with the
+padding applied. The global routing stage repairs the design rules, setup and
+hold once more on routing parasitics.
 
 Routing
 -------
@@ -165,15 +124,17 @@ Routing
    * - clock layers (nets that clock no register directly)
      - met3 to met4
    * - trunk nets
-     - ``clock_trunk``, double width and spacing on met3 and met4
+     - default width and spacing
    * - reserved met4 bands
      - obstructions of the floorplan, kept
    * - global routing capacity kept back
      - met1 30%, met2 20%, met3 and met4 none
    * - antenna repair after global routing
      - ``diode_2``, ratio margin 30%, up to five iterations
+   * - design repair, setup and hold repair
+     - on global-routing parasitics, inside an incremental global route
    * - detailed routing
-     - met1 to met4, eight threads, two passes
+     - met1 to met4, eight threads, until no violation is left
    * - antenna check after detailed routing
      - reported, not repaired
 

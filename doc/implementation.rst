@@ -100,8 +100,8 @@ um. The 153.84 um left
 over is shared between the five channels, so the channels between rows are
 71.70 to 78.50 um and those at the core edges 75.48 and 76.46 um.
 
-The channels carry no cells: the rows end at the west halo of the Gram
-columns, and the crossbar's read-modify-write pipelines and the Gram read
+The channels carry no cells: the rows end 30 um west of the west halo of the
+Gram columns, and the crossbar's read-modify-write pipelines and the Gram read
 port stand west of the banks. Every bus between a bank and the rest of the
 block must pass through the channels on met1 to met4, because the macros block
 those layers and met5 carries only power. A bank's write data leaves its
@@ -118,6 +118,12 @@ routing of the placed design had no overflow (run record "Placement blockage
 over the Gram columns"). Buffers that repair places on long nets to the banks
 still legalize against the row ends, in two small wedges by the top and
 bottom bank rows.
+
+After the clock tree, global routing overflowed by 1,290 along the west edge
+of the Gram columns, where the buses turn north and south into the channels
+past the row ends. The rows therefore end 30 um short of the west halo, a
+strip kept for that turn. With the strip, global routing after the tree
+overflowed by 871, 815 of them on met4 (run record "Routed design").
 
 Each macro's top edge lies 0.46 to 0.96 um above a multiple of 6.9 um, the
 global routing cell, so that the pins along the top edge share a routing

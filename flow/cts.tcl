@@ -253,6 +253,20 @@ foreach tap $taps {
     incr index
 }
 
+# The west strip and the response column lie beside the port, so their taps are fed by branches
+# of their own that leave the root after its first inverter and climb the west strip, rather than
+# coming back from the hub. From the hub they were 2.4 to 2.5 ns late, and 1.2 to 1.4 ns so.
+proc west_fed {tap} {
+    return [expr {[dict get $tap region] in {west response}}]
+}
+
+proc west_path {tap} {
+    global port_x port_y response_x0 macro_halo core_x0
+    set climb_x [expr {($core_x0 + $response_x0 - $macro_halo) / 2.0}]
+    lassign [dict get $tap place] x y
+    return [list [list $port_x $port_y] [list $climb_x $port_y] [list $climb_x $y] [list $x $y]]
+}
+
 # The hub is the point of the centre region that makes the longest path from the port, root and
 # branch together, shortest. A hub placed for the branches alone sat in the middle of the core,
 # and the west strip, 240 um from the port, was then clocked over 4,400 um of trunk.
@@ -262,6 +276,7 @@ for {set x [expr {$response_x1 + $macro_halo + 20}]} {$x < $spine_x} {set x [exp
     for {set y [expr {$core_y0 + 100}]} {$y < $gram_top} {set y [expr {$y + 20}]} {
         set reach 0.0
         foreach tap $taps {
+            if {[west_fed $tap]} continue
             set reach [expr {max($reach, [path_length [tap_path [list $x $y] $tap]])}]
         }
         set root [expr {abs($x - $port_x) + abs($y - $port_y)}]
@@ -352,6 +367,13 @@ for {set index 0} {$index < $hub_count} {incr index} {
     lappend hub_nets $net
 }
 
+# The west branches share one inverter after the root's first, so that they add one load to the
+# root and none to the port.
+set west_net [make_net clk_west_root]
+dict lappend trunk_cells west_root [make_inverter clk_trunk_west_root $port_x $port_y \
+    [$block findNet clk_trunk_root_0] $west_net]
+dict lappend trunk_nets west_root $west_net
+
 # taps, with their sinks moved over
 set index 0
 foreach tap $taps {
@@ -362,15 +384,24 @@ foreach tap $taps {
         $iterm disconnect
         $iterm connect $tap_net
     }
-    set path [tap_path $hub $tap]
-    set stages [stages_for [path_length $path]]
-    if {($root_stages + 1 + $stages) % 2} {
-        incr stages
+    if {[west_fed $tap]} {
+        set path [west_path $tap]
+        set stages [stages_for [path_length $path]]
+        if {$stages % 2} {
+            incr stages
+        }
+        dict set tap hub $west_net
+    } else {
+        set path [tap_path $hub $tap]
+        set stages [stages_for [path_length $path]]
+        if {($root_stages + 1 + $stages) % 2} {
+            incr stages
+        }
+        dict set tap hub [lindex $hub_nets [expr {$index % $hub_count}]]
     }
     dict set tap net $tap_net
     dict set tap path $path
     dict set tap stages $stages
-    dict set tap hub [lindex $hub_nets [expr {$index % $hub_count}]]
     lset taps $index $tap
     build_chain $name $path $stages [dict get $tap hub] $tap_net
     incr index
@@ -542,10 +573,25 @@ proc spread {net} {
 }
 
 # Clock gates are sized up and drive up to three leaf buffers themselves. A gate with more
-# groups, or groups far apart, gets a clkbuf_16 beside it: an sdlclkp_4 driving eight groups over
-# 300 um took 1.0 ns and left the leaf buffers a 1 ns slew. The gates stay behind a leaf buffer,
+# groups, or groups far apart, gets a clkbuf_16 beside it for each cluster of up to three: an
+# sdlclkp_4 driving eight groups over 300 um took 1.0 ns and left the leaf buffers a 1 ns slew,
+# and one clkbuf_16 driving six of them 0.5 ns. The gates stay behind a leaf buffer,
 # because the global router takes a net that reaches a clock gate for a leaf net and would route
 # it on met1 and met2, below the trunk layers.
+proc split_gate_net {net driver} {
+    global block
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[pin_location $iterm]]
+        }
+    }
+    lassign [$driver getLocation] x y
+    foreach cluster [group_loads $loads [expr {int(ceil([llength $loads] / 3.0))}]] {
+        delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y [lmap load $cluster {lindex $load 0}]
+    }
+}
+
 proc is_clock_gate {inst} {
     return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
 }
@@ -566,8 +612,7 @@ foreach name $tree_nets {
             incr gates
         }
         if {$groups > 3 || [spread $net] > 200} {
-            lassign [$driver getLocation] x y
-            delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y
+            split_gate_net $net $driver
             incr buffered_gates
         }
     }
@@ -674,7 +719,8 @@ proc report_tree {measured label} {
 
 # balance
 # The latest sinks of every tap are brought up to those of the latest tap by inverter pairs added
-# to its branch, each pair worth twice the delay of an inverter with a short wire.
+# to its branch, each pair worth twice the delay of an inverter with a short wire. The count is
+# rounded down, because a pair too many raised the insertion delay by 0.15 ns over three rounds.
 proc balance_taps {measured} {
     global taps stage_length
     lassign $measured spans arrivals
@@ -697,7 +743,7 @@ proc balance_taps {measured} {
         set name [dict get $tap name]
         if {[dict exists $latest $name]} {
             set stages [dict get $tap stages]
-            set wanted [expr {$stages + 2 * round(($target - [dict get $latest $name]) / (2 * $step))}]
+            set wanted [expr {$stages + 2 * int(($target - [dict get $latest $name]) / (2 * $step))}]
             if {$wanted != $stages} {
                 remove_chain $name
                 dict set tap stages $wanted

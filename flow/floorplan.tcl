@@ -187,10 +187,13 @@ proc floorplan_at {core_width core_height} {
     }
 
     # The row channels between Gram banks are the only way for the banks' buses to reach the
-    # crossbar, so they are kept for routing: rows end at the west halo of the Gram columns, and
-    # the crossbar and read port stand west of the banks.
+    # crossbar, so they are kept for routing, and the crossbar and read port stand west of the
+    # banks. Rows end a strip short of the west halo of the Gram columns, where the buses turn
+    # north and south into the channels. With the rows up to the halo, the repair buffers of those
+    # buses lined the row ends and global routing overflowed along the column edge.
+    global gram_route_strip
     set units [$block getDbUnitsPerMicron]
-    set keep_x [expr {round(($west_x - $macro_halo) * $units)}]
+    set keep_x [expr {round([snap_down [expr {$west_x - $macro_halo - $gram_route_strip}] $site_width] * $units)}]
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box xMax] <= $keep_x} continue

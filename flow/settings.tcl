@@ -20,6 +20,7 @@ set response_channel 80.0
 set gram_row_gap_min 60.0
 set gram_column_gap 20.0
 set east_strip 60.0
+set gram_route_strip 30.0
 
 # Top edges sit 0.8 um above a multiple of the 6.9 um routing cell, which routed cleanly where
 # 2.5 and 3.6 um overflowed at the macro pins.
