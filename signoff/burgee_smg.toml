@@ -26,12 +26,21 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# Capture cycles are issued by the tester at its scan rate, like the shift cycles between them.
+# Capture cycles are issued by the tester at its scan rate, like the shift cycles between them,
+# and the ports keep the tester's budget of scan shift.
 [[timing.clock]]
 name = "clk"
 modes = ["capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
 
 # the layout is made with the run-time LEF, which adds antenna gate areas to the input pins
 [[macro]]
