@@ -14,23 +14,18 @@ set_global_routing_layer_adjustment met4 0.0
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/10_congestion.rpt \
     -allow_congestion -verbose
 
-# repair on global-route parasitics
+# No repair here. The overflow left after the congestion iterations sends some nets on long
+# detours (0.6 to 1.0 pF), and repair on those parasitics ran for 16 minutes and then stopped the
+# incremental route on congestion. Timing is repaired after detailed routing instead.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_corners 10_grouted_first
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
-apply_padding
-detailed_placement
-global_route -end_incremental -allow_congestion
 
 # antennas
 # The diodes are legalized without the padding, so the cells are legalized again and the nets
 # that moved are routed again.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 apply_padding
 detailed_placement
 global_route -end_incremental -allow_congestion
