@@ -46,7 +46,8 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 
 # GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF's folder, so the file is
-# written next to final.def.
+# written next to final.def. KLayout takes the format from the file's extension, so the partial
+# file keeps .gds.
 gds: $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_LEFS) $(KLAYOUT_GDS)
@@ -54,10 +55,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_LEFS) $(KLAYOUT_GDS)
 		--output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
 	/usr/bin/time -f 'gds: %e s elapsed, %M KB peak' klayout -zz -rd design_name=burgee_smg \
 		-rd in_def=$(BUILD)/final.def -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" \
-		-rd out_file=$@.new -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-rd out_file=$(BUILD)/final.partial.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 	! grep -qi "error\|not found\|could not find" $(BUILD)/logs/gds.log
-	mv $@.new $@
+	mv $(BUILD)/final.partial.gds $@
 
 # sign-off
 # Every check runs, whatever the outcome of the ones before, and the target fails at the end if
