@@ -621,9 +621,12 @@ utl::info FLW 58 "$gates clock gates sized to [$gate_master getName], $buffered_
 utl::info FLW 57 "$leaf_count leaf buffers under [llength $tree_nets] taps and clock gates"
 
 # SRAM clock pins on the nearest leaf of the register tree
+# Only a leaf that hangs on a tap's own net will do. A leaf behind a clock gate would gate the
+# SRAM's clock, which the equivalence check found on both response SRAMs.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
     if {![string match clk_leaf_* [$inst getName]]} continue
+    if {![string match clk_tap_* [[[$inst findITerm A] getNet] getName]]} continue
     lappend leaf_drivers [list [[$inst findITerm X] getNet] {*}[pin_location [$inst findITerm X]]]
 }
 foreach pin $sram_pins {

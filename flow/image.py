@@ -55,6 +55,8 @@ for inst in block.getInsts():
     if master.isBlock():
         continue
     name = master.getName()
+    if master.getType() == "CORE_SPACER":
+        continue
     if master.getType() == "CORE_WELLTAP":
         kind = "tap"
     elif "df" in name.split("__")[-1]:

@@ -82,6 +82,12 @@ reason = "bit 23 is an ignored field in both the header and the code words"
 
 # clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses both reset synchronizers; the tester drives the resets as inputs that the capture mode times against clk, with recovery and removal"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "core reset, asserted asynchronously and released by its two-stage synchronizer"
