@@ -112,22 +112,28 @@ through buffers, inverters, clock gates and the ring clock multiplexer.
    * - ``power_layer``
      - every wire and via enclosure of signal and clock nets on met5
      - none
+   * - ``macro_lane``
+     - every met5 shape of every net, supply straps included, over each
+       macro between the inner edges of its met4 supply rings
+     - none, so that the modem's nets can cross the macro on met5
 
 Pin access is a shape below met3 that lies within 1.0 um of the outline of a
 cell connected to the same net. Its total length is printed so that a large
 figure can be inspected.
 
 A database without signal wires fails the three wire checks with a note
-saying so. With ``RULES_MODE=placement`` only the padding check is judged,
-which suits a placed or clock-tree database. A database with unplaced cells
+saying so. With ``RULES_MODE=placement`` only the padding and macro-lane
+checks are judged, which suits a placed or clock-tree database. A database with unplaced cells
 fails the padding check. In full mode the check also fails when some
 connected nets have no wires.
 
-The spoiled target makes two copies of ``RULES_DB``. In the first, the
+The spoiled target makes three copies of ``RULES_DB``. In the first, the
 narrowest movable cell without padding is moved against the right edge of a
 flop, and the check in placement mode must name that pair. In the second, a
 10 um met4 segment is added to a signal net on the first track of a reserved
-band, and the check in full mode must name that net.
+band, and the check in full mode must name that net. In the third, a met5
+strap of ``VDD`` is drawn across the middle of the first macro, and the check
+in placement mode must name that macro.
 
 Clock insertion and skew
 ------------------------

@@ -179,78 +179,18 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
 Results
 -------
 
-The figures come from one run of the stages above on the stitched database
-of the placement in the implementation manual, on 8 threads. Timing is in
-``func`` with the SRAMs' run-time Liberty at both corners, on the placement
-estimate up to the clock tree stage and on global-routing parasitics after
-it. The clock figures are those of the project's clock check.
+The figures of the tree come from the flow's run on the floorplan with the
+routing strip (run record "Clock tree within its insertion limit"), those of
+routing from runs A and B of the run record "Routed design and the first
+whole sign-off". On the placement estimate at ss the tree has an insertion
+delay of 3.947 ns and a skew of 0.271 ns over 6,441 clock pins, 20 of them on
+SRAMs. Setup and hold repair after the tree left ss setup at -0.218 ns (flow
+constraints, test controls free), ss hold at +0.361 ns and ff hold at
++0.054 ns.
 
-.. list-table:: Clock tree at ss
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - taps
-     - 16
-   * - trunk inverters (``clkinv_16``), after balance
-     - 194
-   * - leaf buffers (``clkbuf_16``)
-     - 609
-   * - delay buffers (``clkbuf_8``)
-     - 875
-   * - insertion delay, limit 4.0 ns
-     - 4.452 ns
-   * - skew, limit 0.7 ns
-     - 0.262 ns
-   * - clock pins counted (20 on SRAMs)
-     - 6,415
-
-.. list-table:: Timing by stage (WNS / TNS in ns)
-   :header-rows: 1
-
-   * - stage
-     - ss setup
-     - ss hold
-     - ff setup
-     - ff hold
-     - time (s)
-   * - clock tree, before repair
-     - -0.400 / -10.588
-     - -0.066 / -0.517
-     - +4.556 / 0
-     - -0.104 / -3.923
-     -
-   * - clock tree, repaired
-     - +0.003 / 0
-     - +0.311 / 0
-     - +4.556 / 0
-     - +0.050 / 0
-     - 160
-   * - global routing, antenna repair
-     - -4.957 / -656.7
-     - -0.257 / -1.341
-     - +4.459 / 0
-     - -0.243 / -2.075
-     - 408
-
-Setup and hold repair after the tree resized 98 cells and inserted 4 setup
-buffers and 74 hold buffers.
-
-Global routing ends with 15,955 overflows after five iterations (met1 3,529,
-met2 7,149, met3 1,827, met4 3,450), against a usage of 17%. Most of them lie
-in the row channels of the Gram columns and on paths across the Gram macros,
-on the read and write buses between the Gram macros, the crossbar and the
-read port. The detours that the global router takes there are what gives
-global routing its setup slack of -5.0 ns: a register output of the
-crossbar, for example, carries 0.35 pF. Antenna repair after global routing
-found 835 violations and inserted 2,978 diodes in five iterations, which left
-one net over the rule.
-
-The first pass of the detailed router took 13 minutes 40 seconds and left
-65,184 violations, which the second pass was reducing (60,556 at 40% of it).
-The routed database therefore still has open rule violations in the Gram
-channels, and the final database, the GDS, the parasitics and the sign-off
-run have not been produced from it yet. Not checked either: the clock figures
-on extracted parasitics, hold and setup after detailed routing, the
-manufacturability rules on the routed wires and the ``shift`` and ``ring``
-modes after the tree.
+Global routing after the tree leaves 864 overflows, 815 of them on met4, and
+the detailed router is stopped after one pass with about 52,000 violations.
+The detours that the overflow forces on the Gram buses give signed-off setup
+misses of tens of nanoseconds and slew and capacitance misses, and no timing
+repair has run on the routed layout yet. These are the open items of the
+routing and are listed in ``signoff/pending``.

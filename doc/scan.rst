@@ -85,6 +85,16 @@ of hold margin at both boundaries whatever the skew between the two branches.
 Registers behind clock gates are on the core tree and need no latch, because
 ``scan_en`` opens every gate.
 
+In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the ring registers stay
+on ``clk``, about 1.1 ns behind the core registers around them, and take their
+functional inputs. The configuration and status crossings are then paths of
+one clock, so they are timed and repaired like any other: the sign-off run
+has a mode ``capture`` at both corners, and the flow repairs hold after the
+tree with both test controls free. The ring ports keep their ``ring_clk``
+budgets in the flow, so their paths into the ring registers on ``clk`` get no
+hold repair there, and sign-off times them against the tester's budget in
+``shift`` and ``capture``.
+
 .. list-table:: Lockup latches
    :header-rows: 1
 
