@@ -90,3 +90,39 @@ blank where the run did not reach the stage that measures them.
      -
      -
      - not recorded
+   * - Placement blockage over the Gram columns
+     - tagged RTL, blockage over the Gram columns
+     - global route after placement
+     - -0.265 (placement)
+     - -1.093
+     -
+     - 0
+     -
+     - not recorded
+   * - Clock tree within its insertion limit
+     - routing strip, reworked tree
+     - clock tree
+     - -0.218
+     - -0.296
+     - +0.361 (ss), +0.054 (ff)
+     -
+     -
+     - not recorded
+   * - Routed design and the first whole sign-off, run A
+     - routing strip, one detailed-route pass
+     - sign-off
+     - -46.124 (signed off)
+     - -5,285 over 939 endpoints
+     - -1.593 (ss, shift), -0.142 (ss, func)
+     - 871
+     - 53,155 router, 8,703 deck
+     - 506,327 (48,419 cells)
+   * - Routed design and the first whole sign-off, run B
+     - SRAM clock pins on ungated leaves
+     - sign-off
+     - -23.927 (signed off)
+     - -2,866 over 894 endpoints
+     - -1.573 (ss, shift), -0.537 (ss, func)
+     - 864
+     - 18,467 router, 8,895 deck
+     - 506,149 (48,339 cells)

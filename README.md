@@ -8,36 +8,40 @@ that the joint detector's Cholesky unit factors. It is one flat block,
 at 76.8 MHz at ss, 1.60 V, 100 C, with five systolic multiply-accumulate
 elements.
 
-![Placed layout: response SRAMs in the west, the element chain in the centre, Gram banks in the east](doc/images/placed.png)
+![Routed layout (run B): response SRAMs in the west, the element chain in the centre, Gram banks in the east; fill cells left out](doc/images/routed.png)
 
-The block is not signed off. The RTL, testbench, scan chains and the flow
-through the clock tree are in place, and the logic checks of the sign-off
-command pass on the stitched database. Routing has not converged yet: the
-first attempt overflowed in the Gram row channels, and the floorplan now keeps
-those channels for routing. Clock insertion is 0.29 ns over its limit. The
-full sign-off run has not been made. Open items are listed in
-`signoff/pending`.
+The block is not signed off. The RTL is frozen (run record "RTL freeze and
+outline"), and `make signoff` has run end to end on the full design: the
+flow from synthesis to GDS, the sign-off command and the project's own
+checks. The clock tree meets its insertion and skew limits on the placement
+estimate, and the function, logic, constraint, power, scan and four-state
+checks pass. Routing does not
+converge yet: global routing leaves 864 overflows after the clock tree, and
+the detailed router is stopped after one pass with its violations still in
+the layout, so the routing, rule-deck and timing checks of the sign-off run
+fail. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, func | 13.02 ns, WNS >= 0 | +0.012 ns after detailed placement (placement parasitics, ideal clocks); -0.162 ns with the Gram channels kept for routing | First placement, run B; Gram channels kept for routing |
-| slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | bench workload run |
+| core clock at ss_100C_1v60, func | 13.02 ns, WNS >= 0 | -0.218 ns after the clock tree (placement parasitics); -23.927 ns signed off on the routed layout | Routed design, run B |
+| hold, every mode, ss and ff | WNS >= 0 | func -0.537 ns at ss (scan inputs); shift and capture -1.573 ns at ss, from ring_rst_n and ring_din into the ring registers | Routed design, run B |
+| slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | sign-off bench |
 | elements | 5 to 7 | 5 | Trial synthesis and element count |
-| placed cells | about 36,000 | 38,672 before the clock tree | First placement, run B |
-| utilization at the floorplan | 44% | 44.07% | First placement, run B |
-| outline aspect ratio | 3:2 | core 2,945.84 x 1,963.84 um (1.500) | First placement, run B |
-| bench coverage | 90% lines and branches | 99.6% lines, 99.0% branches | signoff coverage in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | signoff mutants in CI |
-| clock insertion, skew at ss | 4.0 ns, 0.7 ns | 4.286 ns (over), 0.249 ns, placement parasitics | Clock tree on the floorplan with the Gram channels kept |
-| setup and hold after the clock tree | met | ss setup -0.220 ns, hold +0.290 ns; ff hold +0.053 ns (func, placement parasitics) | Clock tree on the floorplan with the Gram channels kept |
-| global route overflow | none | 787 after placement on the current floorplan; 15,955 on the first | Gram channels kept for routing |
-| equivalence, netlist to RTL, structure, crossings, gate simulation | pass | pass on the stitched database | Logic checks on the stitched database |
-| scan shift through every chain | pass | 8 chains passed | Logic checks on the stitched database |
-| setup and hold, every mode, ss and ff | met | not yet run | |
-| static IR drop | 3% a rail | not yet run | |
-| manufacturability rules on the routed block | clean | padding clean after placement; wires not yet routed | CI rule report, placement mode |
+| placed cells (sign-off count, no fill or taps) | about 36,000, at most 72,000 | 36,873 synthesized, 48,339 placed | Routed design, run B |
+| utilization at the floorplan | 44% | 44.04% (cells at scan area, taps, macros) | RTL freeze and outline |
+| outline | 3:2 | core 2,941.24 x 1,961.12 um, die 2,963.32 x 1,982.88 um | RTL freeze and outline |
+| bench coverage | 90% lines and branches | 99.6% lines, 99.1% branches | sign-off coverage, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors listed in the verification manual) | sign-off mutants, in CI |
+| clock insertion, skew at ss | 4.0 ns, 0.7 ns | 3.947 ns, 0.271 ns on the placement estimate; 4.475 ns and 1.141 ns (over both) on the routed layout | Clock tree within its insertion limit; Routed design, run B |
+| global route overflow | none | 0 after placement with the blockage; 864 after the clock tree | Placement blockage over the Gram columns; Routed design |
+| detailed routing | no violation | 52,179 after the one pass run | Routed design, run B |
+| rule deck, LVS | clean | 8,895 deck markers; LVS 82 opens and 1,601 shorts | Routed design, run B |
+| equivalence, netlist to RTL, gate simulation | pass | pass (rtl: 362 of 19,950 points on random cycles) | Routed design, run B |
+| scan shift through every chain | pass | 8 chains passed | Routed design, run B |
+| static IR drop | 3% a rail | not judged: 120 supply pins of probe cells cut off the grid; power 131.8 mW | Routed design, run B |
+| manufacturability rules on the routed block | clean | reserved tracks, padding, met5 and macro lanes clean; 2,652 trunk shapes on met2 | Routed design, run B |
 
 Run records are in `runs/`, with a table of every run in `runs/README.rst`.
 
@@ -73,7 +77,10 @@ spoiled input where the check is the project's own.
 | `make ci` | the CI checks |
 
 `build/` holds every generated file and can be removed at any time. Stages
-are redone when the content of their inputs changes.
+are redone when the content of their inputs changes. From an empty `build/`,
+`make signoff` takes about two hours on 8 threads: about 70 minutes of flow
+and 46 minutes of sign-off, most of it the rule deck. It runs every check
+whatever the ones before gave, and fails at the end if any failed.
 
 ## Tools
 
