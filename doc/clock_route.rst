@@ -188,7 +188,7 @@ SRAMs. Setup and hold repair after the tree left ss setup at -0.218 ns (flow
 constraints, test controls free), ss hold at +0.361 ns and ff hold at
 +0.054 ns.
 
-Global routing after the tree leaves 864 overflows, 815 of them on met4, and
+Global routing after the tree leaves 864 overflows, 805 of them on met4, and
 the detailed router is stopped after one pass with about 52,000 violations.
 The detours that the overflow forces on the Gram buses give signed-off setup
 misses of tens of nanoseconds and slew and capacitance misses, and no timing

@@ -123,7 +123,7 @@ After the clock tree, global routing overflowed by 1,290 along the west edge
 of the Gram columns, where the buses turn north and south into the channels
 past the row ends. The rows therefore end 30 um short of the west halo, a
 strip kept for that turn. With the strip, global routing after the tree
-overflowed by 871, 815 of them on met4 (run record "Routed design").
+overflowed by 871, 815 of them on met4 (run record "Routed design and the first whole sign-off", run A).
 
 Each macro's top edge lies 0.46 to 0.96 um above a multiple of 6.9 um, the
 global routing cell, so that the pins along the top edge share a routing
