@@ -34,16 +34,19 @@ proc open_corners {name {tree_built 1}} {
 
 # Repair after the tree also covers scan shift and capture, where the ring registers run on clk
 # and the configuration and status crossings become same-clock paths, so the test controls are
-# left free. Sign-off holds them by case analysis in each mode.
-# In shift and capture the tester drives ring_din and ring_rst_n against clk, and the ring
+# left free. Sign-off holds them by case analysis in each mode. The ring controls are freed too:
+# held at 0, ring_en closes the ring registers' input mux, and run C's hold repair never saw
+# ring_din, which missed hold by 0.914 ns at ss in shift and capture.
+# In shift and capture the tester drives the ring's inputs and ring_rst_n against clk, and the ring
 # registers see clk late through the ring clock mux, so those ports also get capture mode's hold
 # budget on clk for hold repair. Their setup stays on ring_clk's budgets, which the tester's
-# 50 ns period covers.
+# 50 ns period covers. rst_n gets the same hold budget: test mode bypasses the reset
+# synchronizer, and its flops then check removal from rst_n against their late clock (run C:
+# -0.538 ns at ss in shift and capture, with no repair in the flow).
 proc free_test_controls {} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay [get_ports {ring_din[*] ring_rst_n}]
-    set_false_path -setup -from [get_ports {ring_din[*]}] -to [get_clocks clk]
-    set_false_path -from [get_ports {ring_en ring_upd}] -to [get_clocks clk]
+    unset_case_analysis [get_ports {test_mode scan_en ring_en ring_upd}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay [get_ports {ring_din[*] ring_en ring_upd ring_rst_n rst_n}]
+    set_false_path -setup -from [get_ports {ring_din[*] ring_en ring_upd}] -to [get_clocks clk]
     set_false_path -from [get_clocks clk] -to [get_ports {ring_dout[*]}]
 }
 

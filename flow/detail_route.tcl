@@ -23,6 +23,15 @@ legalize 11_repair
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_corners 11_before_route
+
+# antennas on this session's routes
+# The global route above is not the one that the routing stage placed its diodes for: in run C
+# 280 nets broke the antenna rule after detailed routing. Diodes are added once more for the
+# routes that the detailed router follows. No resizer command follows in this session.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+global_route -start_incremental -allow_congestion
+legalize 11_antennas
+global_route -end_incremental -allow_congestion
 check_antennas -report_file $build_dir/reports/11_antennas_before.rpt
 
 # One call, bounded at 30 iterations. The router logs its violations after every iteration;

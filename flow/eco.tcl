@@ -101,7 +101,20 @@ utl::info FLW 96 "ECO route: [drt::detailed_route_num_drvs] violations left"
 # and the touched nets routed again, up to three times.
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas -report_file $build_dir/reports/12_eco_antennas.rpt] == 0} break
+    # The new diodes are placed without the padding: they alone are legalized, around the
+    # cells that were there before, which are locked.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    legalize 12_eco_antennas_$round
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1
     utl::info FLW 97 "ECO antenna round $round: [drt::detailed_route_num_drvs] violations left"
 }

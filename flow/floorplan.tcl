@@ -116,6 +116,17 @@ proc settle_y {nominal height low high {top_offset {}}} {
     return [lindex $best 1]
 }
 
+# whether the span y0..y1 (um) overlaps any of the bands {{low high} ...}
+proc in_bands {y0 y1 bands} {
+    foreach band $bands {
+        lassign $band low high
+        if {$y1 > $low + 1e-6 && $y0 < $high - 1e-6} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc put_macro {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
@@ -179,6 +190,7 @@ proc floorplan_at {core_width core_height} {
     }
     set floor [expr {$y0 + 2 * $macro_halo}]
     set row 0
+    set bank_bands {}
     foreach bank [gram_banks] {
         set nominal [expr {$y0 + $edge + $row * ($gram_height + $gap)}]
         set ceiling [expr {$y1 - 2 * $macro_halo - (4 - $row) * $gram_height - (3 - $row) * $gram_row_gap_min}]
@@ -187,15 +199,21 @@ proc floorplan_at {core_width core_height} {
             put_macro $inst $x $y $orient
             lappend macro_placements [list [$inst getName] $orient]
         }
+        lappend bank_bands [list [expr {$y - $macro_halo}] [expr {$y + $gram_height + $macro_halo}]]
         set floor [expr {$y + $gram_height + $gram_row_gap_min}]
         incr row
     }
 
     # The row channels between Gram banks are the only way for the banks' buses to reach the
-    # crossbar, so they are kept for routing, and the crossbar stands west of the banks. Rows end
-    # a strip short of the west halo of the Gram columns, where the buses turn north and south
-    # into the channels. With the rows up to the halo, the repair buffers of those buses lined the
-    # row ends and global routing overflowed along the column edge.
+    # crossbar, so they carry no logic, and the crossbar stands west of the banks. Beside the
+    # banks, rows end a strip short of the west halo of the Gram columns, where the buses turn
+    # north and south into the channels.
+    # The channels themselves, and the bands south and north of the columns, keep their rows
+    # from the west rows to the east strip, under a soft blockage: the global placer leaves them
+    # to the buses, and the repair buffers of the buses, the clock tree and hold repair may stand
+    # in them beside the macro pins. Without rows there (run C), those buffers were legalized
+    # into wedges at the row ends at the channel mouths, where the router left 3,565 of its
+    # 4,103 violations, and the macros' read pins drove up to 340 fF of channel wire.
     # The east strip keeps its rows for the Gram read port, whose inputs are the banks' read data
     # and the gram_* ports on the east edge. Placed west of the columns, as in run B, each read
     # bit crossed the column region twice.
@@ -204,9 +222,14 @@ proc floorplan_at {core_width core_height} {
     set keep_x [expr {round([snap_down [expr {$west_x - $macro_halo - $gram_route_strip}] $site_width] * $units)}]
     set east_from [expr {round(ceil(($east_x + $gram_width + $macro_halo - $x0) / $site_width - 1e-9) * $site_width * $units \
         + $x0 * $units)}]
+    set channel_rows 0
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box xMax] <= $keep_x} continue
+        if {![in_bands [microns [$box yMin]] [microns [$box yMax]] $bank_bands]} {
+            incr channel_rows
+            continue
+        }
         set name [$row getName]
         set site [$row getSite]
         set origin [$row getOrigin]
@@ -224,8 +247,10 @@ proc floorplan_at {core_width core_height} {
     }
     utl::info FLW 18 [format "rows end at x %.2f um, west of the Gram banks, and start again at x %.2f um, east of them" \
         [expr {$keep_x / double($units)}] [expr {$east_from / double($units)}]]
+    utl::info FLW 19 "$channel_rows rows run through the Gram channels and the bands beside the columns"
     set ::gram_keep_x $keep_x
     set ::gram_east_x $east_from
+    set ::gram_bank_bands $bank_bands
 
     tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -243,11 +268,16 @@ proc utilization {} {
 
 # outline
 # Taps follow the rows that the macros leave, so the outline is sized again once they are in.
+# With core_outline set, the outline is the frozen one and only the utilization is reported.
 set tap_area 0.0
 for {set round 1} {$round <= 6} {incr round} {
-    set core_area [expr {($macro_area + $cell_area + $tap_area) / $target_utilization}]
-    set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-    set core_width [expr {round($core_height * $aspect_ratio / $track_x) * $track_x}]
+    if {[llength $core_outline]} {
+        lassign $core_outline core_width core_height
+    } else {
+        set core_area [expr {($macro_area + $cell_area + $tap_area) / $target_utilization}]
+        set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+        set core_width [expr {round($core_height * $aspect_ratio / $track_x) * $track_x}]
+    }
     remove_taps
     floorplan_at $core_width $core_height
     set tap_area 0.0
@@ -259,13 +289,30 @@ for {set round 1} {$round <= 6} {incr round} {
     set planned [expr {($macro_area + $cell_area + $tap_area) / ($core_width * $core_height)}]
     utl::info FLW 15 [format "round %d: core %.2f x %.2f um, taps %.0f um2, utilization %.4f" \
         $round $core_width $core_height $tap_area $planned]
-    if {abs($planned - $target_utilization) < $utilization_tolerance / 4} break
+    if {[llength $core_outline] || abs($planned - $target_utilization) < $utilization_tolerance / 4} break
 }
 
 # The global placer does not read the rows, so without a blockage it spreads cells over the Gram
-# columns and legalization piles them against the ends of the rows.
+# columns and legalization piles them against the ends of the rows. The banks' bands are blocked
+# outright; the channels and the bands beside the columns get a soft blockage, which the global
+# placer keeps out of and legalization does not.
 set core [$block getCoreArea]
-odb::dbBlockage_create $block $gram_keep_x [$core yMin] $gram_east_x [$core yMax]
+set units [$block getDbUnitsPerMicron]
+set edges [list [$core yMin]]
+foreach band $gram_bank_bands {
+    lassign $band low high
+    lappend edges [expr {round($low * $units)}] [expr {round($high * $units)}]
+}
+lappend edges [$core yMax]
+for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
+    set low [lindex $edges $index]
+    set high [lindex $edges [expr {$index + 1}]]
+    set kind [expr {$index % 2 ? "hard" : "soft"}]
+    set blockage [odb::dbBlockage_create $block $gram_keep_x $low $gram_east_x $high]
+    if {$kind eq "soft"} {
+        $blockage setSoft
+    }
+}
 
 # ports
 # Each edge takes its interfaces in table order, bits from 0 up, west and east from the south,

@@ -39,7 +39,9 @@ pdngen
 
 # met5 lanes over the macros
 # The modem's nets cross a macro on met5, north to south, so each met5 strap is cut back to the
-# supply rings at the macro's east and west edges and the rest of the macro is left open.
+# supply rings at the macro's east and west edges and the rest of the macro is left open. The
+# lane takes in the halos above and below the macro as well: a full strap there stopped a net
+# that leaves a reserved met4 group at the halo from entering the lane (design review R28).
 set block [ord::get_db_block]
 set met5 [[ord::get_db_tech] findLayer met5]
 set lanes {}
@@ -59,7 +61,9 @@ foreach inst [$block getInsts] {
         }
     }
     set box [$inst getBBox]
-    lappend lanes [list [expr {[$box xMin] + $ring_reach}] [$box yMin] [expr {[$box xMax] - $ring_reach}] [$box yMax]]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    lappend lanes [list [expr {[$box xMin] + $ring_reach}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] - $ring_reach}] [expr {[$box yMax] + $halo}]]
 }
 set cut_straps 0
 foreach net_name [list $supply_net $ground_net] {

@@ -10,6 +10,10 @@ set aspect_ratio 1.5
 set aspect_tolerance 0.01
 set core_margin_x 11.04
 set core_margin_y 10.88
+# The outline is frozen for the closure work at the core that the sizing rounds gave in run C
+# (die 2,963.32 x 1,982.88 um). Rows added in the Gram channels bring taps that would otherwise
+# grow it. An empty list sizes the core from the target utilization again.
+set core_outline {2941.24 1961.12}
 
 # macros
 set response_master sky130_sram_2kbyte_1rw1r_32x512_8
