@@ -209,11 +209,15 @@ on its edge, on its layer and in the order of the Burgee-SMG interface
 manual, and no other pin is; li1 to met4 are obstructed except beside the
 pins and over the reserved met4 groups, which are open along the core except
 across the SRAM halos; met5 is taken only by the supply straps, and the
-lanes over the macros are open. Any unreadable line or missing file fails.
+lanes over the macros are open, from the halo below each macro to the halo
+above it (design review R28). Any unreadable line or missing file fails.
 ``make check-abstract-spoiled`` makes two copies of the abstract, one with a
 met4 obstruction over a reserved group and one with a pin moved off its
 edge, and passes only if the check rejects each. On run C's abstract the
-check passed (223 pins, 100 reserved groups, 10 macros).
+check passed (223 pins, 100 reserved groups, 10 macros) while its lanes
+stopped at the macro edges. With the lanes taken into the halos, the same
+abstract fails with 17 markers, one for each full strap inside a halo, which
+is design review R28 as the check now reads it.
 
 Reports
 -------

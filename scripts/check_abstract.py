@@ -426,10 +426,11 @@ def check_reserved(pins, obstructions, rule, core, die, halos):
         fail("%s is open at %s, outside every reserved group" % (layer, text))
 
 
-def check_straps(pins, obstructions, straps, core, macros):
+def check_straps(pins, obstructions, straps, core, macros, halo):
+    # a lane runs between the macro's supply rings and takes in its halo above and below
     lanes = db.Region()
     for _, box, reach in macros:
-        lanes.insert(db.Box(box.left + reach, box.bottom, box.right - reach, box.top))
+        lanes.insert(db.Box(box.left + reach, box.bottom - halo, box.right - reach, box.top + halo))
     supply = {}
     for name in SUPPLIES:
         supply[name] = merged(box for (pin, layer), boxes in pins.items() if pin == name and layer == "met5" for box in boxes)
@@ -510,7 +511,7 @@ def main():
     check_pins(pins, pin_order, kinds, ports, edges, layers, die)
     check_cover(pins, obstructions, die)
     check_reserved(pins, obstructions, rule, core, die, halos)
-    check_straps(pins, obstructions, straps, core, macros)
+    check_straps(pins, obstructions, straps, core, macros, values["macro_halo"])
 
     for message in failures:
         print("FAIL %s" % message)
