@@ -40,6 +40,15 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
+# A resized cell keeps its place and its lock, so it is unlocked here and legalized around the
+# others. Left locked, 17 resized cells of run D's first ECO overlapped their neighbours.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && \
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 legalize 12_eco
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
