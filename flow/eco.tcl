@@ -1,10 +1,21 @@
 source flow/corners.tcl
-open_corners 11_routed
+
+# One ECO round reads ECO_IN and writes ECO_OUT, 11_routed to 12_eco by default. The make stages
+# run two rounds, the second on the routed result of the first.
+set eco_in 11_routed
+set eco_out 12_eco
+if {[info exists ::env(ECO_IN)]} {
+    set eco_in $::env(ECO_IN)
+}
+if {[info exists ::env(ECO_OUT)]} {
+    set eco_out $::env(ECO_OUT)
+}
+open_corners $eco_in
 apply_routing_rules
 apply_padding
 
 set block [ord::get_db_block]
-set spef $build_dir/12_eco_before.spef
+set spef $build_dir/${eco_out}_before.spef
 
 # Extraction runs in a session of its own, because it drops the router's patches from the
 # wires in memory, and the detailed router then reads the wires it left as non-orthogonal.
@@ -19,7 +30,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 set_propagated_clock [all_clocks]
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-report_corners 12_eco_before
+report_corners ${eco_out}_before
 
 proc snapshot {} {
     set cells [dict create]
@@ -38,8 +49,30 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -max_utilization 70
+# The setup margin covers what the new routes and the moves of resized cells take back: run D's
+# first round repaired to -0.021 ns on its estimate and routed to -0.377 ns.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
+
+# Hold repair can leave a few endpoints (RSZ-0064); each with 1 ns of setup slack or more gets a
+# delay cell of its own beside it.
+set left_hold 0
+foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.02 \
+            -group_path_count 50 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+        # a delay cell takes up to 1 ns of setup at ss
+        set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 1.0} continue
+        lassign [[$db_pin getInst] getLocation] x y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_[incr left_hold] -net_name eco_hold_${left_hold}_net
+    }
+}
+utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair"
 # A resized cell keeps its place and its lock, so it is unlocked here and legalized around the
 # others. Left locked, 17 resized cells of run D's first ECO overlapped their neighbours.
 foreach inst [$block getInsts] {
@@ -49,7 +82,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-legalize 12_eco
+legalize $eco_out
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set added 0
@@ -95,7 +128,7 @@ global_route -end_incremental -allow_congestion
 set summary [format "%d cells added, %d resized, %d moved, %d removed, %d nets routed again" \
     $added $resized $moved $removed [dict size $touched]]
 utl::info FLW 95 "ECO: $summary"
-set handle [open $build_dir/reports/12_eco_changes.rpt w]
+set handle [open $build_dir/reports/${eco_out}_changes.rpt w]
 puts $handle $summary
 close $handle
 
@@ -103,13 +136,13 @@ set end_iteration 30
 if {[info exists ::env(DR_END_ITER)]} {
     set end_iteration $::env(DR_END_ITER)
 }
-detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 utl::info FLW 96 "ECO route: [drt::detailed_route_num_drvs] violations left"
 
 # Rerouted long nets can break the antenna rule again, so diodes are added on the routed wires
 # and the touched nets routed again, up to three times.
 for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas -report_file $build_dir/reports/12_eco_antennas.rpt] == 0} break
+    if {[check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt] == 0} break
     # The new diodes are placed without the padding: they alone are legalized, around the
     # cells that were there before, which are locked.
     foreach inst [$block getInsts] {
@@ -118,14 +151,14 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    legalize 12_eco_antennas_$round
+    legalize ${eco_out}_antennas_$round
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED
         }
     }
-    detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/12_eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
     utl::info FLW 97 "ECO antenna round $round: [drt::detailed_route_num_drvs] violations left"
 }
-check_antennas -report_file $build_dir/reports/12_eco_antennas.rpt
-save_stage 12_eco
+check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt
+save_stage $eco_out

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-open_corners 12_eco
+open_corners 13_eco
 
 # The tree stage gave each trunk net the name of the inverter that drives it, which a Verilog
 # netlist cannot hold, so such a net takes a suffix.

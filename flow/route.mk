@@ -35,7 +35,7 @@ $(BUILD)/11_routed.odb: $(BUILD)/detail_route.sum
 		> $(BUILD)/reports/11_route_iterations.rpt
 
 # timing ECO on the routed wires
-eco: $(BUILD)/12_eco.odb
+eco: $(BUILD)/13_eco.odb
 
 $(BUILD)/eco.sum: FORCE flow/eco.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
@@ -44,10 +44,20 @@ $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/12_eco_extract.log
 	$(call openroad_stage,flow/eco.tcl,12_eco)
 
+# a second round on the routed result of the first
+$(BUILD)/eco2.sum: FORCE flow/eco.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
+	ECO_IN=12_eco ECO_OUT=13_eco ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/13_eco_extract.log
+	mkdir -p $(BUILD)/logs
+	ECO_IN=12_eco ECO_OUT=13_eco /usr/bin/time -f '13_eco: %e s elapsed, %M KB peak' $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(BUILD)/logs/13_eco.log
+
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
