@@ -15,21 +15,25 @@ apply_routing_rules
 apply_padding
 
 set block [ord::get_db_block]
-set spef $build_dir/${eco_out}_before.spef
 
 # Extraction runs in a session of its own, because it drops the router's patches from the
 # wires in memory, and the detailed router then reads the wires it left as non-orthogonal.
+# Each corner takes the kit's rules that sign-off takes for it, maximum at ss and minimum at ff:
+# with the flow's nominal rules at both, run D's final stage read -0.377 ns of setup at ss where
+# sign-off read -0.651 ns.
 if {[info exists ::env(ECO_EXTRACT)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-    write_spef $spef
+    foreach corner {ss ff} rules [corner_rules] {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules
+        write_spef $build_dir/${eco_out}_before_$corner.spef
+    }
     exit
 }
 
 # timing on the routed wires
 set_propagated_clock [all_clocks]
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_spef -corner ss $build_dir/${eco_out}_before_ss.spef
+read_spef -corner ff $build_dir/${eco_out}_before_ff.spef
 report_corners ${eco_out}_before
 
 proc snapshot {} {
@@ -54,11 +58,13 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 
-# Hold repair can leave a few endpoints (RSZ-0064); each with 1 ns of setup slack or more gets a
-# delay cell of its own beside it.
+# Hold repair can leave a few endpoints (RSZ-0064). Each that is within 0.1 ns of a hold miss and
+# has 1 ns of setup slack or more gets a delay cell of its own beside it, at most 50 a corner. The
+# margin covers the port budgets, which sign-off counts from each mode's own mean clock arrival:
+# scan_in[0] had +0.036 ns of hold at ss in the flow and -0.066 ns in sign-off (run D).
 set left_hold 0
 foreach corner {ss ff} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.02 \
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.1 \
             -group_path_count 50 -endpoint_path_count 1] {
         set pin [get_property $path_end endpoint]
         set db_pin [sta::sta_to_db_pin $pin]

@@ -23,10 +23,14 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgn
 
 # checks on the routed layout
 check_antennas -report_file $build_dir/reports/final_antennas.rpt
+# final.spef is the ss corner's, with the kit's maximum rules as sign-off extracts it, and
+# final_ff.spef the ff corner's, with the minimum rules.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build_dir/final.spef
+foreach corner {ss ff} rules [corner_rules] file {final.spef final_ff.spef} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $build_dir/$file
+}
 read_spef -corner ss $build_dir/final.spef
-read_spef -corner ff $build_dir/final.spef
+read_spef -corner ff $build_dir/final_ff.spef
 report_corners final

@@ -1,4 +1,6 @@
 STAGE_CORNERS := flow/corners.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 KLAYOUT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
 	$(PLATFORM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(PLATFORM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
@@ -37,7 +39,7 @@ $(BUILD)/11_routed.odb: $(BUILD)/detail_route.sum
 # timing ECO on the routed wires
 eco: $(BUILD)/13_eco.odb
 
-$(BUILD)/eco.sum: FORCE flow/eco.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
+$(BUILD)/eco.sum: FORCE flow/eco.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
@@ -45,7 +47,7 @@ $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
 	$(call openroad_stage,flow/eco.tcl,12_eco)
 
 # a second round on the routed result of the first
-$(BUILD)/eco2.sum: FORCE flow/eco.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
+$(BUILD)/eco2.sum: FORCE flow/eco.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
@@ -57,7 +59,7 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
