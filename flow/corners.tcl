@@ -78,15 +78,3 @@ proc report_corners {name} {
     tee -append -file $report -quiet {report_design_area}
     utl::info FLW 40 "$name: WNS/TNS (ns) [join $line {; }]"
 }
-
-# The kit's extraction rules for the ss and ff corners, as sign-off extracts them.
-proc corner_rules {} {
-    set folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    set rules [list $folder/rules.openrcx.sky130A.max.calibre $folder/rules.openrcx.sky130A.min.calibre]
-    foreach file $rules {
-        if {![file exists $file]} {
-            utl::error FLW 99 "extraction rules $file not found"
-        }
-    }
-    return $rules
-}

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/extract.tcl
 
 # One ECO round reads ECO_IN and writes ECO_OUT, 11_routed to 12_eco by default. The make stages
 # run two rounds, the second on the routed result of the first.

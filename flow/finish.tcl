@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/extract.tcl
 open_corners 13_eco
 
 # The tree stage gave each trunk net the name of the inverter that drives it, which a Verilog
