@@ -54,6 +54,30 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 5 -cap_margin 5
+
+# The resizer does not buffer a net that an SRAM output drives (RSZ-2008), and in run D 39 Gram
+# read pins drove up to 140 fF against their limit of 27.56 fF. Each SRAM output pin over its
+# capacitance limit gets a buffer beside it, which legalization puts in the channel's rows.
+set report $build_dir/reports/${eco_out}_macro_capacitance.rpt
+tee -file $report -quiet {report_check_types -max_capacitance -violators}
+set handle [open $report]
+set macro_pins {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+/u_macro/dout\d\[\d+\])\s+\S+\s+\S+\s+-} $line -> name]} {
+        lappend macro_pins $name
+    }
+}
+close $handle
+set macro_buffers 0
+foreach name [lsort -unique $macro_pins] {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location [list $x $y] \
+        -buffer_name eco_${eco_out}_macro_[incr macro_buffers] -net_name eco_${eco_out}_macro_${macro_buffers}_net
+}
+utl::info FLW 94 "$macro_buffers SRAM output pins over their capacitance limit given a buffer"
 # The setup margin covers what the new routes and the moves of resized cells take back: run D's
 # first round repaired to -0.021 ns on its estimate and routed to -0.377 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
@@ -76,7 +100,7 @@ foreach corner {ss ff} {
         lassign [[$db_pin getInst] getLocation] x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_hold_[incr left_hold] -net_name eco_hold_${left_hold}_net
+            -buffer_name eco_${eco_out}_hold_[incr left_hold] -net_name eco_${eco_out}_hold_${left_hold}_net
     }
 }
 utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair"
