@@ -12,6 +12,7 @@ if {[info exists ::env(ECO_OUT)]} {
     set eco_out $::env(ECO_OUT)
 }
 open_corners $eco_in
+rename_driver_nets
 apply_routing_rules
 apply_padding
 
@@ -87,21 +88,32 @@ repair_timing -hold -hold_margin 0.03 -max_utilization 70
 # has 1 ns of setup slack or more gets a delay cell of its own beside it, at most 50 a corner. The
 # margin covers the port budgets, which sign-off counts from each mode's own mean clock arrival:
 # scan_in[0] had +0.036 ns of hold at ss in the flow and -0.066 ns in sign-off (run D).
-set left_hold 0
+# The endpoints are all chosen before the first insertion, which leaves the timing paths that
+# were found behind (a crash in run E's first attempt).
+set hold_pins {}
 foreach corner {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0.1 \
             -group_path_count 50 -endpoint_path_count 1] {
-        set pin [get_property $path_end endpoint]
-        set db_pin [sta::sta_to_db_pin $pin]
-        if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
-        # a delay cell takes up to 1 ns of setup at ss
-        set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 1.0} continue
-        lassign [[$db_pin getInst] getLocation] x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_${eco_out}_hold_[incr left_hold] -net_name eco_${eco_out}_hold_${left_hold}_net
+        lappend hold_pins [get_full_name [get_property $path_end endpoint]]
     }
+}
+set chosen {}
+foreach name [lsort -unique $hold_pins] {
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    # a delay cell takes up to 1 ns of setup at ss
+    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < 1.0} continue
+    lassign [[$db_pin getInst] getLocation] x y
+    lappend chosen [list $name $x $y]
+}
+set left_hold 0
+foreach entry $chosen {
+    lassign $entry name x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list [get_pins $name]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_${eco_out}_hold_[incr left_hold] -net_name eco_${eco_out}_hold_${left_hold}_net
 }
 utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair"
 # A resized cell keeps its place and its lock, so it is unlocked here and legalized around the

@@ -11,3 +11,18 @@ proc corner_rules {} {
     }
     return $rules
 }
+
+# The tree stage gave each trunk net the name of the inverter that drives it, which a Verilog
+# netlist cannot hold and a SPEF reader takes for the inverter's pin, so such a net takes a
+# suffix. The ECO's first round does it before it extracts; later stages find none.
+proc rename_driver_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    utl::info FLW 80 "$renamed nets renamed apart from their drivers"
+}

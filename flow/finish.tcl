@@ -2,16 +2,7 @@ source flow/corners.tcl
 source flow/extract.tcl
 open_corners 13_eco
 
-# The tree stage gave each trunk net the name of the inverter that drives it, which a Verilog
-# netlist cannot hold, so such a net takes a suffix.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-utl::info FLW 80 "$renamed nets renamed apart from their drivers"
+rename_driver_nets
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
