@@ -194,6 +194,13 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    # On a routed database the new diodes come FIRM, which legalization passes over: in run D 95
+    # of them abutted a padded cell.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     legalize ${eco_out}_antennas_$round
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
