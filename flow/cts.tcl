@@ -464,6 +464,9 @@ foreach tap $taps {
             set iterm [lindex $sink 0]
             dict set register_tap [timing_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] $name
         }
+        # The Gram macros' clock pins get leaves too. Driven by the tap's inverter across a
+        # channel, they had the slowest slew of the tree, 0.32 ns at ss on run D's tree stage.
+        lappend tree_nets [[dict get $tap net] getName]
         continue
     }
     lappend tree_nets [[dict get $tap net] getName]
@@ -522,6 +525,12 @@ set delay_count 0
 set group_size 12
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
+# A leaf also spans at most leaf_span um (width plus height of its loads' box). Grouped by count
+# alone, a gated register bank spread over 500 um by its data took one leaf, whose net carried
+# 0.15 pF, and its pins had the tree's slowest slew: 0.40 ns at ss on the tree stage of run D,
+# and 320.9 ps at tt against 150 ps in run C's sign-off.
+set leaf_span 120.0
+
 # k-means on the load positions, started from loads spread along the longer side
 proc group_loads {loads count} {
     set xs [lmap load $loads {lindex $load 1}]
@@ -563,6 +572,14 @@ proc group_loads {loads count} {
     return $groups
 }
 
+# width plus height of the box around a group's loads, in um
+proc group_span {group} {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc drive_groups {net size} {
     global block leaf_master
     set loads {}
@@ -574,7 +591,16 @@ proc drive_groups {net size} {
     if {![llength $loads]} {
         return 0
     }
-    set groups [group_loads $loads [expr {int(ceil([llength $loads] / double($size)))}]]
+    set count [expr {int(ceil([llength $loads] / double($size)))}]
+    while 1 {
+        set groups [group_loads $loads $count]
+        set widest 0.0
+        foreach group $groups {
+            set widest [expr {max($widest, [group_span $group])}]
+        }
+        if {$widest <= $::leaf_span || $count >= [llength $loads]} break
+        incr count
+    }
     foreach group $groups {
         set name clk_leaf_[incr ::leaf_count]
         lassign [centroid $group] x y
@@ -794,9 +820,12 @@ proc balance_taps {measured} {
 }
 
 
-# Registers and SRAM pins that come early are delayed by buffers inserted after their leaf
-# driver, about step ns each, rounded down so that none passes the latest one. Clock gates on the
-# same net stay where they are.
+# Registers and SRAM pins that come early are delayed by buffers, about step ns each, rounded down
+# so that none passes the latest one. Where a leaf drives only registers and SRAM pins, the
+# buffers go ahead of the leaf buffer, which keeps driving its loads. Where clock gates share the
+# leaf's net, they stay where they are, and the buffers go after the leaf: the first of them
+# takes the registers over and is a clkbuf_16, since a clkbuf_8 there drove up to 0.15 pF at a
+# 0.40 ns slew on run D's tree stage.
 proc balance_leaves {delay_cell step} {
     global block
     set groups [dict create]
@@ -827,9 +856,26 @@ proc balance_leaves {delay_cell step} {
         }
         if {$driver eq {} || [string match clk_trunk_* [$driver getName]]} continue
         lassign [$driver getLocation] x y
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $registers($name) $iterm] < 0} {
+                incr others
+            }
+        }
+        set input [$driver findITerm A]
+        if {!$others && [string match clk_leaf_* [$driver getName]] && $input ne "NULL"} {
+            set moved [list $input]
+            set ahead [$input getNet]
+            for {set buffer 0} {$buffer < $count} {incr buffer} {
+                delay_net $ahead $delay_cell $x $y $moved
+                set moved [list [[$block findInst clk_delay_$::delay_count] findITerm A]]
+                incr inserted
+            }
+            continue
+        }
         set moved $registers($name)
         for {set buffer 0} {$buffer < $count} {incr buffer} {
-            delay_net $net $delay_cell $x $y $moved
+            delay_net $net [expr {$buffer ? $delay_cell : "sky130_fd_sc_hd__clkbuf_16"}] $x $y $moved
             set moved [list [[$block findInst clk_delay_$::delay_count] findITerm A]]
             incr inserted
         }
