@@ -7,11 +7,14 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func ring shift capture
 
+# The GDS, the netlist and the parasitics are committed compressed (gzip -n, so that the same file
+# compresses to the same bytes); the parasitics are written in full under VIEWS_BUILD first.
 VIEW_LEF := $(VIEWS_DIR)/burgee_smg.lef
-VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/burgee_smg_%.spef)
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_BUILD)/burgee_smg_%.spef)
+VIEW_SPEF_GZ := $(VIEW_CORNERS:%=$(VIEWS_DIR)/burgee_smg_%.spef.gz)
 VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/burgee_smg_%.lib)
 VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/burgee_smg_%.sdc)
-VIEW_FILES := $(VIEWS_DIR)/burgee_smg.gds $(VIEW_LEF) $(VIEWS_DIR)/burgee_smg.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_FILES := $(VIEWS_DIR)/burgee_smg.gds.gz $(VIEW_LEF) $(VIEWS_DIR)/burgee_smg.v.gz $(VIEW_SPEF_GZ) $(VIEW_LIBS) $(VIEW_SDCS)
 
 VIEW_COMMON := flow/views.tcl flow/settings.tcl $(PLATFORM_DIR)/rules.tcl $(VIEWS_DB)
 VIEW_RULES := $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
@@ -33,14 +36,25 @@ endef
 
 views: $(VIEW_FILES)
 
-# copies
-# GDS is binary and has no comment, so it is copied as it is.
-$(VIEWS_DIR)/burgee_smg.gds: $(BUILD)/final.gds
+define gzip_view
 	mkdir -p $(dir $@)
-	cp $< $@
+	gzip -n -9 -c $< > $@.partial
+	mv $@.partial $@
+endef
 
-$(VIEWS_DIR)/burgee_smg.v: $(BUILD)/final.v
+# copies
+# GDS is binary and has no comment, so it is compressed as it is.
+$(VIEWS_DIR)/burgee_smg.gds.gz: $(BUILD)/final.gds
+	$(gzip_view)
+
+$(VIEWS_BUILD)/burgee_smg.v: $(BUILD)/final.v
 	$(call copy_view,//)
+
+$(VIEWS_DIR)/burgee_smg.v.gz: $(VIEWS_BUILD)/burgee_smg.v
+	$(gzip_view)
+
+$(VIEW_SPEF_GZ): $(VIEWS_DIR)/burgee_smg_%.spef.gz: $(VIEWS_BUILD)/burgee_smg_%.spef
+	$(gzip_view)
 
 $(VIEW_SDCS): $(VIEWS_DIR)/burgee_smg_%.sdc: constraints/%.sdc
 	$(call copy_view,#)
@@ -59,15 +73,15 @@ VIEW_LIB_SUMS := $(VIEW_CORNERS:%=$(VIEWS_BUILD)/lib_%.sum)
 $(VIEW_SPEF_SUMS): $(VIEWS_BUILD)/spef_%.sum: FORCE flow/views_spef.tcl $(VIEW_RULES) $(VIEW_COMMON)
 	@$(call content_sum,$(filter-out FORCE,$^))
 
-$(VIEW_SPEFS): $(VIEWS_DIR)/burgee_smg_%.spef: $(VIEWS_BUILD)/spef_%.sum
+$(VIEW_SPEFS): $(VIEWS_BUILD)/burgee_smg_%.spef: $(VIEWS_BUILD)/spef_%.sum
 	$(call view_session,VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_OUT=$@,flow/views_spef.tcl,spef_$*)
 
-$(VIEW_LIB_SUMS): $(VIEWS_BUILD)/lib_%.sum: FORCE flow/views_liberty.tcl constraints/func.sdc $(VIEWS_DIR)/burgee_smg_%.spef \
+$(VIEW_LIB_SUMS): $(VIEWS_BUILD)/lib_%.sum: FORCE flow/views_liberty.tcl constraints/func.sdc $(VIEWS_BUILD)/burgee_smg_%.spef \
 		$(VIEW_KIT_LIBS) $(VIEW_SRAM_LIBS) $(VIEW_COMMON)
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(VIEW_LIBS): $(VIEWS_DIR)/burgee_smg_%.lib: $(VIEWS_BUILD)/lib_%.sum
-	$(call view_session,VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_DIR)/burgee_smg_$*.spef VIEWS_OUT=$@,\
+	$(call view_session,VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_BUILD)/burgee_smg_$*.spef VIEWS_OUT=$@,\
 		flow/views_liberty.tcl,lib_$*)
 
 # abstract checks
