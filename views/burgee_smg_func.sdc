@@ -62,11 +62,11 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_dout[*]}]
 # both resets assert asynchronously and release through two-stage synchronizers, so only the
 # path to the synchronizers and reset pins is bounded, and removal is left to the synchronizers
 set_max_delay 13.02 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports rst_n]
 if {![info exists ::flow_test_hold]} {
-    # the layout flow leaves this one out, so that its hold repair sees ring_rst_n removal into
-    # the ring registers, which test mode clocks from clk
-    set_false_path -hold -from [get_ports ring_rst_n]
+    # The layout flow leaves these out, so that its hold repair sees the removal that test mode
+    # times against clk: rst_n into the reset synchronizer, which test mode bypasses, and
+    # ring_rst_n into the ring registers, which test mode clocks from clk.
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 
 # clk and ring_clk are asynchronous and meet only at the toggle synchronizers and the
