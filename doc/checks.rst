@@ -222,10 +222,16 @@ is design review R28 as the check now reads it.
 Reports
 -------
 
-Two scripts report figures without judging them. ``scripts/cell_count.tcl``
+Three scripts report figures without judging them. ``scripts/cell_count.tcl``
 splits a database's cells by origin against the scan database (synthesis,
 clock tree, port, repair and hold buffers, diodes, lockup latches, spares and
 taps). ``scripts/bus_report.tcl`` gives the length, load and fanout of the
 Gram and response buses and the links between elements, the port slack of
 the Gram and response interfaces, and the clock's latest arrival at the Gram
 banks, from a database and an optional SPEF.
+``scripts/worst_paths.py`` reads a sign-off run's setup and hold reports and
+gives the three worst paths of each mode and corner: start, end, slack, the
+launch and capture clock latencies, the data path's delay, the part of it in
+buffers that the flow inserted, and its slowest stage. A missing report, or
+one in which no path can be read, stops it with an error; it was seen to stop
+on a report holding one line of text.

@@ -58,7 +58,11 @@ Leaves
 
 Each tap and each clock gate drives one level of ``clkbuf_16``, each buffer
 at the centre of a group of at most 12 loads found by k-means on the load
-positions. The clock gates are sized to ``sdlclkp_4``. A gate whose leaf
+positions. A group also spans at most 120 um (the width and height of its
+loads' box added): the count of groups rises until none is wider. Grouped by
+count alone, a gated register bank that its data spread over 500 um took one
+leaf, whose net carried 0.15 pF; its pins had the tree's slowest slew (run
+record "Closure runs D and E"). The clock gates are sized to ``sdlclkp_4``. A gate whose leaf
 buffers are more than three, or lie more than 200 um apart, drives them
 through one ``clkbuf_16`` beside it for each cluster of up to three. A single
 ``sdlclkp_4`` driving eight groups over 300 um took 1.0 ns and left its leaf
@@ -72,7 +76,10 @@ net below met3.
 
 SRAM clock pins are taken off the clock net before the leaves are built and
 joined to the nearest leaf buffer's net afterwards, at most 100 um away, or
-hang on the SRAM taps.
+hang on the SRAM taps. The Gram macros' clock pins hang on the SRAM taps, and
+each tap's net drives leaves beside the pins, which the rows in the channels
+make possible. Driven by the tap's inverter across the channel, those pins had
+a slew of 0.32 ns at ss on placement parasitics.
 
 Balance
 ~~~~~~~
@@ -82,10 +89,14 @@ tap whose latest register is earlier than that of the latest tap gets
 inverter pairs added to its branch, each worth about 0.18 ns with a short
 wire, in three rounds. The count is rounded down, because a pair too many
 raised the insertion delay by 0.15 ns over the three rounds. Registers and
-SRAM pins that are still early are then delayed by ``clkbuf_8`` cells
-inserted after their leaf buffer, about 0.25 ns each and rounded down, in two
-rounds. Clock gates on the same leaf net are not delayed, so that their
-registers do not slip further.
+SRAM pins that are still early are then delayed by ``clkbuf_8`` cells, about
+0.25 ns each and rounded down, in two rounds. Where a leaf drives only
+registers and SRAM pins, the delay cells go ahead of the leaf buffer, which
+keeps driving its loads. Where clock gates share the leaf's net, they are not
+delayed, so that their registers do not slip further: the delay cells go after
+the leaf buffer, and the first of them, which takes the registers over, is a
+``clkbuf_16``. A ``clkbuf_8`` in that place drove up to 0.15 pF at a slew of
+0.40 ns at ss (run D's tree stage).
 
 Ring clock
 ~~~~~~~~~~

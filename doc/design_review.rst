@@ -276,6 +276,84 @@ run of its own, recorded in run record "Closure run C".
        leaves a reserved met4 group at the halo cannot cross the macro on met5
        north to south.
      - serious
-     - None yet. The straps in the halos must be cut as well, or the macro
-       edges placed so that the halos fall between strap rows.
-     - open; found while writing the LEF abstract
+     - The met5 lanes take in the halos above and below each macro: the
+       power-grid stage cuts the straps over the macro and both halos, so the
+       nearest full strap lies outside the halo on each side.
+     - the abstract check, whose lanes now take in the halos: it fails run C's
+       abstract with 17 markers, one for each full strap in a halo, and
+       passes the abstract of the closure runs after it
+
+Findings from run C
+-------------------
+
+The rows below came from run C's record and from sign-off's reports on its
+final database. Each was answered in run D or run E of the run record
+"Closure runs D and E".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R29
+     - The row channels between the Gram banks had no rows, so the Gram
+       buses' repair buffers were legalized into wedges at the row ends at
+       the channel mouths. 3,565 of the router's 4,103 violations after
+       iteration 5 lay there, and the macros' read pins drove up to 340 fF of
+       channel wire against 27.56 fF.
+     - serious
+     - The channels, and the bands south and north of the columns, keep
+       their rows from the west rows to the east strip, under a soft
+       blockage that the global placer keeps out of and legalization uses.
+     - run D: placement repair moved cells by 22 um on average (99 um in run
+       C), and the router reached no violation in ten iterations
+   * - R30
+     - R24's fix did not reach sign-off: the flow held ``ring_en`` at 0,
+       which closes the ring registers' input multiplexer, so its hold repair
+       saw no path from ``ring_din`` (-0.914 ns at ss in shift and capture in
+       run C). ``rst_n`` had no hold budget in the flow at all, and missed
+       removal into the reset synchronizer by 0.538 ns.
+     - serious
+     - The flow frees ``ring_en`` and ``ring_upd`` with the test controls,
+       and gives ``rst_n``, ``ring_en`` and ``ring_upd`` the capture mode's
+       hold budget on ``clk`` with ``ring_din`` and ``ring_rst_n``; ``rst_n``'s
+       hold false path is left out of the flow's reading of the constraints.
+     - sign-off hold and removal in ``shift`` and ``capture``: met in every
+       mode at ss, tt and ff in run E
+   * - R31
+     - The clock's slowest pins were registers on leaves that the leaf
+       balance had put behind a ``clkbuf_8`` driving a register bank spread
+       over 500 um (0.40 ns at ss on placement parasitics; 320.9 ps at tt
+       against 150 ps in run C's sign-off), and the Gram macros' clock pins,
+       driven by their tap's inverter across the channel (0.32 ns).
+     - serious
+     - A leaf spans at most 120 um; leaf-balance delays go ahead of a leaf
+       that drives only registers and SRAM pins, and after it as a
+       ``clkbuf_16`` otherwise; the Gram clock pins get leaves.
+     - run E's tree stage (0.141 ns worst at ss over 6,475 clock pins), and
+       sign-off's clock slew check, which run E passes (run C: 320.9 ps at tt
+       on 105 pins; run D: 265.75 ps on 68)
+   * - R32
+     - The channel rows bring taps, and the floorplan's sizing rounds then
+       grew the outline past the frozen one (die 2,967.92 x 1,985.60 um in the
+       first trial of run D).
+     - moderate
+     - The outline is a setting, at the frozen core of 2,941.24 x 1,961.12
+       um; the sizing rounds run only when it is empty.
+     - the floorplan report of run D and the sign-off goals on the die area
+   * - R33
+     - The ECO stage locked every cell and left the cells that it resized
+       locked, so legalization passed over them: 17 overlapped their
+       neighbours in run D's first ECO and the final stage stopped.
+     - serious
+     - Resized cells are unlocked before legalization. The ECO also
+       extracts with sign-off's rules for each corner, buffers SRAM output
+       pins over their capacitance limit, gives hold endpoints that repair
+       leaves a delay cell, legalizes its new diodes, and runs twice.
+     - run D's second ECO and the final stage's placement check; run E's two
+       rounds (setup -0.706 ns before, -0.272 ns at sign-off)
+

@@ -40,7 +40,11 @@ inserts, so the script sizes the core again once the taps are in.
 Since the rows end at the Gram columns (see `Macros`_), fewer taps are
 inserted and the same sizing gives a core of 2,941.24 x 1,961.12 um at 44.04%
 (run record "Gram channels kept for routing"); the table gives the run before
-that change.
+that change. That outline was frozen with the RTL. The rows that the channels
+later got bring taps of their own, which the sizing rounds would turn into a
+larger outline (die 2,967.92 x 1,985.60 um in the first trial of run D), so
+the core is now a setting (``core_outline``) at 2,941.24 x 1,961.12 um, and
+the sizing rounds run only when it is empty.
 
 The core height is rounded to whole rows (2.72 um) and the width to whole met4
 pitches (0.92 um), so the aspect ratio is 1.5000 to four places. The
@@ -100,8 +104,12 @@ um. The 153.84 um left
 over is shared between the five channels, so the channels between rows are
 71.70 to 78.50 um and those at the core edges 75.48 and 76.46 um.
 
-The channels carry no cells: the rows end 30 um west of the west halo of the
-Gram columns and start again east of the east column's halo. The crossbar's
+The channels carry no logic. Beside the banks, the rows end 30 um west of the
+west halo of the Gram columns and start again east of the east column's halo.
+The channels themselves, and the bands south of the bottom bank row and north
+of the top one, keep their rows across the whole column region, from the west
+rows to the east strip, under a soft placement blockage (see below). The
+crossbar's
 read-modify-write pipelines stand west of the banks. The Gram read port's
 multiplexer and output registers are placed in the east strip, between the
 banks' read data and the ``gram_*`` pins; west of the columns, as in run B of
@@ -119,9 +127,16 @@ Gram columns from the end of the rows to the start of the east strip. Without it
 spread cells over the columns, and legalization piled them in a wall against
 the ends of the rows, where the overflow of 787 lay. With the blockage, global
 routing of the placed design had no overflow (run record "Placement blockage
-over the Gram columns"). Buffers that repair places on long nets to the banks
-still legalize against the row ends, in two small wedges by the top and
-bottom bank rows.
+over the Gram columns"). Over the banks' own bands the blockage is a hard one;
+over the channels and the bands beside the columns it is soft, so that the
+global placer keeps logic out of them while legalization may use their rows.
+Until run C the channels had no rows, and the buffers that repair put on the
+Gram buses were legalized into wedges against the row ends at the channel
+mouths: 3,565 of the router's 4,103 violations after its fifth iteration lay
+there in run C, and the macros' read pins drove up to 340 fF of channel wire.
+With rows in the channels, placement repair moved cells by 22 um on average
+(99 um in run C) and the router reached no violation in ten iterations
+(run record "Closure runs D and E", run D).
 
 After the clock tree, global routing overflowed by 1,290 along the west edge
 of the Gram columns, where the buses turn north and south into the channels
@@ -215,8 +230,13 @@ and routing manual. With the Gram read port in the east strip, registers
 stand along the whole east edge, and the northern east-strip tap is 4.6 mm of
 trunk from the port. In run C of run record "Closure run C" the balanced
 tree has 4.372 ns of insertion delay and 0.263 ns of skew at ss on placement
-parasitics, so the 4.0 ns limit is not met before routing. Trunk nets route
-on met3 and met4 only. The SRAM clock pins hang on the register tree.
+parasitics, so the 4.0 ns limit is not met before routing. With the leaves
+of run E (run record "Closure runs D and E") the tree has 4.298 ns and
+0.256 ns on placement parasitics, and 4.372 ns and 0.708 ns on the final
+layout's extraction with the kit's maximum rules; the limit is still missed,
+by the east strip's northern tap and the gated registers behind it. Trunk
+nets route on met3 and met4 only. The SRAM clock pins hang on the register
+tree.
 
 Manufacturability rules
 -----------------------
@@ -362,13 +382,13 @@ the west edge of a copy and expects the check to fail.
 Known risks
 -----------
 
-The plan named five risks. Each is answered below with a figure from run C
-of run record "Closure run C", on the final database of that run (commit
-fd5b328, routed with 3,639 router violations left and no ECO), with the
-parasitics that the final stage extracts, at ss in ``func``. Lengths are the
-routed wire length of each net; 34 nets whose wires gave no routed length are
-counted at the half perimeter of their pins. The figures come from
-``scripts/bus_report.tcl``.
+The plan named five risks. Each is answered below with a figure from run E
+of run record "Closure runs D and E", on the final database of that run, with
+the parasitics that the final stage extracts with the kit's maximum rules, at
+ss in ``func``. Lengths are the routed wire length of each net; 39 nets whose
+wires gave no routed length are counted at the half perimeter of their pins.
+The figures come from ``scripts/bus_report.tcl``; run C's are given for
+comparison, on the nominal rules.
 
 .. list-table:: Risks and their figures
    :header-rows: 1
@@ -380,18 +400,19 @@ counted at the half perimeter of their pins. The figures come from
    * - response broadcast to every element
      - The responses reach the chain through the sequencer, and each element
        passes them to the next, so no net fans out from a macro to every
-       element. The 362 direct links between elements are 228.5 um long on
-       average and 1,036.3 um at most, with at most 137.1 fF and 10 loads.
-       The response memories' read data nets are at most 126.0 um, and the
-       worst path through them has 2.021 ns of slack.
+       element. The 367 direct links between elements are 228.1 um long on
+       average and 1,035.2 um at most, with at most 151.5 fF and 10 loads.
+       The response memories' read data nets are at most 84.9 um, and the
+       worst path through them has 1.674 ns of slack.
      - met
    * - result buses into the eight Gram macros through the crossbar
      - Global routing after the tree and after every repair had no overflow
-       on any layer; met4 carried 9.4% of its capacity with the reserved
-       groups kept free. The 256 write-data nets are 498.4 um long on
-       average and 1,216.7 um at most, with up to 331.8 fF, and the worst
-       path through them misses setup by 1.130 ns.
-     - missed, by the repair buffers stacked at the channel mouths
+       on any layer; met4 carried 8.66% of its capacity with the reserved
+       groups kept free. The 256 write-data nets are 313.6 um long on
+       average and 565.2 um at most (498.4 and 1,216.7 um in run C), with up
+       to 134.5 fF, and the worst path through them misses setup by
+       0.271 ns (1.130 ns in run C).
+     - missed, on the crossbar's paths into the write data
    * - two-cycle read-modify-write with forwarding
      - The bench run ``+test=collide`` makes sums of one entry meet one and
        two cycles apart on every bank, and passes on the RTL and the
@@ -401,16 +422,17 @@ counted at the half perimeter of their pins. The figures come from
    * - Gram read within five cycles
      - The testbench expects ``gram_ack`` exactly four cycles after each
        accepted request and fails on any other cycle; every run passes. The
-       read data nets are 359.6 um long on average, with up to 330.1 fF, and
-       the worst path through them, from the macro's falling clock edge,
-       misses setup by 0.671 ns. The ``gram_*`` outputs have 2.666 ns of
-       slack or more, and the inputs 1.919 ns.
-     - latency met; the macro-to-register path missed
+       read data nets are 49.2 um long on average and 122.7 um at most, with
+       up to 29.2 fF (359.6 um and 330.1 fF in run C), and the worst path
+       through them, from the macro's falling clock edge, has 1.660 ns of
+       slack (-0.671 ns in run C). The ``gram_*`` outputs have 2.635 ns of
+       slack or more, and the inputs 2.073 ns.
+     - met
    * - clock reach from the southwest corner to the far banks
      - The latest clock arrival at a Gram register or macro clock pin is
-       3.947 ns at ss, against 4.0 ns. The whole tree's insertion delay is
-       over the limit (see `Clock plan`_).
-     - met at the far banks
+       3.875 ns at ss, against 4.0 ns. The whole tree's insertion delay,
+       4.372 ns, is over the limit (see `Clock plan`_).
+     - met at the far banks; the tree's insertion missed
 
 Results
 -------

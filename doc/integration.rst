@@ -12,11 +12,13 @@ Views
 ``make views`` writes the views to ``views/`` from the final database
 (``build/flow/final.odb``) and the files of the final stage. Each text view
 begins with a line that names its source and the script that wrote it. The
-committed ``views/`` holds the LEF abstract, the Liberty views and the SDCs,
-built from the final database of run C in run record "Closure run C", which
-is not signed off. The GDS, the netlist and the SPEF of that database (120,
-9 and 68 MB) are built by ``make views`` and are not committed until the
-layout is signed off.
+GDS, the netlist and the three SPEFs are committed compressed with
+``gzip -n``, which gives the same bytes for the same file. The committed
+views come from the final database of run E in run record "Closure runs D
+and E". ``make signoff`` builds every view again into ``build/views``, and the
+sign-off command compares each committed view but the GDS with the one just
+built; the GDS carries the time at which it was streamed, so two builds of it
+never match byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ layout is signed off.
      - file
      - made by
    * - GDS
-     - ``burgee_smg.gds``
-     - copy of ``build/flow/final.gds``, streamed by KLayout from the final
+     - ``burgee_smg.gds.gz``
+     - ``build/flow/final.gds``, compressed, streamed by KLayout from the final
        DEF with the cell GDS of the kit and the GDS of both SRAMs merged in
    * - LEF abstract
      - ``burgee_smg.lef``
@@ -42,19 +44,19 @@ layout is signed off.
      - ``burgee_smg_ff_n40C_1v95.lib``
      - ``flow/views_liberty.tcl``, with the SPEF of the same corner
    * - netlist
-     - ``burgee_smg.v``
-     - copy of ``build/flow/final.v``, without fill and tap cells
+     - ``burgee_smg.v.gz``
+     - ``build/flow/final.v``, without fill and tap cells, compressed
    * - SPEF, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.spef``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+     - ``burgee_smg_ss_100C_1v60.spef.gz``
+     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
        ``rules.openrcx.sky130A.max.calibre``
    * - SPEF, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.spef``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+     - ``burgee_smg_tt_025C_1v80.spef.gz``
+     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
        ``rules.openrcx.sky130A.nom.calibre``
    * - SPEF, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.spef``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+     - ``burgee_smg_ff_n40C_1v95.spef.gz``
+     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
        ``rules.openrcx.sky130A.min.calibre``
    * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
      - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
@@ -371,9 +373,10 @@ from the final sign-off run.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In run C, the block draws 135.41 mW in the sign-off workload at ss. With
-that activity and ideal supplies on the 72 strap pins of each net, the worst
-static drop is 0.67 mV (0.04%), well within
+In run E of run record "Closure runs D and E", the block draws 136.0 mW in
+the sign-off workload. With that activity and ideal supplies on the 72 strap
+pins of each net, the worst static drop is 0.737 mV (0.04%) on VSS, well
+within
 the block's share of the 3% limit. The macros' power is only what their
 Liberty views state, so the figure is an estimate.
 
@@ -446,62 +449,62 @@ if a met4 shape of the block lies in a corridor.
      - R0
      - (250.70, 535.16) to (933.80, 951.70)
      - 257.20 to 927.30
-     - 526.88
+     - 513.28
      - 962.08
    * - ``resp[1].u_resp/u_macro``
      - MX
      - (250.70, 1032.92) to (933.80, 1449.46)
      - 257.20 to 927.30
-     - 1030.08
-     - 1451.68
+     - 1016.48
+     - 1465.28
    * - ``gram_sram[0].u_gram/u_macro``
      - R0
      - (1852.42, 86.36) to (2332.20, 483.86)
      - 1858.92 to 2325.70
-     - 78.08
-     - 486.08
+     - 64.48
+     - 499.68
    * - ``gram_sram[1].u_gram/u_macro``
      - R0
      - (2352.44, 86.36) to (2832.22, 483.86)
      - 2358.94 to 2825.72
-     - 78.08
-     - 486.08
+     - 64.48
+     - 499.68
    * - ``gram_sram[2].u_gram/u_macro``
      - R0
      - (1852.42, 562.36) to (2332.20, 959.86)
      - 1858.92 to 2325.70
-     - 554.08
-     - 962.08
+     - 540.48
+     - 975.68
    * - ``gram_sram[3].u_gram/u_macro``
      - R0
      - (2352.44, 562.36) to (2832.22, 959.86)
      - 2358.94 to 2825.72
-     - 554.08
-     - 962.08
+     - 540.48
+     - 975.68
    * - ``gram_sram[4].u_gram/u_macro``
      - R0
      - (1852.42, 1031.56) to (2332.20, 1429.06)
      - 1858.92 to 2325.70
      - 1016.48
-     - 1438.08
+     - 1451.68
    * - ``gram_sram[5].u_gram/u_macro``
      - R0
      - (2352.44, 1031.56) to (2832.22, 1429.06)
      - 2358.94 to 2825.72
      - 1016.48
-     - 1438.08
+     - 1451.68
    * - ``gram_sram[6].u_gram/u_macro``
      - R0
      - (1852.42, 1500.76) to (2332.20, 1898.26)
      - 1858.92 to 2325.70
-     - 1492.48
-     - 1900.48
+     - 1478.88
+     - 1914.08
    * - ``gram_sram[7].u_gram/u_macro``
      - R0
      - (2352.44, 1500.76) to (2832.22, 1898.26)
      - 2358.94 to 2825.72
-     - 1492.48
-     - 1900.48
+     - 1478.88
+     - 1914.08
 
 The strap columns give the lower edge of the nearest strap that runs past the
 macro uncut. Each strap is 1.60 um wide.
@@ -510,18 +513,15 @@ A modem net can run north to south on any reserved group for the full core
 height in the 41 groups outside the macro columns. In the other 59 it can use
 the group between the core edge and a halo and in the channels between the
 macros. Over an SRAM it has no met4, since the macro blocks met1 to met4, and
-the met5 lane over the macro is free of straps. The lane cannot be reached
-from the north or south, though. The straps are cut back over each macro's own
-height only, and a full strap row runs inside or against the halo on at least
-one side of each macro: on both sides for eight of the ten, on the north side
-only for ``gram_sram[4]`` and ``gram_sram[5]`` (the full strap below them lies
-3.48 um below the halo) and on the south side only for ``resp[0]`` (the full
-strap above it lies 0.38 um above the halo). A net that leaves a reserved
-group at a halo must therefore cross a full strap to enter or leave the lane.
-No modem net can cross an SRAM on met5 from north to south with the present
-power grid. This is a known limitation. Until the grid changes, a net that
-must cross the block from north to south takes one of the 41 full-height
-groups.
+the met5 lane over the macro is free of straps. The lane takes in the halos
+above and below the macro: the straps are cut back over the macro and over
+both halos, so the nearest full strap lies outside the halo on each side, as
+the table gives. A net that leaves a reserved group at a halo can therefore
+rise to met5 inside the halo, cross the macro in the lane and drop back to
+the group in the halo on the far side. In run C the straps were cut over the
+macro's own height only, and a full strap inside a halo closed every lane
+(design review R28). The table's figures come from the power-grid stage of
+run D.
 
 Clocks
 ------
@@ -532,12 +532,14 @@ block's insertion delay must be balanced with the data detector next to it.
 The limit is 4.0 ns of insertion delay and 0.7 ns of skew at ss. The Liberty
 views carry the measured latency in their arcs.
 
-In run C of run record "Closure run C", the project's clock check on the
-extracted layout gives an insertion delay of 4.621 ns at ss (the latest
-register clock pin), with the earliest pin at 3.625 ns, so the block misses
-its limit and the detector must allow for the full figure until it is
-closed. The tt and ff figures were not measured in that run; the Liberty
-views carry the latency of each corner in their arcs.
+In run E of run record "Closure runs D and E", the project's clock check on
+the final layout, extracted with the kit's maximum rules, gives an insertion
+delay of 4.372 ns at ss (the latest register clock pin), with the earliest
+pin at 3.664 ns, so the block misses its limit and the detector must allow
+for the full figure until it is closed (run C: 4.621 ns on nominal rules).
+The tt and ff figures were not measured by that check; the Liberty views
+carry the latency of each corner in their arcs. Sign-off's port-skew check
+passes at every corner, and its clock slew check at tt.
 
 ``ring_clk`` enters on the north edge at (1429.45, 1982.38). It is
 asynchronous to ``clk``, so it is not balanced with it, and reaches the 33

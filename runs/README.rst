@@ -136,3 +136,22 @@ blank where the run did not reach the stage that measures them.
      - 0
      - 3,639 router, 468 deck
      - not recorded (48,188 cells at global route)
+   * - Closure runs D and E, run D
+     - rows in the Gram channels, outline frozen, test-mode budgets, one
+       ECO round
+     - sign-off, full, not recorded
+     - -0.651 (signed off)
+     - -17.25 over 86 endpoints
+     - -0.066 (ss, func)
+     - 0
+     - 0 router, 0 deck
+     - 515,910
+   * - Closure runs D and E, run E
+     - clock leaves of 120 um, two ECO rounds on sign-off's extraction rules
+     - ``make signoff``, recorded
+     - -0.272 (signed off)
+     - -1.047 over 12 endpoints
+     - +0.040 (ff, func)
+     - 0
+     - 0 router, 0 deck
+     - 530,105 (47,340 cells)

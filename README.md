@@ -8,47 +8,50 @@ that the joint detector's Cholesky unit factors. It is one flat block,
 at 76.8 MHz at ss, 1.60 V, 100 C, with five systolic multiply-accumulate
 elements.
 
-![Placed layout (run C): response SRAMs in the west, the element chain in the centre, Gram banks in the east, the Gram read port in the east strip](doc/images/placed.png)
+![Final layout (run E): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_e.png)
 
-The block is not signed off, and release 1.0 has not been declared. The RTL
-is frozen (run record "RTL freeze and outline"). Run C (run record "Closure
-run C") rebuilt the layout with a spread placement, the Gram read port beside
-its pins, spare cells and timing repair at global route. Global routing after
-the clock tree has no overflow (864 in run B), setup at ss improved from
--23.927 to -1.502 ns, and the grid, IR-drop and port-skew checks pass. The
-detailed router does not converge: it stopped after nine iterations with
-3,639 violations, most of them at the three channel mouths on the west edge
-of the Gram columns, where the Gram buses' repair buffers are stacked against
-the row ends. The same cause gives the setup and capacitance misses. Open
-items are listed in `signoff/pending`.
+The block is not signed off. Release 1.0 is declared at the commit that
+carries this README, as an open release: `make signoff` ends with its
+listed misses, which `signoff/pending` names. The RTL is frozen (run record
+"RTL freeze and outline"), and so is the outline. Run E of run record
+"Closure runs D and E" is the final layout: rows in the Gram channels under a
+soft blockage, clock leaves of at most 120 um, and two ECO rounds on
+sign-off's extraction rules. Its router, rule deck, LVS, antenna, clock and
+hold checks pass for the first time. Still open: setup at ss, 0.272 ns short
+on 12 Gram write-data endpoints; 19 slew and 2 capacitance misses; and the
+clock tree's insertion delay and skew (4.372 and 0.708 ns against 4.0 and
+0.7 ns) and the clock-trunk layer rule in the project's own checks.
 
 ## Targets and results
 
-Figures name their run. Run C's come from commit fd5b328 (flow) and the
-sign-off command's checks run on its final database with `--only`, in two
-parts, without the ECO stage; run B's from commit 35afad1.
+Figures name their run. Run E's come from commit e6c59c3 (the flow of
+this commit; the views and `runs/signoff.csv` are from the same run) and
+`make signoff SIGNOFF_ARGS=--record` on its final database; run C's from
+commit fd5b328.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, func and ring | 13.02 ns, WNS >= 0 | -1.502 ns (82 endpoints), crossbar to the Gram write data | Closure run C |
-| hold, every mode, ss and ff | WNS >= 0 | func -0.006 ns at ss (scan_in[0]); shift and capture -0.914 ns (ring_din) and removal -0.538 ns (rst_n) at ss | Closure run C |
+| core clock at ss_100C_1v60, func and ring | 13.02 ns, WNS >= 0 | -0.272 ns on 12 endpoints (1.047 ns in all), crossbar to the Gram write data | Closure run E |
+| hold, every mode, ss, tt and ff | WNS >= 0 | met in every mode at every corner | Closure run E |
 | slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | sign-off bench |
 | elements | 5 to 7 | 5 | Trial synthesis and element count |
-| placed cells (no fill or taps) | about 36,000, at most 72,000 | 37,079 from synthesis and scan; 48,188 placed, with 405 spare cells and 3,385 diodes | Closure run C |
-| utilization at the floorplan | 44% | 44.09% (cells at scan area, taps, macros); 46.36% at the end | Closure run C |
+| placed cells (no fill or taps) | about 36,000, at most 72,000 | 37,079 from synthesis and scan; 47,340 placed, with 405 spare cells and 3,454 diodes | Closure run E |
+| utilization at the floorplan | 44% | 44.19% (cells at scan area, taps, macros); 46.51% at the end | Closure run E |
 | outline | 3:2, die area 5.870 to 5.876 mm2 | core 2,941.24 x 1,961.12 um, die 2,963.32 x 1,982.88 um | RTL freeze and outline |
 | bench coverage | 90% lines and branches | 99.6% lines, 99.1% branches | sign-off coverage, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (two survivors listed in the verification manual) | sign-off mutants, in CI |
-| clock insertion, skew at ss | 4.0 ns, 0.7 ns | 4.621 ns, 0.997 ns on the extracted layout (4.372 ns, 0.263 ns on placement parasitics) | Closure run C |
-| clock slew at tt, port skew | 150 ps, 0.5 ns | 320.9 ps on 105 pins; port skew passes | Closure run C |
-| global route overflow | none | 0 on every layer after the clock tree and every repair | Closure run C |
-| detailed routing | no violation | 3,639 after nine iterations; 3,366 sign-off markers, 1,376 shorts | Closure run C |
-| antennas | none | 280 nets | Closure run C |
-| LVS | clean | 40 shorts, no open | Closure run C |
-| rule deck | clean | 468 markers (250 m1.2), at the channel mouths and in the east strip | Closure run C |
-| equivalence, gate simulation, crossings, structure | pass | pass | Closure run C |
-| static IR drop | 3% a rail | 0.04% (0.67 mV) worst, every supply pin on the grid; power 135.41 mW, an estimate | Closure run C |
-| slew and capacitance | Liberty and SDC limits | 164 slew and 277 capacitance misses at ss; Gram read pins drive up to 339.7 fF against 27.56 fF | Closure run C |
+| clock insertion, skew at ss | 4.0 ns, 0.7 ns | 4.372 ns, 0.708 ns on the extracted layout (4.298 ns, 0.256 ns on placement parasitics) | Closure run E |
+| clock slew at tt, port skew | 150 ps, 0.5 ns | both pass | Closure run E |
+| global route overflow | none | 0 on every layer after the clock tree and every repair | Closure run E |
+| detailed routing | no violation | 0 after ten iterations and after each ECO round; sign-off's routing check passes | Closure run E |
+| antennas | none | none | Closure run E |
+| LVS | clean | clean (SRAMs as black boxes) | Closure run E |
+| rule deck | clean | 0 markers over 236 KLayout rules; the GDS holds every shape and cell of the database | Closure run E |
+| equivalence, gate simulation, crossings, structure | pass | pass | Closure run E |
+| static IR drop | 3% a rail | 0.04% (0.737 mV on VSS) worst, every supply pin on the grid; power 136.0 mW in the sign-off workload, an estimate | Closure run E |
+| slew and capacitance | Liberty and SDC limits | 19 slew misses at ss (1.889 ns on scan-enable pins); 2 Gram read pins at 29.19 and 28.73 fF against 27.56 fF | Closure run E |
+| manufacturability rules (project check) | reserved tracks, trunk layers, padding, met5 | reserved tracks, padding, met5 and macro lanes pass; 4,620 clock-trunk shapes below met3 fail | Closure run E |
+| scan shift on the final database (project check) | every chain | 8 chains passed | Closure run E |
 
 Run records are in `runs/`, with a table of every run in `runs/README.rst`.
 
@@ -86,13 +89,29 @@ spoiled input where the check is the project's own.
 | `make ci` | the CI checks |
 
 `build/` holds every generated file and can be removed at any time. Stages
-are redone when the content of their inputs changes. In run C the flow up to
-global routing took about 40 minutes on 8 threads, and the detailed router
-took 5 to 11 minutes an iteration; `DR_END_ITER` lowers its bound of 30
-iterations. The sign-off command took about 15 minutes without the rule deck,
-which takes about 40 more. `make signoff` runs every check whatever the ones
-before gave, and fails at the end if any failed; `SIGNOFF_ARGS=--record`
-writes the run's figures to `runs/signoff.csv`.
+are redone when the content of their inputs changes. In runs D and E, on 8
+threads and with the other run beside it, synthesis to the stitched scan
+chains took about 4 minutes, the clock tree about 2, global routing 7, the
+detailed router 23 (ten iterations), the two ECO rounds 17 and 7, and the
+final stage and GDS 2. `DR_END_ITER` lowers the router's bound of 30
+iterations. The sign-off command took about 26 minutes, most of
+it in the rule deck. `make signoff` runs every check whatever the ones before
+gave, and fails at the end if any failed; `SIGNOFF_ARGS=--record` writes the
+run's figures to `runs/signoff.csv`.
+
+## Release 1.0
+
+Release 1.0 is this repository at the commit that declares it in this README.
+It is an open release: `signoff/pending` lists every check that still fails,
+with its best figure and its cause, and `signoff run signoff/burgee_smg.toml
+--release` does not pass while any is open. What the block's users get:
+
+- `views/`: the GDS, netlist and SPEFs (compressed), the LEF abstract, Liberty
+  at ss, tt and ff, and the SDC of each mode, all from run E's final database
+  and compared by sign-off with views built afresh;
+- `doc/integration.rst` and `doc/scan.rst`: the integration and test notes;
+- `doc/implementation.rst`, section Known risks: the plan's five risks, each
+  with run E's figure.
 
 ## Tools
 
