@@ -286,7 +286,7 @@ Run E's sign-off
 ----------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on run E's final database at
-commit e6c59c3. It built every view afresh into ``build/views``, ran the
+commit cd1f118. It built every view afresh into ``build/views``, ran the
 sign-off command and then the project's own checks:
 
 ::

@@ -24,7 +24,7 @@ clock tree's insertion delay and skew (4.372 and 0.708 ns against 4.0 and
 
 ## Targets and results
 
-Figures name their run. Run E's come from commit e6c59c3 (the flow of
+Figures name their run. Run E's come from commit cd1f118 (the flow of
 this commit; the views and `runs/signoff.csv` are from the same run) and
 `make signoff SIGNOFF_ARGS=--record` on its final database; run C's from
 commit fd5b328.
