@@ -10,9 +10,10 @@ elements.
 
 ![Final layout (run E): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_e.png)
 
-The block is not signed off. Release 1.0 is declared at the commit that
-carries this README, as an open release: `make signoff` ends with its
-listed misses, which `signoff/pending` names. The RTL is frozen (run record
+The block is not signed off, and release 1.0 is not declared yet: it waits
+for a `make signoff` from a clean checkout of this state, which has not been
+run (the figures below come from `make signoff` on run E's own build). The
+RTL is frozen (run record
 "RTL freeze and outline"), and so is the outline. Run E of run record
 "Closure runs D and E" is the final layout: rows in the Gram channels under a
 soft blockage, clock leaves of at most 120 um, and two ECO rounds on
@@ -101,10 +102,12 @@ run's figures to `runs/signoff.csv`.
 
 ## Release 1.0
 
-Release 1.0 is this repository at the commit that declares it in this README.
-It is an open release: `signoff/pending` lists every check that still fails,
-with its best figure and its cause, and `signoff run signoff/burgee_smg.toml
---release` does not pass while any is open. What the block's users get:
+Release 1.0 is not declared. It is planned as an open release: a `make
+signoff` from a clean checkout whose sign-off command ends in SIGNOFF OPEN,
+with every miss listed in `signoff/pending` with its best figure and its
+cause (`signoff run signoff/burgee_smg.toml --release` cannot pass while any
+is open), and figures that match this README. What the block's users get is
+in place:
 
 - `views/`: the GDS, netlist and SPEFs (compressed), the LEF abstract, Liberty
   at ss, tt and ff, and the SDC of each mode, all from run E's final database
