@@ -347,7 +347,7 @@ final database. Each was answered in run D or run E of the run record
      - the floorplan report of run D and the sign-off goals on the die area
    * - R33
      - The ECO stage locked every cell and left the cells that it resized
-       locked, so legalization passed over them: 17 overlapped their
+       locked, so legalization passed over them: the placement check found 18 overlaps between them and their
        neighbours in run D's first ECO and the final stage stopped.
      - serious
      - Resized cells are unlocked before legalization. The ECO also

@@ -128,7 +128,7 @@ nets broke the antenna rule on the routed wires.
 
 The first ECO stage stopped the final stage: it had locked every cell before
 repair and left the 46 cells that it resized locked, so legalization passed
-over them, and 17 of them overlapped their neighbours (design review R33).
+over them, and the final stage's placement check found 18 overlaps among them and their neighbours (design review R33).
 With resized cells unlocked, the second ECO on the same routed database added
 112 cells and resized 46, routed 369 nets again to no violation, and its
 three antenna rounds took the antenna nets from 77 to 9, 2 and 0. Its
