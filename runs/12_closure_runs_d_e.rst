@@ -349,6 +349,19 @@ reports. In short:
      - ``scan_in[0]`` to ``u_convolver/out/value[5]``
      - the port buffer, 0.382 ns
 
+With the pending list brought up to date (routing, drc, lvs, antenna and
+clocks rows removed), the sign-off command ran once more on the same database
+and views, without ``--record``:
+
+::
+
+   SIGNOFF OPEN burgee_smg (not signed off): 29 passed; open: slack,
+   electrical; not applicable: frozen, levels, faults
+
+The record check passed there, against the ``runs/signoff.csv`` of the run
+before. The project's own clock and rule checks still fail, as listed in the
+pending list.
+
 Against run C, setup at ss improved from -1.502 ns on 82 endpoints to
 -0.272 ns on 12, hold is met everywhere (the test-mode misses of -0.914 and
 -0.538 ns are gone), the router, rule deck, LVS and antenna checks went from

@@ -12,8 +12,10 @@ elements.
 
 The block is not signed off, and release 1.0 is not declared yet: it waits
 for a `make signoff` from a clean checkout of this state, which has not been
-run (the figures below come from `make signoff` on run E's own build). The
-RTL is frozen (run record
+run (the figures below come from `make signoff` on run E's own build). A second run of the sign-off command on the same database,
+after the pending list had been brought up to date, ended in SIGNOFF OPEN:
+29 checks passed, the record among them, and slack and electrical are open.
+The RTL is frozen (run record
 "RTL freeze and outline"), and so is the outline. Run E of run record
 "Closure runs D and E" is the final layout: rows in the Gram channels under a
 soft blockage, clock leaves of at most 120 um, and two ECO rounds on
