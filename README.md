@@ -85,7 +85,7 @@ spoiled input where the check is the project's own.
 | `make place` | global and detailed placement with repair, `build/flow/7_placed.odb` |
 | `make stitch` | eight scan chains, `build/flow/8_stitched.odb` |
 | `make cts` | clock tree with setup and hold repair, `build/flow/9_cts.odb` |
-| `make route`, `make eco`, `make final`, `make gds` | routing, the timing ECO on the routed database, final database and GDS |
+| `make route`, `make eco`, `make final`, `make gds` | routing, two ECO rounds on the routed database, final database and GDS |
 | `make views` | the block's views in `views/`: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
