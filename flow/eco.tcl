@@ -33,7 +33,13 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 # timing on the routed wires
+# Every net keeps its extracted parasitics, and a net that the repairs make or change gets the
+# global router's estimate. Without a source of estimates the resizer saw such nets without
+# wire: in run E each round repaired to about +0.10 ns on its own figures and routed to
+# -0.272 ns, and a trial of this stage put a clkbuf_1 before 0.44 pF of wire (8.1 ns of slew).
 set_propagated_clock [all_clocks]
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
 read_spef -corner ss $build_dir/${eco_out}_before_ss.spef
 read_spef -corner ff $build_dir/${eco_out}_before_ff.spef
 report_corners ${eco_out}_before
@@ -47,28 +53,88 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-# The cells that stay are locked, so that legalization moves only new and resized cells.
+# The cells that stay are locked, so that legalization moves only new and resized cells. With
+# the global router's estimates the resizer legalizes each buffer that it inserts, and the
+# legalizer's grid must be built first: without it insert_buffer stopped the tool (signal 8 in
+# dpl::Opendp::pointOffMacro). The detailed placement here moves nothing, every cell being
+# locked, fixed or firm, and builds the grid.
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin 5 -cap_margin 5
+detailed_placement
+# The checks below read the extracted wires, all before the first edit.
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 
-# The resizer does not buffer a net that an SRAM output drives (RSZ-2008), and in run D 39 Gram
-# read pins drove up to 140 fF against their limit of 27.56 fF. Each SRAM output pin over its
-# capacitance limit gets a buffer beside it, which legalization puts in the channel's rows.
-set report $build_dir/reports/${eco_out}_macro_capacitance.rpt
-tee -file $report -quiet {report_check_types -max_capacitance -violators}
-set handle [open $report]
+# Nets over their slew limit on the extracted wires whose far loads lie more than 400 um from the
+# driver get a buffer halfway to those loads. In run E a scan-enable leaf at x = 1,341 um drove
+# three Gram port flops at x = 2,868 um (1.889 ns against 1.5 ns), and the resizer's repair
+# left that wire alone; the stitch stage now groups those leaves by place, and this catches any
+# other such net. The SRAM pins' 0.04 ns limit is sign-off's macro pin entry and left out here.
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
+set far_plan [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    if {[string match */u_macro/* $name]} continue
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    dict set far_plan [[$db_pin getNet] getName] [$db_pin getNet]
+}
+
+# SRAM outputs: the resizer does not buffer a net that an SRAM output drives (RSZ-2008), and in
+# run D 39 Gram read pins drove up to 140 fF against their limit of 27.56 fF. Each SRAM output
+# over 80% of that limit gets a buffer beside it, which legalization puts in the channel's rows:
+# in run E two read pins that had stayed under the limit in the ECO ended at 28.7 and 29.2 fF
+# once their nets were routed again and took a diode.
 set macro_pins {}
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+/u_macro/dout\d\[\d+\])\s+\S+\s+\S+\s+-} $line -> name]} {
-        lappend macro_pins $name
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == output"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
+    set net [get_nets -of_objects $pin]
+    tee -variable net_report -quiet [list report_net -digits 5 [get_full_name $net]]
+    if {[regexp {Total capacitance: ([\d.]+)} $net_report -> capacitance] && $capacitance > 0.8 * 0.02756} {
+        lappend macro_pins [get_full_name $pin]
     }
 }
-close $handle
+
+# edits
+set far_buffers 0
+dict for {name net} $far_plan {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 400]} {
+            lappend far [sta_pin $iterm]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    if {![llength $far]} continue
+    set x [expr {round(($dx + $sum_x / [llength $far]) / 2.0)}]
+    set y [expr {round(($dy + $sum_y / [llength $far]) / 2.0)}]
+    set buffer eco_${eco_out}_far_[incr far_buffers]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+}
+utl::info FLW 142 "$far_buffers buffers halfway to far loads of nets over their slew limit"
+
 set macro_buffers 0
 foreach name [lsort -unique $macro_pins] {
     set pin [get_pins $name]
@@ -78,7 +144,13 @@ foreach name [lsort -unique $macro_pins] {
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location [list $x $y] \
         -buffer_name eco_${eco_out}_macro_[incr macro_buffers] -net_name eco_${eco_out}_macro_${macro_buffers}_net
 }
-utl::info FLW 94 "$macro_buffers SRAM output pins over their capacitance limit given a buffer"
+utl::info FLW 94 "$macro_buffers SRAM output pins over 80% of their capacitance limit given a buffer"
+
+# The antenna diodes that come after this repair add to the loads of long nets: in run E they
+# took 12 nets from under the slew limit to 1.553 and 1.638 ns against 1.5 ns, so the repair
+# keeps a margin of 20% on slew and capacitance.
+repair_design -slew_margin 20 -cap_margin 20
+
 # The setup margin covers what the new routes and the moves of resized cells take back: run D's
 # first round repaired to -0.021 ns on its estimate and routed to -0.377 ns.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
@@ -117,7 +189,7 @@ foreach entry $chosen {
 }
 utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair"
 # A resized cell keeps its place and its lock, so it is unlocked here and legalized around the
-# others. Left locked, 17 resized cells of run D's first ECO overlapped their neighbours.
+# others. Left locked, resized cells of run D's first ECO overlapped their neighbours 18 times.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && \
@@ -213,8 +285,11 @@ for {set round 1} {$round <= 3} {incr round} {
         if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] eq [$inst getLocation]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                # the antenna repair may have taken the wires already
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
                 incr rerouted
             }
         }

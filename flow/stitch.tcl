@@ -359,6 +359,102 @@ if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} 
 
 utl::info FLW 87 "$flop_count flops on $chain_count chains, $added cells added, $removed removed"
 
+# Scan-enable leaves by place. The scan stage grouped the scan-enable loads 32 to a leaf in
+# netlist order, before placement, and in run E one leaf at x = 1,341 um drove three Gram port
+# flops at x = 2,868 um (1.889 ns of slew at sign-off against 1.5 ns). The loads are grouped
+# again by place, halving a group across its longer side until it holds at most 32 and spans at
+# most 250 um each way, and each group gets a leaf buffer at its centre; the leaves are grouped
+# the same way, by count alone, under branches of at most 16.
+proc split_by_place {items limit span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set wide [expr {$width >= $height}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_place [lrange $sorted $half end] $limit $span]]
+}
+
+# Rebuilds one level: the loads of the nets named PREFIX_N, grouped by place (at most LIMIT
+# loads and SPAN um each way), each group on a
+# buffer named PREFIX_buffer_N at its centre, whose input joins INPUT_NET. Returns the buffers.
+proc regroup_level {prefix limit span input_net} {
+    global block buffer_master
+    set loads {}
+    set buffers {}
+    foreach net [$block getNets] {
+        if {![regexp "^${prefix}_(\\d+)\$" [$net getName]]} continue
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            lappend buffers [$driver getInst]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [location_of [$iterm getInst]] x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+    }
+    set groups [split_by_place $loads $limit $span]
+    set kept {}
+    set index 0
+    foreach group $groups {
+        set name ${prefix}_buffer_$index
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            [$buffer findITerm A] connect $input_net
+        }
+        set net [$block findNet ${prefix}_$index]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block ${prefix}_$index]
+        }
+        [$buffer findITerm X] connect $net
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            lassign $load iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $net
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        place_at $buffer [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        lappend kept $buffer
+        incr index
+    }
+    # buffers left without loads
+    foreach buffer $buffers {
+        if {[lsearch -exact $kept $buffer] >= 0} continue
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $kept
+}
+
+set leaves [regroup_level scan_en_leaf 32 250.0 [$block findNet scan_en_branch_0]]
+set branches [regroup_level scan_en_branch 16 1e9 [[[$block findInst scan_en_branch_buffer_0] findITerm A] getNet]]
+set widest 0.0
+foreach leaf $leaves {
+    set net [[$leaf findITerm X] getNet]
+    set origin [location_of $leaf]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set widest [expr {max($widest, [distance $origin [location_of [$iterm getInst]]])}]
+        }
+    }
+}
+utl::info FLW 143 [format "scan_en regrouped by place: %d branches, %d leaves, farthest load %.0f um from its leaf" \
+    [llength $branches] [llength $leaves] $widest]
+
 apply_padding
 detailed_placement -max_displacement {1100 300}
 
