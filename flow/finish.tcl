@@ -4,6 +4,22 @@ open_corners 13_eco
 
 rename_driver_nets
 
+# Synthesis named the results of inlined functions after the RTL file's absolute path, so the
+# netlist and parasitics views of a checkout elsewhere differed from the committed ones (run of
+# commit fb055a4 from a clean checkout: the rebuilt check failed on the netlist and the three
+# SPEFs). Those nets lose the checkout's folder here.
+# The database holds the slashes of such a name escaped.
+set prefix [string map {/ \\/} "[pwd]/"]
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[string first $prefix $name] >= 0} {
+        $net rename [string map [list $prefix {}] $name]
+        incr stripped
+    }
+}
+utl::info FLW 144 "$stripped net names without the checkout's folder $prefix"
+
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
