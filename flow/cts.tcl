@@ -204,15 +204,12 @@ proc centroid {points} {
 }
 
 # path from the hub to a tap, along the channels between the macros
-proc tap_path {hub tap {lane 0.0}} {
+proc tap_path {hub tap} {
     global response_channel_y spine_x gram_channels
     lassign $hub hub_x hub_y
     lassign [dict get $tap place] x y
     switch -glob [dict get $tap region] {
         centre - north {
-            if {$lane != 0.0} {
-                return [list $hub [list [expr {$hub_x + $lane}] $hub_y] [list [expr {$hub_x + $lane}] $y] [list $x $y]]
-            }
             return [list $hub [list $hub_x $y] [list $x $y]]
         }
         west - response {
@@ -228,8 +225,7 @@ proc tap_path {hub tap {lane 0.0}} {
             if {[string match gram* [dict get $tap region]]} {
                 set channel_y $y
             }
-            set climb [expr {$spine_x - $lane}]
-            return [list $hub [list $climb $hub_y] [list $climb $channel_y] [list $x $channel_y] [list $x $y]]
+            return [list $hub [list $spine_x $hub_y] [list $spine_x $channel_y] [list $x $channel_y] [list $x $y]]
         }
     }
 }
@@ -268,9 +264,9 @@ proc west_fed {tap} {
     return [expr {[dict get $tap region] in {west response}}]
 }
 
-proc west_path {tap {lane 0.0}} {
+proc west_path {tap} {
     global port_x port_y response_x0 macro_halo core_x0
-    set climb_x [expr {($core_x0 + $response_x0 - $macro_halo) / 2.0 + $lane}]
+    set climb_x [expr {($core_x0 + $response_x0 - $macro_halo) / 2.0}]
     lassign [dict get $tap place] x y
     return [list [list $port_x $port_y] [list $climb_x $port_y] [list $climb_x $y] [list $x $y]]
 }
@@ -283,36 +279,11 @@ proc east_fed {tap} {
     return [expr {[dict get $tap region] eq "east"}]
 }
 
-proc east_path {tap {lane 0.0}} {
+proc east_path {tap} {
     global port_x port_y gram_x1 macro_halo
-    set climb_x [expr {$gram_x1 + $macro_halo + 10.0 + $lane}]
-    set run_y [expr {$port_y + $lane}]
+    set climb_x [expr {$gram_x1 + $macro_halo + 10.0}]
     lassign [dict get $tap place] x y
-    return [list [list $port_x $port_y] [list $port_x $run_y] [list $climb_x $run_y] [list $climb_x $y] [list $x $y]]
-}
-
-# Chains that share a climb are spread over lanes two routing cells apart, alternately east and
-# west of it where there is room on both sides; the Gram spine's lanes go west, away from the
-# column's halo, and the east branches' lanes go east and north. On one column, the 16 centre
-# chains and the branches on the other climbs took more of met4 than the column has, and the
-# global router took 83 of the 476 trunk nets of run E's tree down to met2 along the climbs
-# (4,620 trunk shapes below met3 in run E's rule check). The east strip has room for five lanes.
-set lane_pitch 13.8
-set lane_counts [dict create]
-proc next_lane {column} {
-    global lane_counts lane_pitch
-    set count [expr {[dict exists $lane_counts $column] ? [dict get $lane_counts $column] : 0}]
-    dict set lane_counts $column [expr {$count + 1}]
-    switch $column {
-        east {
-            return [expr {($count % 5) * $lane_pitch}]
-        }
-        spine {
-            return [expr {$count * $lane_pitch}]
-        }
-    }
-    set step [expr {($count + 1) / 2}]
-    return [expr {($count % 2 ? 1 : -1) * $step * $lane_pitch}]
+    return [list [list $port_x $port_y] [list $climb_x $port_y] [list $climb_x $y] [list $x $y]]
 }
 
 # The hub is the point of the centre region that makes the longest path from the port, root and
@@ -439,21 +410,21 @@ foreach tap $taps {
         $iterm connect $tap_net
     }
     if {[west_fed $tap]} {
-        set path [west_path $tap [next_lane west]]
+        set path [west_path $tap]
         set stages [stages_for [path_length $path]]
         if {$stages % 2} {
             incr stages
         }
         dict set tap hub $west_net
     } elseif {[east_fed $tap]} {
-        set path [east_path $tap [next_lane east]]
+        set path [east_path $tap]
         set stages [stages_for [path_length $path]]
         if {$stages % 2} {
             incr stages
         }
         dict set tap hub $east_net
     } else {
-        set path [tap_path $hub $tap [next_lane [expr {[dict get $tap region] in {centre north} ? "centre" : "spine"}]]]
+        set path [tap_path $hub $tap]
         set stages [stages_for [path_length $path]]
         if {($root_stages + 1 + $stages) % 2} {
             incr stages

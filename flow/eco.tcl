@@ -53,17 +53,23 @@ proc snapshot {} {
 }
 set before [snapshot]
 
-# The cells that stay are locked, so that legalization moves only new and resized cells. With
-# the global router's estimates the resizer legalizes each buffer that it inserts, and the
+# With the global router's estimates the resizer legalizes each buffer that it inserts, and the
 # legalizer's grid must be built first: without it insert_buffer stopped the tool (signal 8 in
-# dpl::Opendp::pointOffMacro). The detailed placement here moves nothing, every cell being
-# locked, fixed or firm, and builds the grid.
+# dpl::Opendp::pointOffMacro). The detailed placement here builds the grid and moves nothing,
+# every cell being locked for it, fixed or firm. The cells are unlocked again for the repairs,
+# which may move a cell that they resize or buffer: locked, input76 stopped repair_design
+# (ODB-0359) in a trial of this stage.
+set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend placed $inst
     }
 }
 detailed_placement
+foreach inst $placed {
+    $inst setPlacementStatus PLACED
+}
 # The checks below read the extracted wires, all before the first edit.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -188,13 +194,14 @@ foreach entry $chosen {
         -buffer_name eco_${eco_out}_hold_[incr left_hold] -net_name eco_${eco_out}_hold_${left_hold}_net
 }
 utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair"
-# A resized cell keeps its place and its lock, so it is unlocked here and legalized around the
-# others. Left locked, resized cells of run D's first ECO overlapped their neighbours 18 times.
+# The cells that stay as they were are locked, so that legalization moves only new, resized and
+# moved cells around them. A resized cell keeps its place and is legalized with the new ones:
+# left locked, resized cells of run D's first ECO overlapped their neighbours 18 times.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] && \
-        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
     }
 }
 legalize $eco_out
