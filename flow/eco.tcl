@@ -177,7 +177,10 @@ foreach corner {ss ff} {
 }
 set chosen {}
 foreach name [lsort -unique $hold_pins] {
-    set pin [get_pins $name]
+    # An output port as an endpoint (gram_data[18] in run F's first attempt) is left to hold
+    # repair, which buffers before the port.
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} continue
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} continue
     # a delay cell takes up to 1 ns of setup at ss
