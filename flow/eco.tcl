@@ -37,9 +37,16 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # global router's estimate. Without a source of estimates the resizer saw such nets without
 # wire: in run E each round repaired to about +0.10 ns on its own figures and routed to
 # -0.272 ns, and a trial of this stage put a clkbuf_1 before 0.44 pF of wire (8.1 ns of slew).
+# A round that starts from another round's routing estimates by placement instead: there the
+# resizer could not follow the guides of some nets (RSZ-0074 on u_acc_xbar/_02873_ in run F's
+# second round).
 set_propagated_clock [all_clocks]
 global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
+if {$eco_in eq "11_routed"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 read_spef -corner ss $build_dir/${eco_out}_before_ss.spef
 read_spef -corner ff $build_dir/${eco_out}_before_ff.spef
 report_corners ${eco_out}_before
