@@ -157,9 +157,16 @@ Routing
      - met1 to met4, eight threads, one call bounded at 30 iterations
        (``DR_END_ITER`` lowers the bound)
    * - ECO on the routed database
-     - extraction in a session of its own; design, setup and hold repair
-       with the other cells locked; the touched nets routed again; up to
-       three rounds of antenna repair on the routed wires
+     - two rounds; each extracts with the kit's maximum rules at ss and
+       minimum at ff in a session of its own, reads the extraction over a
+       global-route estimate (so that nets the repair makes or changes have
+       an estimate and the rest keep their extracted figures), buffers SRAM
+       outputs over 80% of their capacitance limit and nets over the slew
+       limit halfway to loads more than 400 um away, repairs design rules
+       with 20% margin, setup with 0.1 ns and hold with 0.03 ns, gives hold
+       endpoints that repair leaves a delay cell, legalizes the new, resized
+       and moved cells around the locked rest, routes their nets again, and
+       repairs antennas up to three times on the routed wires
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the

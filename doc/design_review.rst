@@ -357,3 +357,81 @@ final database. Each was answered in run D or run E of the run record
      - run D's second ECO and the final stage's placement check; run E's two
        rounds (setup -0.706 ns before, -0.272 ns at sign-off)
 
+
+Findings from run E
+-------------------
+
+The rows below came from a clean-checkout sign-off of run E's state, from
+trials on run E's databases and from sign-off's reports on run E's final
+database, as recorded in the run record "Closure run F". Each was answered in
+run F of that record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - answered by
+   * - R34
+     - Synthesis named 24 nets after inlined functions with the RTL file's
+       absolute path, so the netlist and SPEF views built in another
+       checkout differed from the committed ones: ``make signoff`` from a
+       clean checkout of run E's state failed the rebuilt check on four
+       views, with every other figure equal to run E's.
+     - serious
+     - The final stage takes the checkout's folder out of those net names
+       before it writes the database, the netlist and the parasitics.
+     - the release run of run record "Closure run F": from a clean
+       checkout, the rebuilt check passes on RELEASE_REBUILT
+   * - R35
+     - The ECO read the extracted parasitics but gave the resizer no source
+       of estimates, so every net that its repairs made or changed had no
+       wire: a ``clkbuf_1`` was left before 0.281 pF in run E's first round
+       and before 0.442 pF in a trial, and each round repaired to about
+       +0.10 ns on its own figures while the routed result read -0.272 ns.
+     - serious
+     - The ECO estimates every net by global route and reads the extraction
+       over it, so unchanged nets keep their extracted figures and changed
+       ones get the router's estimate. The legalizer's grid is built before
+       the first insertion, and cells are locked only for legalization.
+     - run F: the first round's repair ended at -0.102 ns on its own
+       figures and routed to -0.357 ns, the second claimed +0.031 ns on
+       placement estimates and routed to -0.286 ns; setup stays open (see
+       the pending list)
+   * - R36
+     - The scan stage grouped the scan-enable loads 32 to a leaf in netlist
+       order, before placement: a leaf at x = 1,341 um drove three Gram port
+       flops at x = 2,868 um (1.889 ns of slew at ss against 1.5 ns), and the
+       resizer passed that wire.
+     - moderate
+     - The stitch stage regroups the loads by place (at most 32 and 250 um
+       each way to a leaf, 16 leaves to a branch); the ECO buffers halfway to
+       the far loads of any net still over its slew limit.
+     - run F: 327 leaves under 32 branches, the farthest load 320 um from
+       its leaf; sign-off passes every slew item (run E: 19 misses)
+   * - R37
+     - The clock trunks break the project's layer rule with 4,620 shapes on
+       met1 and met2 in run E: 3,205 of them within 2 um of a cell of their
+       net (pin access just past the rule's 1 um), 417 longer runs along the
+       climbs that several chains share, where global routing gave 83 of 476
+       trunk nets guides below met3 despite their layer range.
+     - moderate
+     - Not fixed. Lanes 13.8 um apart for the chains on one climb brought the
+       low guides to 35 nets but overflowed met4 (530) at the first global
+       route, and were taken out. The trunk pins' access needs the router to
+       reach them from met3 within the allowance, which no run has tried yet.
+     - run F's rule check: 4,845 trunk shapes below met3 (run E: 4,620);
+       the rule stays open with its figure in the pending list
+   * - R38
+     - The ECO's antenna diodes come after its design repair and took 12
+       nets from under the slew limit to 1.553 and 1.638 ns; two Gram read
+       pins that had stayed under 27.56 fF in the ECO ended at 28.73 and
+       29.19 fF once their nets were routed again and took a diode.
+     - moderate
+     - The ECO's design repair keeps 20% of margin on slew and capacitance,
+       and every SRAM output over 80% of its limit gets a buffer beside it.
+     - run F: sign-off passes every slew, capacitance and fanout item
+       (run E: 19 slew and 2 capacitance misses)

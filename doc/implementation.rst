@@ -382,13 +382,13 @@ the west edge of a copy and expects the check to fail.
 Known risks
 -----------
 
-The plan named five risks. Each is answered below with a figure from run E
-of run record "Closure runs D and E", on the final database of that run, with
-the parasitics that the final stage extracts with the kit's maximum rules, at
-ss in ``func``. Lengths are the routed wire length of each net; 39 nets whose
+The plan named five risks. Each is answered below with a figure from run F
+of run record "Closure run F", on the final database of that run, with the
+parasitics that the final stage extracts with the kit's maximum rules, at ss
+in ``func``. Lengths are the routed wire length of each net; 41 nets whose
 wires gave no routed length are counted at the half perimeter of their pins.
-The figures come from ``scripts/bus_report.tcl``; run C's are given for
-comparison, on the nominal rules.
+The figures come from ``scripts/bus_report.tcl``; run E's are given for
+comparison, from run record "Closure runs D and E".
 
 .. list-table:: Risks and their figures
    :header-rows: 1
@@ -400,38 +400,40 @@ comparison, on the nominal rules.
    * - response broadcast to every element
      - The responses reach the chain through the sequencer, and each element
        passes them to the next, so no net fans out from a macro to every
-       element. The 367 direct links between elements are 228.1 um long on
-       average and 1,035.2 um at most, with at most 151.5 fF and 10 loads.
-       The response memories' read data nets are at most 84.9 um, and the
-       worst path through them has 1.674 ns of slack.
+       element. The 369 direct links between elements are 228.7 um long on
+       average and 1,037.3 um at most, with at most 157.0 fF and 10 loads.
+       The response memories' read data nets are at most 78.4 um, and the
+       worst path through them has 1.829 ns of slack (1.674 ns in run E).
      - met
    * - result buses into the eight Gram macros through the crossbar
      - Global routing after the tree and after every repair had no overflow
-       on any layer; met4 carried 8.66% of its capacity with the reserved
-       groups kept free. The 256 write-data nets are 313.6 um long on
-       average and 565.2 um at most (498.4 and 1,216.7 um in run C), with up
-       to 134.5 fF, and the worst path through them misses setup by
-       0.271 ns (1.130 ns in run C).
+       on any layer; met4 carried 8.69% of its capacity with the reserved
+       groups kept free. The 256 write-data nets are 313.9 um long on
+       average and 619.6 um at most, with up to 140.4 fF, and the worst path
+       through them misses setup by 0.286 ns (0.271 ns in run E).
      - missed, on the crossbar's paths into the write data
    * - two-cycle read-modify-write with forwarding
      - The bench run ``+test=collide`` makes sums of one entry meet one and
        two cycles apart on every bank, and passes on the RTL and the
-       netlists. The forwarding multiplexer's own path was not reported
-       apart from the write data above.
-     - function met; timing not separately measured
+       netlists. The forwarding multiplexers lie on the worst write-data
+       paths: in run E the one on the worst path stood 1 mm east of its
+       select and took 1.837 ns driving 64 fF of wire, and the paths through
+       its other input, the Gram read data, missed setup as well (trial B of
+       run record "Closure run F").
+     - function met; timing missed with the write data
    * - Gram read within five cycles
      - The testbench expects ``gram_ack`` exactly four cycles after each
        accepted request and fails on any other cycle; every run passes. The
-       read data nets are 49.2 um long on average and 122.7 um at most, with
-       up to 29.2 fF (359.6 um and 330.1 fF in run C), and the worst path
-       through them, from the macro's falling clock edge, has 1.660 ns of
-       slack (-0.671 ns in run C). The ``gram_*`` outputs have 2.635 ns of
-       slack or more, and the inputs 2.073 ns.
+       read data nets are 42.4 um long on average and 104.5 um at most, with
+       up to 21.6 fF, and the worst path through them, from the macro's
+       falling clock edge, has 1.653 ns of slack (1.660 ns in run E). The
+       ``gram_*`` outputs have 2.578 ns of slack or more, and the inputs
+       2.145 ns.
      - met
    * - clock reach from the southwest corner to the far banks
      - The latest clock arrival at a Gram register or macro clock pin is
-       3.875 ns at ss, against 4.0 ns. The whole tree's insertion delay,
-       4.372 ns, is over the limit (see `Clock plan`_).
+       3.867 ns at ss, against 4.0 ns. The whole tree's insertion delay,
+       4.364 ns, is over the limit (see `Clock plan`_).
      - met at the far banks; the tree's insertion missed
 
 Results

@@ -7,10 +7,14 @@ The 6,453 flip-flops of ``burgee_smg`` form eight scan chains, from
 the scan flop of the same drive and reset, with its scan enable on
 ``scan_en``, and each scan input takes the flop's own output until the chains
 are stitched. ``scan_en`` reaches the flops and clock gates through a buffer
-tree of 13 branches and 207 leaves. The chains are stitched after detailed
-placement by ``flow/stitch.tcl`` (``make stitch``), which starts from
-``7_placed.odb`` and writes ``8_stitched.odb`` and the chain list
-``8_stitched.chains``, both under ``build/flow``.
+tree that the floorplan stage builds in netlist order (13 branches and 207
+leaves) and the stitch stage builds again by place: at most 32 loads to a
+leaf, within 250 um each way, and at most 16 leaves to a branch (32 branches
+and 327 leaves in run F of run record "Closure run F", the farthest load
+320 um from its leaf). The chains are stitched after detailed placement by
+``flow/stitch.tcl`` (``make stitch``), which starts from ``7_placed.odb`` and
+writes ``8_stitched.odb`` and the chain list ``8_stitched.chains``, both under
+``build/flow``.
 
 Chains
 ------
