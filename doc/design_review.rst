@@ -385,7 +385,7 @@ run F of that record.
      - The final stage takes the checkout's folder out of those net names
        before it writes the database, the netlist and the parasitics.
      - the release run of run record "Closure run F": from a clean
-       checkout, the rebuilt check passes on RELEASE_REBUILT
+       checkout, the rebuilt check passes on all 12 views it compares
    * - R35
      - The ECO read the extracted parasitics but gave the resizer no source
        of estimates, so every net that its repairs made or changed had no

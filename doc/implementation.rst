@@ -233,8 +233,10 @@ tree has 4.372 ns of insertion delay and 0.263 ns of skew at ss on placement
 parasitics, so the 4.0 ns limit is not met before routing. With the leaves
 of run E (run record "Closure runs D and E") the tree has 4.298 ns and
 0.256 ns on placement parasitics, and 4.372 ns and 0.708 ns on the final
-layout's extraction with the kit's maximum rules; the limit is still missed,
-by the east strip's northern tap and the gated registers behind it. Trunk
+layout's extraction with the kit's maximum rules. Run F (run record "Closure
+run F") builds the same tree (4.298 ns and 0.256 ns on placement parasitics)
+and ends at 4.364 ns and 0.705 ns on its final layout; the limit is still
+missed, by the east strip's northern tap and the gated registers behind it. Trunk
 nets route on met3 and met4 only. The SRAM clock pins hang on the register
 tree.
 

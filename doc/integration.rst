@@ -14,8 +14,11 @@ Views
 begins with a line that names its source and the script that wrote it. The
 GDS, the netlist and the three SPEFs are committed compressed with
 ``gzip -n``, which gives the same bytes for the same file. The committed
-views come from the final database of run E in run record "Closure runs D
-and E". ``make signoff`` builds every view again into ``build/views``, and the
+views come from the final database of run F in run record "Closure run F",
+whose release run built them again from a clean checkout. The final stage
+takes the checkout's folder out of the 24 net names that synthesis took from
+the RTL file's path, so the views are the same from any checkout. ``make
+signoff`` builds every view again into ``build/views``, and the
 sign-off command compares each committed view but the GDS with the one just
 built; the GDS carries the time at which it was streamed, so two builds of it
 never match byte for byte.
@@ -373,9 +376,9 @@ from the final sign-off run.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In run E of run record "Closure runs D and E", the block draws 136.0 mW in
+In run F of run record "Closure run F", the block draws 136.0 mW in
 the sign-off workload. With that activity and ideal supplies on the 72 strap
-pins of each net, the worst static drop is 0.737 mV (0.04%) on VSS, well
+pins of each net, the worst static drop is 0.737 mV (0.04%), well
 within
 the block's share of the 3% limit. The macros' power is only what their
 Liberty views state, so the figure is an estimate.
@@ -532,14 +535,16 @@ block's insertion delay must be balanced with the data detector next to it.
 The limit is 4.0 ns of insertion delay and 0.7 ns of skew at ss. The Liberty
 views carry the measured latency in their arcs.
 
-In run E of run record "Closure runs D and E", the project's clock check on
-the final layout, extracted with the kit's maximum rules, gives an insertion
-delay of 4.372 ns at ss (the latest register clock pin), with the earliest
-pin at 3.664 ns, so the block misses its limit and the detector must allow
-for the full figure until it is closed (run C: 4.621 ns on nominal rules).
-The tt and ff figures were not measured by that check; the Liberty views
-carry the latency of each corner in their arcs. Sign-off's port-skew check
-passes at every corner, and its clock slew check at tt.
+In run F of run record "Closure run F", the project's clock check on the
+final layout, extracted with the kit's maximum rules, gives an insertion
+delay of 4.364 ns at ss (the latest register clock pin) and a skew of
+0.705 ns, so the block misses its limit and the detector must allow for the
+full figure until it is closed (run E: 4.372 and 0.708 ns). That check runs
+at ss only. Sign-off's figure for the mean arrival of ``clk`` at the
+registers in ``func``, as it reports it for each corner, is 3.825 ns at ss,
+2.199 ns at tt and 1.526 ns at ff, and the Liberty views carry the
+latency of each corner in their arcs. Sign-off's port-skew check passes at
+every corner, and its clock slew check at tt.
 
 ``ring_clk`` enters on the north edge at (1429.45, 1982.38). It is
 asynchronous to ``clk``, so it is not balanced with it, and reaches the 33

@@ -279,3 +279,84 @@ RSZ-0074.
 The picture is run F's final database, drawn by ``flow/image.py``. No
 congestion map is drawn: global routing had no overflow on any layer after
 the tree and after every repair.
+
+Run F's sign-off
+----------------
+
+``make signoff`` on run F's build, with the views of run E still committed
+and the pending list of run E, gave:
+
+::
+
+   PASS  lock, design, size, bench, coverage, structure, equiv, mutants,
+         crossings, placement, gatesim, grid, antenna, parasitics, corners,
+         macros, power (136.0 mW), clocks, constrained, exceptions, sdc,
+         ir (0.737 mV, 0.04%), routing, rtl, lvs, drc, goals
+   FAIL  rebuilt     the committed views were run E's
+   FAIL  electrical  every slew, capacitance and fanout item passes; the
+                     check failed only on the pending row that still listed
+                     it (run E: 19 slew and 2 capacitance misses)
+   OPEN  slack       setup -0.28633 ns at ss in func and ring on 6 of 13,559
+                     endpoints (1.052 ns in all), u_acc_xbar/bank[2].u_add/
+                     value[54] to gram_sram[5] din0[21]; hold +0.030 ns worst
+                     (ff, func and ring), +0.032 ns in shift and capture
+   SIGNOFF FAIL burgee_smg (not signed off): 27 passed; failed: electrical,
+   rebuilt; open: slack
+
+On each of run F's three worst paths the slowest stage is one of the
+crossbar's forward multiplexers (``u_acc_xbar/_07454_``, ``_07478_`` and
+``_07470_``, 1.342 to 1.405 ns), the cells of trial B: the ECO made them
+faster than run E's 1.837 ns, and the long way out to them and back remains.
+The clocks at the ends are 3.996 ns late at the launching register and
+3.664 ns early at the Gram macro.
+
+Sign-off's clocks check passes, with 87.4 ps of clock slew at its worst
+and a mean arrival of ``clk`` at the registers of 3.825 ns at ss, 2.199 ns at
+tt and 1.526 ns at ff in ``func``.
+
+The project's checks on the same database: four-state passed; rules failed
+on the trunk rule alone (4,845 shapes; reserved tracks, padding, power layer
+and macro lanes pass); the clock check gave 4.364 ns of insertion and
+0.705 ns of skew at ss (latest ``u_convolver/out``), against 4.0 and 0.7 ns;
+utilization 44.19% at the floorplan and 46.57% at the end; scan 8 chains
+passed; the floorplan and abstract checks passed (223 pins, 100 reserved
+groups, 10 macros).
+
+The final database has 47,596 placed cells (no fill, taps or macros): 37,077
+from synthesis and scan, 3,451 diodes, 3,198 repair buffers and clones, 2,690
+clock-tree cells, 405 spares, 262 hold buffers, 208 port buffers, 2 lockup
+latches and 303 others, the rebuilt scan-enable leaves and the ECO's buffers
+and delay cells among them (``scripts/cell_count.tcl``).
+
+The views of run F were then committed (dc0944c) and the electrical row
+removed from the pending list (cad75d3), which is the commit of the release
+run.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of cad75d3, on 8
+threads, in a folder of its own. Every stage report was equal to run F's,
+byte for byte, from the stitched database to the final stage. It took
+62 minutes to the GDS, 4 more for the views, 29 in the sign-off command and
+about 4 in the project's checks. Sign-off gave:
+
+::
+
+   PASS  lock, rebuilt (12 views), design, size, bench, coverage, structure,
+         equiv, mutants, placement, crossings, gatesim, antenna,
+         power (136.05 mW), grid, parasitics, electrical, corners, macros,
+         clocks, exceptions, constrained, ir (0.737 mV, 0.04%), sdc,
+         routing, rtl, lvs, drc (0 markers), goals
+   OPEN  slack       setup -0.28633 ns at ss in func and ring on 6 of 13,559
+                     endpoints (1.052 ns in all); hold +0.030411 ns worst
+   N/A   frozen, levels, faults, record
+   SIGNOFF OPEN burgee_smg (not signed off): 29 passed; open: slack
+
+The project's checks gave the same figures as on run F's build: four-state
+passed; rules failed on the trunk rule alone (4,845 shapes); the clock check
+gave 4.364 ns of insertion and 0.705 ns of skew; utilization 44.19% and
+46.57%; scan 8 chains passed; the floorplan and abstract checks passed. The
+make target therefore ended with ``failed: check-rules check-clock``, the two
+open items of the project's checks in the pending list. ``runs/signoff.csv`` and ``runs/13_worst_paths_run_f.txt``
+come from this run.

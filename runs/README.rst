@@ -155,3 +155,31 @@ blank where the run did not reach the stage that measures them.
      - 0
      - 0 router, 0 deck
      - 530,105 (47,340 cells)
+   * - Closure run F, run E's state again
+     - clean checkout of fb055a4
+     - ``make signoff`` (failed the rebuilt check)
+     - -0.272 (signed off)
+     - -1.047 over 12 endpoints
+     - +0.040 (ff, func)
+     - 0
+     - 0 router, 0 deck
+     - 530,105 (47,340 cells)
+   * - Closure run F, run F
+     - scan-enable leaves by place, ECO estimates for the nets it changes,
+       far-load and SRAM-output buffers, net names without the checkout
+     - ``make signoff`` (views not yet committed)
+     - -0.286 (signed off)
+     - -1.052 over 6 endpoints
+     - +0.030 (ff, func)
+     - 0
+     - 0 router, 0 deck
+     - 533,530 (47,596 cells)
+   * - Closure run F, release run
+     - clean checkout of cad75d3
+     - ``make signoff``, recorded in ``runs/signoff.csv``
+     - -0.286 (signed off)
+     - -1.052 over 6 endpoints
+     - +0.030 (ff, func)
+     - 0
+     - 0 router, 0 deck
+     - 533,530 (47,596 cells)

@@ -11,7 +11,8 @@ elements.
 ![Final layout (run F): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_f.png)
 
 Release 1.0 is commit cad75d3, an open release: `make signoff` from a clean
-checkout of that commit ended in RELEASE_VERDICT, and every miss is listed in
+checkout of that commit ended in SIGNOFF OPEN (29 checks passed, slack
+open), and every miss is listed in
 `signoff/pending` with its best figure, its cause and its attempts. The block
 is not signed off: setup at ss is 0.286 ns short on 6 Gram write-data
 endpoints, and the project's own checks miss the clock tree's insertion delay
@@ -92,9 +93,9 @@ spoiled input where the check is the project's own.
 `build/` holds every generated file and can be removed at any time. Stages
 are redone when the content of their inputs changes. In the release run of
 run F, on 8 threads from a clean checkout, synthesis to the stitched scan
-chains took about 4 minutes, the clock tree 2, global routing 6, the detailed
-router 22 (ten iterations), the two ECO rounds RUN_F_ECO_TIMES, and the final
-stage and GDS 2; the sign-off command took RUN_F_SIGNOFF_TIME, most of it in
+chains took about 3 minutes, the clock tree 2, global routing 6, the detailed
+router 22 (ten iterations), the two ECO rounds 19 and 8, and the final
+stage and GDS 2; the sign-off command took 29 minutes, most of it in
 the rule deck, and the project's checks 3 minutes. `DR_END_ITER` lowers the
 router's bound of 30 iterations. `make signoff` runs every check whatever the
 ones before gave, and fails at the end if any failed;
@@ -106,7 +107,8 @@ state reproduced every one of run E's figures.
 
 Release 1.0 is commit cad75d3, an open release. `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of it ended in
-RELEASE_VERDICT_LONG. The misses are listed in `signoff/pending` with their
+SIGNOFF OPEN: 29 checks passed, slack open, and frozen, levels, faults
+and record not applicable. The misses are listed in `signoff/pending` with their
 best figure, what limits them and each attempt's record, and
 `signoff run signoff/burgee_smg.toml --release` cannot pass while any is
 open:
