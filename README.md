@@ -121,7 +121,9 @@ open:
   shapes below met3 (one attempt, the lanes of run record "Closure run F",
   taken out again).
 
-The commits after cad75d3 change only the documents and the records. What the
+The commits after cad75d3 change only the documents, the records and the
+figures in the two pending rows of the project's own checks (run F's
+figures in place of run E's). What the
 block's users get:
 
 - `views/`: the GDS, netlist and SPEFs (compressed), the LEF abstract, Liberty
