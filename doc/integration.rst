@@ -9,62 +9,79 @@ are in um from the die's southwest corner, in the block's R0 orientation.
 Views
 -----
 
-``make views`` writes the views to ``views/`` from the final database
-(``build/flow/final.odb``) and the files of the final stage. Each text view
-begins with a line that names its source and the script that wrote it. The
-GDS, the netlist and the three SPEFs are committed compressed with
-``gzip -n``, which gives the same bytes for the same file. The committed
-views come from the final database of run G in run record "Closure run G",
-whose release run built them again before its sign-off. The final stage
-takes the checkout's folder out of the 24 net names that synthesis took from
-the RTL file's path, so the views are the same from any checkout. ``make
-signoff`` builds every view again into ``build/views``, and the
-sign-off command compares each committed view but the GDS with the one just
-built; the GDS carries the time at which it was streamed, so two builds of it
-never match byte for byte.
+The LEF abstract, the Liberty views and the SDCs are committed in
+``views/``. The GDS, the netlist and the three SPEFs are not committed.
+``make views`` builds every view from the final database
+(``build/flow/final.odb``) and the files of the final stage, the committed
+ones into ``views/`` and the others into ``build/views``. With
+``VIEWS_DIR=build/views`` it writes all of them to ``build/views`` and leaves
+``views/`` as it is. The target needs the final database, netlist and GDS,
+so in a fresh checkout it runs the whole flow first. Each text view begins
+with a line that names its source and the script that wrote it.
+
+The committed views come from the final database of run G in run record
+"Closure run G", whose release run built them again before its sign-off. The
+final stage takes the checkout's folder out of the 24 net names that
+synthesis took from the RTL file's path, so the views are the same from any
+checkout. ``make signoff`` builds every view again into ``build/views``, and
+the sign-off command compares each committed view with the one just built.
+The GDS carries the time at which it was streamed, so two builds of it never
+match byte for byte.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 18 30 14 38
 
    * - view
      - file
+     - folder
      - made by
-   * - GDS
-     - ``burgee_smg.gds.gz``
-     - ``build/flow/final.gds``, compressed, streamed by KLayout from the final
-       DEF with the cell GDS of the kit and the GDS of both SRAMs merged in
    * - LEF abstract
      - ``burgee_smg.lef``
+     - ``views/``
      - ``flow/views_lef.tcl``
    * - Liberty, ss_100C_1v60
      - ``burgee_smg_ss_100C_1v60.lib``
+     - ``views/``
      - ``flow/views_liberty.tcl``, with the SPEF of the same corner
    * - Liberty, tt_025C_1v80
      - ``burgee_smg_tt_025C_1v80.lib``
+     - ``views/``
      - ``flow/views_liberty.tcl``, with the SPEF of the same corner
    * - Liberty, ff_n40C_1v95
      - ``burgee_smg_ff_n40C_1v95.lib``
+     - ``views/``
      - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - netlist
-     - ``burgee_smg.v.gz``
-     - ``build/flow/final.v``, without fill and tap cells, compressed
-   * - SPEF, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.spef.gz``
-     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
-       ``rules.openrcx.sky130A.max.calibre``
-   * - SPEF, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.spef.gz``
-     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
-       ``rules.openrcx.sky130A.nom.calibre``
-   * - SPEF, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.spef.gz``
-     - ``flow/views_spef.tcl`` (compressed), OpenRCX with the kit's
-       ``rules.openrcx.sky130A.min.calibre``
    * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
      - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
        ``burgee_smg_shift.sdc``, ``burgee_smg_capture.sdc``
+     - ``views/``
      - copies of the mode constraints in ``constraints/``
+   * - GDS
+     - ``burgee_smg.gds``
+     - ``build/views/``
+     - a copy of ``build/flow/final.gds``, streamed by KLayout from the
+       final DEF with the cell GDS of the kit and the GDS of both SRAMs
+       merged in
+   * - netlist
+     - ``burgee_smg.v``
+     - ``build/views/``
+     - ``build/flow/final.v``, without fill and tap cells
+   * - SPEF, ss_100C_1v60
+     - ``burgee_smg_ss_100C_1v60.spef``
+     - ``build/views/``
+     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.max.calibre``
+   * - SPEF, tt_025C_1v80
+     - ``burgee_smg_tt_025C_1v80.spef``
+     - ``build/views/``
+     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.nom.calibre``
+   * - SPEF, ff_n40C_1v95
+     - ``burgee_smg_ff_n40C_1v95.spef``
+     - ``build/views/``
+     - ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.min.calibre``
 
 Each Liberty view is a timing model written by OpenROAD at its corner from
 the ``func`` constraints with the tree built and clocks propagated, so its

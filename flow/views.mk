@@ -7,14 +7,17 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func ring shift capture
 
-# The GDS, the netlist and the parasitics are committed compressed (gzip -n, so that the same file
-# compresses to the same bytes); the parasitics are written in full under VIEWS_BUILD first.
+# committed views
 VIEW_LEF := $(VIEWS_DIR)/burgee_smg.lef
-VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_BUILD)/burgee_smg_%.spef)
-VIEW_SPEF_GZ := $(VIEW_CORNERS:%=$(VIEWS_DIR)/burgee_smg_%.spef.gz)
 VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/burgee_smg_%.lib)
 VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS_DIR)/burgee_smg_%.sdc)
-VIEW_FILES := $(VIEWS_DIR)/burgee_smg.gds.gz $(VIEW_LEF) $(VIEWS_DIR)/burgee_smg.v.gz $(VIEW_SPEF_GZ) $(VIEW_LIBS) $(VIEW_SDCS)
+
+# built views, never committed
+VIEW_GDS := $(VIEWS_BUILD)/burgee_smg.gds
+VIEW_NETLIST := $(VIEWS_BUILD)/burgee_smg.v
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_BUILD)/burgee_smg_%.spef)
+
+VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_SPEFS)
 
 VIEW_COMMON := flow/views.tcl flow/settings.tcl $(PLATFORM_DIR)/rules.tcl $(VIEWS_DB)
 VIEW_RULES := $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre)
@@ -36,25 +39,15 @@ endef
 
 views: $(VIEW_FILES)
 
-define gzip_view
-	mkdir -p $(dir $@)
-	gzip -n -9 -c $< > $@.partial
-	mv $@.partial $@
-endef
-
 # copies
-# GDS is binary and has no comment, so it is compressed as it is.
-$(VIEWS_DIR)/burgee_smg.gds.gz: $(BUILD)/final.gds
-	$(gzip_view)
+# GDS is binary and takes no header line, so it is copied as it is.
+$(VIEW_GDS): $(BUILD)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@.partial
+	mv $@.partial $@
 
-$(VIEWS_BUILD)/burgee_smg.v: $(BUILD)/final.v
+$(VIEW_NETLIST): $(BUILD)/final.v
 	$(call copy_view,//)
-
-$(VIEWS_DIR)/burgee_smg.v.gz: $(VIEWS_BUILD)/burgee_smg.v
-	$(gzip_view)
-
-$(VIEW_SPEF_GZ): $(VIEWS_DIR)/burgee_smg_%.spef.gz: $(VIEWS_BUILD)/burgee_smg_%.spef
-	$(gzip_view)
 
 $(VIEW_SDCS): $(VIEWS_DIR)/burgee_smg_%.sdc: constraints/%.sdc
 	$(call copy_view,#)

@@ -118,10 +118,9 @@ from = ["u_cfg_ring.cfg_core", "u_cfg_ring.snapshot"]
 reason = "the status snapshot is held in the core from each capture, and the ring loads it when the synchronized status toggle changes"
 
 # views
-# make signoff builds every view afresh into build/views from the final database, and each
-# committed view must equal it. The GDS is left out: the stream writer stamps it with the time it
-# was written, so no two builds are the same file (its content is judged by the drc, lvs and
-# antenna checks on build/flow/final.gds).
+# make signoff builds every view afresh into build/views from the final database. Only the
+# abstract, the Liberty views and the SDCs are committed, and each must equal the one just built.
+# The GDS, the netlist and the SPEFs are built but not committed, so they have no entry here.
 [[rebuilt]]
 committed = "views/burgee_smg.lef"
 built = "build/views/burgee_smg.lef"
@@ -133,11 +132,3 @@ built = "build/views/burgee_smg_*.lib"
 [[rebuilt]]
 committed = "views/burgee_smg_*.sdc"
 built = "build/views/burgee_smg_*.sdc"
-
-[[rebuilt]]
-committed = "views/burgee_smg.v.gz"
-built = "build/views/burgee_smg.v.gz"
-
-[[rebuilt]]
-committed = "views/burgee_smg_*.spef.gz"
-built = "build/views/burgee_smg_*.spef.gz"

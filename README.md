@@ -84,7 +84,7 @@ spoiled input where the check is the project's own.
 | `make stitch` | eight scan chains, `build/flow/8_stitched.odb` |
 | `make cts` | clock tree with setup and hold repair, `build/flow/9_cts.odb` |
 | `make route`, `make eco`, `make final`, `make gds` | routing, two ECO rounds on the routed database, final database and GDS |
-| `make views` | the block's views in `views/`: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode |
+| `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
 | `make ci` | the CI checks |
@@ -134,9 +134,10 @@ The commits after 4021666 change only the documents, the records and the
 wording of the pending list's two rows (sign-off's figures in place of the
 flow's, and trial H as the trunk rule's third attempt). What the block's users get:
 
-- `views/`: the GDS, netlist and SPEFs (compressed), the LEF abstract, Liberty
-  at ss, tt and ff, and the SDC of each mode, all from run G's final database
-  and compared by the release run's sign-off with views built afresh;
+- `views/`: the LEF abstract, Liberty at ss, tt and ff, and the SDC of each
+  mode, all from run G's final database and compared by the release run's
+  sign-off with views built afresh (the GDS, netlist and SPEFs are not
+  committed, and `make views` builds them into `build/views`);
 - `doc/integration.rst` and `doc/scan.rst`: the integration and test notes;
 - `doc/implementation.rst`, section Known risks: the plan's five risks, each
   with run G's figure.
