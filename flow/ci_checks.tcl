@@ -85,6 +85,6 @@ foreach failure [lrange $failures 0 49] {
     puts "FAIL $failure"
 }
 if {[llength $failures]} {
-    utl::error FLW 40 "[llength $failures] CI flow checks failed on $database in $mode mode"
+    utl::error FLW 41 "[llength $failures] CI flow checks failed on $database in $mode mode"
 }
 puts "CI flow checks passed on $database in $mode mode"

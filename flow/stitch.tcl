@@ -69,7 +69,7 @@ foreach inst $flops {
     if {[regexp {^(.*)/stage1\$} $name -> cell]} {
         set partner [$block findInst [regsub {/stage1\$} $name {/stage2$}]]
         if {$partner eq "NULL" || [[$inst findITerm Q] getNet] ne [[$partner findITerm D] getNet]} {
-            utl::error FLW 80 "synchronizer $cell has no second stage on its first stage's output"
+            utl::error FLW 70 "synchronizer $cell has no second stage on its first stage's output"
         }
         dict set second_stage $name $partner
     }
@@ -125,7 +125,7 @@ foreach {domain members} $ring_members {
         set y_sum [expr {$y_sum + $y}]
     }
     lappend units_list [list $instances [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
-    utl::info FLW 81 "[llength $instances] registers on $domain kept together"
+    utl::info FLW 71 "[llength $instances] registers on $domain kept together"
 }
 
 # Polar position about the middle of the scan ports, so that every chain leaves its input port

@@ -387,6 +387,6 @@ foreach failure $failures {
 puts [format "utilization at the floorplan %.4f, core aspect %.4f, %d scan flops of %d flops, %d spare flops" \
     $floorplan_utilization $aspect $scan_flops $flops $spare_flops]
 if {[llength $failures]} {
-    utl::error FLW 50 "[llength $failures] floorplan checks failed on $placed_path"
+    utl::error FLW 49 "[llength $failures] floorplan checks failed on $placed_path"
 }
 puts "floorplan checks passed on $placed_path"
