@@ -319,6 +319,15 @@ of 13.02 ns without hold, as are the crossings between ``clk`` and
 the tester drives both resets like any other input, with the 20 ns budget.
 The flow times every stage in ``func``.
 
+The flow's repair holds data nets to a transition of 0.8 ns and a fanout of
+32, tighter than the library's 1.5 ns that the sign-off constraints keep. A
+path at ss has about 11.8 ns for its logic once the 0.4 ns uncertainty and
+the launching and capturing flops are taken off the 13.02 ns period, and the
+worst paths of run G had 14 stages, 0.8 ns a stage. A stage whose input
+slews over about that much takes much more: run G's worst path held stages of
+1.670 and 1.365 ns, and its endpoint, a clock gate's enable, saw 0.93 ns. The
+fanout limit is that of the scan-enable leaves.
+
 Flow
 ----
 

@@ -25,6 +25,7 @@ proc open_corners {name {tree_built 1}} {
         set ::flow_test_hold 1
     }
     read_sdc constraints/func.sdc
+    data_limits
     if {$tree_built} {
         free_test_controls
     }

@@ -20,8 +20,17 @@ proc read_views {} {
 proc read_timing_setup {} {
     global platform_rc
     read_sdc constraints/func.sdc
+    data_limits
     source $platform_rc
     bar_cells
+}
+
+# Repair holds data nets to 0.8 ns of transition, a sixteenth of the 13.02 ns period, and to
+# 32 loads, where the sign-off constraints keep the library's 1.5 ns. Run G's worst setup paths
+# at ss held single stages of 1.670 and 1.365 ns and a 0.93 ns transition at a clock-gate enable.
+proc data_limits {} {
+    set_max_transition 0.8 [current_design]
+    set_max_fanout 32 [current_design]
 }
 
 # Every stage that inserts or resizes cells reads the library through here or open_corners.
