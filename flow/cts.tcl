@@ -816,7 +816,7 @@ proc bank_tap {bank} {
 set bank_pins [dict create]
 foreach pin $write_pins {
     if {![regexp {gram_sram\\?\[(\d+)\\?\]} [[[lindex $pin 0] getInst] getName] -> macro]} {
-        utl::error FLW 60 "no Gram macro index in [[[lindex $pin 0] getInst] getName]"
+        utl::error FLW 63 "no Gram macro index in [[[lindex $pin 0] getInst] getName]"
     }
     dict lappend bank_pins [expr {$macro / 2}] $pin
 }
@@ -824,7 +824,7 @@ dict for {bank pins} $bank_pins {
     set tap_name [bank_tap $bank]
     set tap [lindex $taps [lsearch -exact [lmap tap $taps {dict get $tap name}] $tap_name]]
     if {$tap_name eq {} || $tap eq {}} {
-        utl::error FLW 61 "no tap clocks the add stage of bank $bank"
+        utl::error FLW 64 "no tap clocks the add stage of bank $bank"
     }
     lassign [centroid $pins] pin_x pin_y
     set channel_y [lindex $gram_channels 0]
@@ -998,13 +998,32 @@ proc balance_taps {measured} {
 }
 
 
-# Registers and SRAM pins that come early are delayed by buffers, about step ns each, rounded down
-# so that none passes the latest one. Where a leaf drives only registers and SRAM pins, the
-# buffers go ahead of the leaf buffer, which keeps driving its loads. Where clock gates share the
-# leaf's net, they stay where they are, and the buffers go after the leaf: the first of them
-# takes the registers over and is a clkbuf_16, since a clkbuf_8 there drove up to 0.15 pF at a
-# 0.40 ns slew on run D's tree stage.
-proc balance_leaves {delay_cell step} {
+# Registers and SRAM pins that come early are delayed by about step ns a unit, rounded down so
+# that none passes the latest one. A delay of four units or more takes one clkdlybuf4s50 for every
+# four: chains of clkbuf_8 made a clock-trunk net of every cell, whose pins the router reached on
+# met1 and met2 (2,455 shapes below met3 on run G's routed database, 1,309 cells).
+# Where a leaf drives only registers and SRAM pins, the delay goes ahead of the leaf buffer, which
+# keeps driving its loads. Behind a clock gate that drives only registers it goes ahead of the
+# gate, whose enable then has that much more time: in run G bank 3's request-register gate took
+# its clock 1.176 ns before the register that launches its enable, with the balance behind it.
+# Where clock gates share a leaf's net, they stay where they are, and the delay goes after the
+# leaf: its first cell takes the registers over and is a clkbuf_16, since a clkbuf_8 there drove
+# up to 0.15 pF at a 0.40 ns slew on run D's tree stage.
+proc delay_cells {units} {
+    set cells {}
+    while {$units >= 4} {
+        lappend cells sky130_fd_sc_hd__clkdlybuf4s50_2
+        incr units -4
+    }
+    switch $units {
+        3 {lappend cells sky130_fd_sc_hd__clkdlybuf4s25_2}
+        2 {lappend cells sky130_fd_sc_hd__clkdlybuf4s18_2}
+        1 {lappend cells sky130_fd_sc_hd__clkbuf_8}
+    }
+    return $cells
+}
+
+proc balance_leaves {step} {
     global block
     set groups [dict create]
     foreach pin [concat [all_registers -clock clk -clock_pins] [sram_clock_pins]] {
@@ -1040,20 +1059,34 @@ proc balance_leaves {delay_cell step} {
                 incr others
             }
         }
-        set input [$driver findITerm A]
-        if {!$others && [string match clk_leaf_* [$driver getName]] && $input ne "NULL"} {
+        set input NULL
+        set gate {}
+        if {[is_clock_gate $driver]} {
+            set gate $driver
+        } elseif {[string match clk_leaf_* [$driver getName]]} {
+            set input [$driver findITerm A]
+            set upstream [[$input getNet] getFirstOutput]
+            if {$upstream ne "NULL" && [is_clock_gate [$upstream getInst]] && [llength [[$input getNet] getITerms]] == 2} {
+                set gate [$upstream getInst]
+            }
+        }
+        if {$gate ne {}} {
+            set input [$gate findITerm CLK]
+            lassign [$gate getLocation] x y
+        }
+        if {!$others && $input ne "NULL"} {
             set moved [list $input]
             set ahead [$input getNet]
-            for {set buffer 0} {$buffer < $count} {incr buffer} {
-                delay_net $ahead $delay_cell $x $y $moved
+            foreach cell [delay_cells $count] {
+                delay_net $ahead $cell $x $y $moved
                 set moved [list [[$block findInst clk_delay_$::delay_count] findITerm A]]
                 incr inserted
             }
             continue
         }
         set moved $registers($name)
-        for {set buffer 0} {$buffer < $count} {incr buffer} {
-            delay_net $net [expr {$buffer ? $delay_cell : "sky130_fd_sc_hd__clkbuf_16"}] $x $y $moved
+        foreach cell [concat sky130_fd_sc_hd__clkbuf_16 [delay_cells [expr {$count - 1}]]] {
+            delay_net $net $cell $x $y $moved
             set moved [list [[$block findInst clk_delay_$::delay_count] findITerm A]]
             incr inserted
         }
@@ -1092,7 +1125,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
 }
 for {set round 1} {$round <= 2} {incr round} {
-    set inserted [balance_leaves sky130_fd_sc_hd__clkbuf_8 0.25]
+    set inserted [balance_leaves 0.25]
     utl::info FLW 56 "leaf balance, round $round: $inserted delay buffers"
     if {!$inserted} break
     apply_padding
@@ -1110,6 +1143,7 @@ for {set round 1} {$round <= 2} {incr round} {
 # is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+data_limits
 free_test_controls
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
