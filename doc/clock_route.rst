@@ -118,10 +118,18 @@ inverter pairs added to its branch, each worth about 0.18 ns with a short
 wire, in three rounds. The count is rounded down, because a pair too many
 raised the insertion delay by 0.15 ns over the three rounds, and a round that
 raises the insertion delay by more than 0.05 ns is taken back. Registers and
-SRAM pins that are still early are then delayed by ``clkbuf_8`` cells, about
-0.25 ns each and rounded down, in two rounds. Where a leaf drives only
-registers and SRAM pins, the delay cells go ahead of the leaf buffer, which
-keeps driving its loads. Where clock gates share the leaf's net, they are not
+SRAM pins that are still early are then delayed in units of about 0.25 ns,
+rounded down, in two rounds. Four units take one ``clkdlybuf4s50_2``, and
+what is left one ``clkdlybuf4s25_2`` (three), ``clkdlybuf4s18_2`` (two) or
+``clkbuf_8`` (one). Run G delayed them by chains of ``clkbuf_8`` cells, one
+a unit (1,309 cells), and every cell of a chain made a clock-trunk net of its
+own. Where a leaf drives only registers and SRAM pins, the delay cells go
+ahead of the leaf buffer, which keeps driving its loads. Where that leaf is
+the only load of a clock gate, or a gate drives its registers itself, the
+delay goes ahead of the gate, so that the gate's enable has that much more
+time. In run G the balance stood behind the gates, and bank 3's
+request-register gate took its clock 1.176 ns before the register that
+launches its enable. Where clock gates share the leaf's net, they are not
 delayed, so that their registers do not slip further: the delay cells go after
 the leaf buffer, and the first of them, which takes the registers over, is a
 ``clkbuf_16``. A ``clkbuf_8`` in that place drove up to 0.15 pF at a slew of
@@ -130,14 +138,16 @@ the leaf buffer, and the first of them, which takes the registers over, is a
 The balance rests on placement estimates, and the extracted wires move some
 leaves. Before each ECO round, the extraction session finds every chain of
 delay cells whose latest register comes 0.3 ns or more after the mean
-arrival at ss, and takes out one cell of the chain for each 0.25 ns by which
-that register stands more than 0.15 ns after the mean. The round takes the
-same cells out before it routes or estimates anything, and the nets that
-they joined are routed again. In the second round, cells of a chain are also
-taken out where its registers launch paths that still miss setup, as far as
-the setup slack of the paths that they capture, the hold slack at ff of the
-paths that they launch and a skew of 0.65 ns allow; a chain that reaches an
-SRAM clock pin is left alone, since that clock also launches read data.
+arrival at ss, and takes one unit out of the chain for each 0.25 ns by which
+that register stands more than 0.15 ns after the mean, from the chain's first
+cell. A cell worth more than the units left is resized to the delay cell of
+the difference. The round makes the same changes before it routes or
+estimates anything, and the nets that they touch are routed again. In the
+second round, units are also taken out where a chain's registers launch
+paths that still miss setup, as far as the setup slack of the paths that they
+capture, the hold slack at ff of the paths that they launch and a skew of
+0.65 ns allow; a chain that reaches an SRAM clock pin is left alone, since
+that clock also launches read data.
 
 The write clocks of a Gram bank whose write pins miss setup on the extracted
 wires get ``clkbuf_8`` delay cells ahead of their leaf buffer in each ECO
@@ -177,6 +187,20 @@ hold once more on routing parasitics.
 Routing
 -------
 
+Clock-trunk nets, from the clock ports to the last buffer or gate ahead of the
+registers, are routed first and alone, with met3 and met4 as the only routing
+layers, so that the router reaches each of their pins by a via stack over it.
+Routed with the rest from met1, it reached them by met1 and met2 runs of a
+few microns to the nearest free met3 track, and on run G's routed database
+3,953 of the 4,217 trunk shapes below met3 lay within 10 um of a cell of
+their net. The trunk wiring is then held while the rest is routed and in
+the ECO rounds: each held net is made special, with its wire copied into
+special wires that the router takes as fixed, since the router moves
+neighbouring wires and trunks otherwise. The router keeps the pin access of
+its first call in a session for the later ones (a second call from met1 found
+the guides of 1,002 nets unconnected), so the trunks are routed in a session
+of their own.
+
 .. list-table:: Routing settings
    :header-rows: 1
 
@@ -201,8 +225,10 @@ Routing
      - at the start of the routing stage, after a second global route:
        sizing and cloning for setup, buffers for hold
    * - detailed routing
-     - met1 to met4, eight threads, one call bounded at 30 iterations
-       (``DR_END_ITER`` lowers the bound)
+     - eight threads, each call bounded at 30 iterations (``DR_END_ITER``
+       lowers the bound); first the clock-trunk nets alone, on met3 and met4,
+       in a session of their own, then the rest on met1 to met4 with the
+       trunk wiring held
    * - ECO on the routed database
      - two rounds; each extracts with the kit's maximum rules at ss and
        minimum at ff in a session of its own, takes out leaf-balance cells
@@ -214,10 +240,15 @@ Routing
        an estimate and the rest keep their extracted figures), buffers SRAM
        outputs over 80% of their capacitance limit and nets over the slew
        limit halfway to loads more than 400 um away, repairs design rules
-       with 20% margin, setup with 0.1 ns and hold with 0.03 ns, gives hold
-       endpoints that repair leaves a delay cell, legalizes the new, resized
-       and moved cells around the locked rest, routes their nets again, and
+       with 20% margin, setup with 0.1 ns in the first round and 0.25 ns in
+       the second, hold with 0.03 ns, gives hold endpoints that repair leaves
+       a delay cell, legalizes the new, resized and moved cells around the
+       locked rest, routes their nets again with the trunk wiring held, and
        repairs antennas up to three times on the routed wires
+   * - trunk stage after the ECO
+     - trunk nets that the ECO changed, or left with shapes below met3
+       outside their pins, routed again alone on met3 and met4, every other
+       net held
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -251,8 +282,12 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
      - trunk, leaves, balance, repair at both corners
      - ``9_cts.odb``
    * - ``route``
-     - global routing, repair, antenna repair; detailed routing
-     - ``10_grouted.odb``, ``11_routed.odb``
+     - global routing, repair, antenna repair; detailed routing of the clock
+       trunks; detailed routing of the rest
+     - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
+   * - ``eco``
+     - two ECO rounds; the trunk nets that they changed routed again
+     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``
    * - ``final``
      - fill, final database, netlist, extraction
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

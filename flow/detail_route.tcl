@@ -34,17 +34,15 @@ legalize 11_antennas
 global_route -end_incremental -allow_congestion
 check_antennas -report_file $build_dir/reports/11_antennas_before.rpt
 
+# The clock trunks are routed here, alone, and the rest in a session of its own.
 # One call, bounded at 30 iterations. The router logs its violations after every iteration;
 # a second call in the same session starts its schedule again from the first iteration's rip-up,
 # so the bound is the stop, and the counts go to the stage report. DR_END_ITER sets a lower
 # bound for a run that must end in a given time.
+source flow/trunk.tcl
 set end_iteration 30
 if {[info exists ::env(DR_END_ITER)]} {
     set end_iteration $::env(DR_END_ITER)
 }
-detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/11_route_drc.rpt \
-    -output_maze $build_dir/reports/11_maze.log -drc_report_iter_step 5 -verbose 1
-utl::info FLW 81 "detailed route: [drt::detailed_route_num_drvs] violations left"
-
-check_antennas -report_file $build_dir/reports/11_antennas.rpt
-save_stage 11_routed
+route_trunks_alone 11_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/11_trunks_drc.rpt -verbose 1
+save_stage 11_trunks

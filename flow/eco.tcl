@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
+source flow/trunk.tcl
 
 # One ECO round reads ECO_IN and writes ECO_OUT, 11_routed to 12_eco by default. The make stages
 # run two rounds, the second on the routed result of the first.
@@ -24,12 +25,12 @@ set block [ord::get_db_block]
 # with the flow's nominal rules at both, run D's final stage read -0.377 ns of setup at ss where
 # sign-off read -0.651 ns.
 #
-# Leaf-balance buffers were set on placement estimates. Where the registers behind a chain of them
-# come late on the extracted wires, buffers of the chain are taken out, one for each 0.25 ns by
+# Leaf-balance cells were set on placement estimates. Where the registers behind a chain of them
+# come late on the extracted wires, delay units of the chain are taken out, one for each 0.25 ns by
 # which the latest of those registers stands more than 0.15 ns after the mean arrival, and only
 # where it stands 0.3 ns or more after it. In run G's routed database the convolver's output
 # registers came 0.42 ns after the mean and set the insertion delay. The extraction session
-# chooses the buffers and extracts without them, and the round takes out the same ones before
+# chooses the cells and extracts without them, and the round takes out the same ones before
 # it routes or estimates anything: taken out by the resizer inside the incremental global
 # route, they stopped the tool (signal 11 in GlobalRouter::removeNet).
 set takeout_file $build_dir/reports/${eco_out}_clock_takeout.rpt
@@ -47,7 +48,8 @@ proc sinks_below {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match clk_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {([string match clk_* [$inst getName]] || [$master findMTerm GCLK] ne "NULL") && ![$master isBlock]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[sinks_below [$output getNet]]
@@ -60,9 +62,18 @@ proc sinks_below {net} {
     return $sinks
 }
 
+# delay units of the leaf-balance cells, about 0.25 ns each at ss
+set balance_units [dict create sky130_fd_sc_hd__clkbuf_8 1 sky130_fd_sc_hd__clkdlybuf4s18_2 2 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2 3 sky130_fd_sc_hd__clkdlybuf4s50_2 4]
+
 proc balance_buffer {inst} {
-    return [expr {[string match clk_delay_* [$inst getName]] && \
-        [[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"}]
+    global balance_units
+    return [expr {[string match clk_delay_* [$inst getName]] && [dict exists $balance_units [[$inst getMaster] getName]]}]
+}
+
+proc cell_units {inst} {
+    global balance_units
+    return [dict get $balance_units [[$inst getMaster] getName]]
 }
 
 # chains of leaf-balance buffers, each from its first buffer down
@@ -93,18 +104,63 @@ proc balance_chains {} {
     return $chains
 }
 
-# The loads of each buffer go over to its input net, whose wires are taken up so that it is
-# routed again whole.
-proc take_out {names} {
+proc chain_units {chain} {
+    set units 0
+    foreach cell $chain {
+        incr units [cell_units $cell]
+    }
+    return $units
+}
+
+# Units come out of a chain from its first cell. A cell worth more than the units left is
+# resized to the delay cell of the difference instead.
+proc takeout_plan {chain units} {
+    global balance_units
+    set plan {}
+    foreach cell $chain {
+        if {$units <= 0} break
+        set own [cell_units $cell]
+        if {$own <= $units} {
+            lappend plan [list [$cell getName] {}]
+            incr units -$own
+            continue
+        }
+        dict for {master value} $balance_units {
+            if {$value == $own - $units} {
+                lappend plan [list [$cell getName] $master]
+            }
+        }
+        break
+    }
+    return $plan
+}
+
+# The loads of each cell taken out go over to its input net, whose wires are taken up so that it
+# is routed again whole. A resized cell's nets lose their wires too.
+set resized_cells {}
+proc take_out {plan} {
+    global resized_cells
     set block [ord::get_db_block]
     set nets {}
-    foreach name $names {
+    foreach entry $plan {
+        lassign $entry name master
         set buffer [$block findInst $name]
         if {$buffer eq "NULL"} {
-            utl::error FLW 145 "leaf-balance buffer $name not found"
+            utl::error FLW 145 "leaf-balance cell $name not found"
         }
         set input [[$buffer findITerm A] getNet]
         set output [[$buffer findITerm X] getNet]
+        if {$master ne {}} {
+            lappend resized_cells [list $name [[$buffer getMaster] getName]]
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            foreach net [list $input $output] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend nets [$net getName]
+            }
+            continue
+        }
         foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
@@ -122,9 +178,9 @@ proc take_out {names} {
 }
 
 # In the second round, whose timing follows the first round's repair, registers that launch
-# paths still missing setup are clocked earlier by taking out cells of their chain, as far as
+# paths still missing setup are clocked earlier by taking delay units out of their chain, as far as
 # the setup slack of the paths that they capture, the hold slack of the paths that they launch
-# (at ff, about 0.12 ns a cell) and a skew of 0.65 ns against the latest register allow. Their
+# (at ff, about 0.12 ns a unit) and a skew of 0.65 ns against the latest register allow. Their
 # chain may hold no SRAM clock pin, whose read data the clock also launches. In run G bank 2's
 # add stage launched the Gram write data 0.255 ns short, one cell after its clock gate, while
 # the write clocks had reached the 3.95 ns that their delay cells may bring them to.
@@ -160,6 +216,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     set last_arrival [tcl::mathfunc::max {*}$arrivals]
     set chains [balance_chains]
     set taken {}
+    set units 0
     set launching 0
     foreach chain $chains {
         set latest {}
@@ -183,7 +240,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
         }
         if {$latest eq {}} continue
         if {$latest - $mean >= 0.3} {
-            set count [expr {min([llength $chain], round(($latest - $mean - 0.15) / 0.25))}]
+            set count [expr {min([chain_units $chain], round(($latest - $mean - 0.15) / 0.25))}]
         } elseif {$eco_in ne "11_routed" && !$macro} {
             set launch_setup 1e6
             set launch_hold 1e6
@@ -199,7 +256,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
                 }
             }
             if {$launch_setup >= 0} continue
-            set count [expr {min([llength $chain], int(ceil(-$launch_setup / 0.25)), \
+            set count [expr {min([chain_units $chain], int(ceil(-$launch_setup / 0.25)), \
                 int(floor(($capture_setup - 0.3) / 0.27)), int(floor(($launch_hold - 0.1) / 0.12)), \
                 int(floor(($earliest - $last_arrival + 0.65) / 0.27)))}]
             if {$count > 0} {
@@ -208,15 +265,15 @@ if {[info exists ::env(ECO_EXTRACT)]} {
         } else {
             continue
         }
-        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
-            lappend taken [$buffer getName]
-        }
+        if {$count <= 0} continue
+        lappend taken {*}[takeout_plan $chain $count]
+        incr units $count
     }
     set handle [open $takeout_file w]
     puts $handle $taken
     close $handle
-    utl::info FLW 146 [format "%d leaf-balance buffers to take out of %d chains, %d of them ahead of registers that launch setup misses, mean clock arrival %.3f ns at ss" \
-        [llength $taken] [llength $chains] $launching $mean]
+    utl::info FLW 146 [format "%d units of leaf-balance delay to take out of %d chains (%d cells), %d of them ahead of registers that launch setup misses, mean clock arrival %.3f ns at ss" \
+        $units [llength $chains] [llength $taken] $launching $mean]
     take_out $taken
 
     foreach corner {ss ff} rules [corner_rules] {
@@ -231,7 +288,7 @@ set handle [open $takeout_file]
 set taken [read $handle]
 close $handle
 set rewired [take_out $taken]
-utl::info FLW 147 "[llength $taken] leaf-balance buffers taken out"
+utl::info FLW 147 "[llength $taken] leaf-balance cells taken out or resized"
 
 # timing on the routed wires
 # Every net keeps its extracted parasitics, and a net that the repairs make or change gets the
@@ -260,6 +317,11 @@ proc snapshot {} {
     return $cells
 }
 set before [snapshot]
+# resized balance cells are legalized and routed again like the resizer's
+foreach entry $resized_cells {
+    lassign $entry name master
+    dict set before $name [list $master [lindex [dict get $before $name] 1]]
+}
 
 
 # With the global router's estimates the resizer legalizes each buffer that it inserts, and the
@@ -413,8 +475,11 @@ foreach entry $write_plan {
 repair_design -slew_margin 20 -cap_margin 20
 
 # The setup margin covers what the new routes and the moves of resized cells take back: run D's
-# first round repaired to -0.021 ns on its estimate and routed to -0.377 ns.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 70
+# first round repaired to -0.021 ns on its estimate and routed to -0.377 ns. A later round
+# estimates its new nets by placement, and in runs F and G the second round routed 0.13 to
+# 0.16 ns worse than it claimed, so it keeps that gap on top.
+set setup_margin [expr {$eco_in eq "11_routed" ? 0.1 : 0.25}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each that is within 0.1 ns of a hold miss and
@@ -463,6 +528,7 @@ foreach inst [$block getInsts] {
     }
 }
 legalize $eco_out
+report_corners ${eco_out}_claimed
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set added 0
@@ -511,7 +577,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental -allow_congestion
-set summary [format "%d cells added, %d resized, %d moved, %d removed, %d nets routed again, %d clock buffers taken out" \
+set summary [format "%d cells added, %d resized, %d moved, %d removed, %d nets routed again, %d leaf-balance cells taken out or resized" \
     $added $resized $moved $removed [dict size $touched] [llength $taken]]
 utl::info FLW 95 "ECO: $summary"
 set handle [open $build_dir/reports/${eco_out}_changes.rpt w]
@@ -522,7 +588,9 @@ set end_iteration 30
 if {[info exists ::env(DR_END_ITER)]} {
     set end_iteration $::env(DR_END_ITER)
 }
-detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+# The trunks' wiring is held. Trunk nets that this round changed are routed with the rest, and
+# the trunk stage after the last round routes them again from met3.
+route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 utl::info FLW 96 "ECO route: [drt::detailed_route_num_drvs] violations left"
 
 # Rerouted long nets can break the antenna rule again, so diodes are added on the routed wires
@@ -572,7 +640,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     global_route -end_incremental -allow_congestion
     utl::info FLW 93 "ECO antenna round $round: $rerouted nets of moved diodes routed again"
-    detailed_route -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+    route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
     utl::info FLW 97 "ECO antenna round $round: [drt::detailed_route_num_drvs] violations left"
 }
 check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt

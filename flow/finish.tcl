@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners 13_eco
+open_corners 14_trunks
 
 rename_driver_nets
 

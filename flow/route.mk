@@ -28,18 +28,25 @@ $(BUILD)/global_route.sum: FORCE flow/route.tcl $(STAGE_CORNERS) $(STAGE_COMMON)
 $(BUILD)/10_grouted.odb: $(BUILD)/global_route.sum
 	$(call openroad_stage,flow/route.tcl,10_grouted)
 
-$(BUILD)/detail_route.sum: FORCE flow/detail_route.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/10_grouted.odb
+# the clock trunks alone from met3, then the rest around them in a session of its own
+$(BUILD)/detail_route.sum: FORCE flow/detail_route.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/10_grouted.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
-$(BUILD)/11_routed.odb: $(BUILD)/detail_route.sum
-	$(call openroad_stage,flow/detail_route.tcl,11_routed)
+$(BUILD)/11_trunks.odb: $(BUILD)/detail_route.sum
+	$(call openroad_stage,flow/detail_route.tcl,11_trunks)
+
+$(BUILD)/detail_route_rest.sum: FORCE flow/detail_route_rest.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_trunks.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/11_routed.odb: $(BUILD)/detail_route_rest.sum
+	$(call openroad_stage,flow/detail_route_rest.tcl,11_routed)
 	grep -E "Start .* (optimization )?iteration|Number of violations" $(BUILD)/logs/11_routed.log \
 		> $(BUILD)/reports/11_route_iterations.rpt
 
 # timing ECO on the routed wires
-eco: $(BUILD)/13_eco.odb
+eco: $(BUILD)/14_trunks.odb
 
-$(BUILD)/eco.sum: FORCE flow/eco.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
+$(BUILD)/eco.sum: FORCE flow/eco.tcl flow/trunk.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
@@ -47,7 +54,7 @@ $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
 	$(call openroad_stage,flow/eco.tcl,12_eco)
 
 # a second round on the routed result of the first
-$(BUILD)/eco2.sum: FORCE flow/eco.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
+$(BUILD)/eco2.sum: FORCE flow/eco.tcl flow/trunk.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
@@ -56,10 +63,17 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 	ECO_IN=12_eco ECO_OUT=13_eco /usr/bin/time -f '13_eco: %e s elapsed, %M KB peak' $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(BUILD)/logs/13_eco.log
 
+# trunk nets that the ECO changed, routed again from met3
+$(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/14_trunks.odb: $(BUILD)/trunk_repair.sum
+	$(call openroad_stage,flow/trunk_repair.tcl,14_trunks)
+
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_trunks.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum

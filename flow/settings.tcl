@@ -49,6 +49,7 @@ set pin_edges {
     south {test_mode scan_en scan_in scan_out}
 }
 set pin_layers {west met3 east met3 north met2 south met2}
+set clock_pins {clk ring_clk}
 set pin_pitch_tracks 12
 
 # placement

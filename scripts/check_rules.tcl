@@ -263,6 +263,41 @@ proc pin_access {net x0 y0 x1 y1} {
     return 0
 }
 
+# Trunk shapes are also counted by the kind of net and by how far they leave the nearest cell.
+proc trunk_class {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return port
+    }
+    set inst [$driver getInst]
+    if {[clock_gate [$inst getMaster]]} {
+        return gate
+    }
+    if {[string match clk_delay_* [$inst getName]]} {
+        return balance
+    }
+    return branch
+}
+
+proc cell_distance {net x0 y0 x1 y1} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set out [expr {max(0, [$box xMin] - $x0, $x1 - [$box xMax], [$box yMin] - $y0, $y1 - [$box yMax])}]
+        if {$best eq {} || $out < $best} {
+            set best $out
+        }
+    }
+    return $best
+}
+
+set distance_bins {2 5 10}
+set trunk_classes {port branch balance gate}
+foreach class $trunk_classes {
+    foreach bin [concat $distance_bins more] {
+        set trunk_split($class,$bin) 0
+    }
+}
 if {$wires_present} {
     foreach net $trunk_nets {
         foreach shape [net_shapes $net] {
@@ -273,6 +308,15 @@ if {$wires_present} {
                 continue
             }
             violation trunk "clock net [$net getName] has $layer at ([um $x0] [um $y0]) ([um $x1] [um $y1])"
+            set distance [expr {[cell_distance $net $x0 $y0 $x1 $y1] / double($units)}]
+            set bin more
+            foreach limit $distance_bins {
+                if {$distance <= $limit} {
+                    set bin $limit
+                    break
+                }
+            }
+            incr trunk_split([trunk_class $net],$bin)
         }
     }
 }
@@ -413,6 +457,13 @@ foreach check $checks {
     }
     if {$violations($check) > $report_limit} {
         puts "$check: [expr {$violations($check) - $report_limit}] more"
+    }
+}
+if {$judged(trunk) && $wires_present} {
+    puts "trunk shapes below [lindex $rule_clock_trunk_layers 0] by net kind and distance from the nearest cell of the net (um)"
+    puts [format "%-8s %8s %8s %8s %8s" kind "1-2" "2-5" "5-10" "over 10"]
+    foreach class $trunk_classes {
+        puts [format "%-8s %8d %8d %8d %8d" $class $trunk_split($class,2) $trunk_split($class,5) $trunk_split($class,10) $trunk_split($class,more)]
     }
 }
 foreach note $notes {

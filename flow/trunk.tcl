@@ -1,0 +1,229 @@
+# Clock trunks are routed on their own, from met3, before every other net. The router then reaches
+# each trunk pin by a via stack over it: routed with the rest from met1, it took met1 and met2
+# runs of a few microns to the nearest free met3 track (4,217 shapes below met3 on run G's routed
+# database, 3,953 of them within 10 um of a cell of their net). The trunk wiring is then held
+# while the rest is routed, since the router otherwise moves it.
+
+# Nets from the clock ports down to the last buffer or gate ahead of the registers, as the rule
+# check takes them.
+proc trunk_nets {} {
+    global clock_pins
+    set block [ord::get_db_block]
+    set trunk {}
+    set seen [dict create]
+    set queue {}
+    foreach port $clock_pins {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$master findMTerm GCLK] eq "NULL"} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set leaf 0
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        if {!$leaf} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
+# A held net becomes special: its wire is copied into special wires, which the router takes as
+# fixed, and detached, so that the router cannot rip it up. A held net without a wire is hidden.
+# The router stops on the guides of a special net (DRT-0218), so they are kept aside.
+proc hold_nets {nets} {
+    set held {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    foreach net $nets {
+        set wire [$net getWire]
+        set swire ""
+        if {$wire ne "NULL"} {
+            set swire [odb::dbSWire_create $net ROUTED]
+            $iterator begin $wire
+            while {[$iterator getNextPath $path]} {
+                while {[$iterator getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    if {![$shape isVia]} {
+                        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                        continue
+                    }
+                    lassign [$shape getViaXY] x y
+                    if {[$shape getTechVia] ne "NULL"} {
+                        odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+                    } else {
+                        odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+                    }
+                }
+            }
+            $wire detach
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend held [list $net $wire $swire $guides]
+    }
+    return $held
+}
+
+# guides go back in their first order
+proc release_nets {held} {
+    foreach item $held {
+        lassign $item net wire swire guides
+        foreach guide [lreverse $guides] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+            set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $connected
+        }
+        if {$swire ne ""} {
+            odb::dbSWire_destroy $swire
+        }
+        if {$wire ne "NULL"} {
+            $wire attach $net
+        }
+        $net clearSpecial
+    }
+}
+
+# Access points kept from an earlier route leave out the pins of nets that were special then, and
+# the router stopped in drt::io::Writer::updateDbAccessPoints (signal 11) or found their guides
+# unconnected (DRT-0218). Every route here computes them afresh.
+proc forget_access_points {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+}
+
+# Shapes of a net below met3 that leave the outline of every cell on the net by more than 1 um,
+# which the rule check does not take as pin access
+proc low_shapes {net} {
+    global rule_clock_trunk_layers
+    set bottom [[[ord::get_db_tech] findLayer [lindex $rule_clock_trunk_layers 0]] getRoutingLevel]
+    set margin [ord::microns_to_dbu 1.0]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+    }
+    set count 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set parts {}
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq "NULL"} continue
+                    lappend parts [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                set parts [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
+            foreach part $parts {
+                lassign $part layer x0 y0 x1 y1
+                if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $bottom} continue
+                set inside 0
+                foreach box $boxes {
+                    if {$x0 >= [$box xMin] - $margin && $x1 <= [$box xMax] + $margin &&
+                        $y0 >= [$box yMin] - $margin && $y1 <= [$box yMax] + $margin} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Trunk nets without wires, or with shapes below met3 outside their pins, are routed alone from
+# met3, every other net held. The router keeps the pin access of its first call in a session
+# for the later ones: a second call from met1 in the same session found the guides of 1,002
+# nets unconnected (DRT-0218). So this is the only route of its session.
+proc route_trunks_alone {name args} {
+    global rule_clock_trunk_layers
+    set block [ord::get_db_block]
+    set chosen [dict create]
+    set shapes 0
+    foreach net [trunk_nets] {
+        set low [low_shapes $net]
+        if {[$net getWire] ne "NULL" && !$low} continue
+        incr shapes $low
+        dict set chosen [$net getName] $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {![dict size $chosen]} {
+        utl::info FLW 151 "$name: every clock-trunk net is on met3 and met4 outside its pins"
+        return
+    }
+    set others {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $chosen [$net getName]]} continue
+        lappend others $net
+    }
+    set held [hold_nets $others]
+    forget_access_points
+    set trunk_layers [join $rule_clock_trunk_layers -]
+    set_routing_layers -signal $trunk_layers -clock $trunk_layers
+    detailed_route {*}$args
+    utl::info FLW 150 [format "%s: %d clock-trunk nets routed from %s (%d shapes below it before), %d violations left" \
+        $name [dict size $chosen] [lindex $rule_clock_trunk_layers 0] $shapes [drt::detailed_route_num_drvs]]
+    release_nets $held
+    apply_routing_rules
+}
+
+# Every other route holds the trunk nets that have wires.
+proc route_around_trunks {args} {
+    set routed {}
+    foreach net [trunk_nets] {
+        if {[$net getWire] ne "NULL"} {
+            lappend routed $net
+        }
+    }
+    set held [hold_nets $routed]
+    forget_access_points
+    detailed_route {*}$args
+    release_nets $held
+}
