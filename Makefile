@@ -135,3 +135,4 @@ include scripts/checks.mk
 include flow/stitch.mk
 include flow/route.mk
 include flow/views.mk
+include eco/eco.mk
