@@ -214,16 +214,31 @@ proc route_trunks_alone {name args} {
     apply_routing_rules
 }
 
-# Every other route holds the trunk nets that have wires.
+# Every other route holds the trunk nets that have wires. The router keeps its first call's pin
+# access for the rest of the session, and a net held in that call has none: in run I's first ECO
+# round the antenna round's route stopped on 16 held trunk nets whose diodes had moved
+# (DRT-0218). Later calls in a session hold the same nets, and one whose wires a repair took up
+# is left unrouted for the trunk stage.
 proc route_around_trunks {args} {
-    set routed {}
-    foreach net [trunk_nets] {
-        if {[$net getWire] ne "NULL"} {
-            lappend routed $net
+    global held_trunks
+    set block [ord::get_db_block]
+    if {![info exists held_trunks]} {
+        set held_trunks {}
+        foreach net [trunk_nets] {
+            if {[$net getWire] ne "NULL"} {
+                lappend held_trunks [$net getName]
+            }
+        }
+        forget_access_points
+    }
+    set nets {}
+    foreach name $held_trunks {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
         }
     }
-    set held [hold_nets $routed]
-    forget_access_points
+    set held [hold_nets $nets]
     detailed_route {*}$args
     release_nets $held
 }
