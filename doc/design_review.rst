@@ -522,3 +522,128 @@ answered in run G of that record.
      - run G: five cells in the first round, none in the second, where bank 2's write pins
        began at +0.03 ns; they end at -0.01 ns after the second round's
        routing, with their clock at 3.919 ns
+
+
+Findings from run G
+-------------------
+
+The rows below came from a reading of run G's records, worst paths, rule
+report and layout picture, and from a clean-checkout sign-off of its state,
+as listed in the run record "Closure run I". Each was answered by trial P or
+run I of that record, and by the release run of run I's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - answered by
+   * - R44
+     - On run G's routed database 3,953 of the 4,217 clock-trunk shapes
+       below met3 lay within 10 um of a cell of their net: the router
+       reached the trunk pins by met1 and met2 runs to a free met3 track.
+       Lanes, climb columns and fewer balance cells had not changed how a
+       trunk net reaches its pins.
+     - serious
+     - The trunk nets are routed first, alone, with met3 and met4 as the
+       only routing layers, so that every pin is reached by a via stack,
+       and held as special wiring while the rest is routed, in the ECO
+       rounds and in a trunk stage after them that routes again from met3
+       the trunk nets that the rounds changed.
+     - trial P on run G's database: 1 shape against 4,217, the via on
+       ``ring_clk``'s met2 pin; run I: @@R44@@
+   * - R45
+     - 1,309 leaf-balance cells in chains of ``clkbuf_8`` made a trunk net
+       of every cell (2,455 shapes on run G's routed database), and the
+       ECO's take-out knew only those chains.
+     - moderate
+     - One ``clkdlybuf4s50_2`` for every four units of about 0.25 ns, the
+       rest one ``clkdlybuf4s25_2``, ``s18_2`` or ``clkbuf_8``; the ECO
+       takes units out from a chain's first cell and resizes a cell worth
+       more than the units left.
+     - run I: 950 balance cells on the tree stage, insertion 3.955 ns and
+       skew 0.272 ns at ss on placement estimates (run G 3.947 and
+       0.262 ns); @@R45@@
+   * - R46
+     - Run G's worst paths at ss held single stages of 1.670 ns
+       (``u_acc_xbar/_10237_``) and 1.365 ns (``u_acc_xbar/_07470_``), and
+       the worst endpoint saw a 0.93 ns transition. The flow left data nets
+       at the library's 1.5 ns. On run G's final database, extracted, 14,532
+       pins at ss are over 0.8 ns, the worst at 1.314 ns
+       (``u_acc_xbar/_08310_/B1``).
+     - moderate
+     - The flow's repair holds data nets to 0.8 ns of transition and 32
+       loads (implementation manual, section Constraints).
+     - run I: placement repair fixed 4,807 slew violations; setup at ss
+       after repair at global route -0.149 ns (run G -0.289 ns);
+       @@R46@@
+   * - R47
+     - At the worst endpoint the enable of bank 3's request-register clock
+       gate lost 1.176 ns to the tree: the gate's clock came at 2.261 ns,
+       the launching register's at 3.437 ns, with the leaf balance behind
+       the gate. The gate was one of the 88 that run G moved to the middle
+       of their registers, 130 um from the placer's spot, and its enable
+       logic stands 300 um south of it.
+     - serious
+     - Where a gate drives its registers itself, or a single leaf, the
+       balance goes ahead of the gate.
+     - run I: @@R47@@
+   * - R48
+     - Bank 2's write data took 12.8 ns from the add stage to
+       ``gram_sram[5]``, 2.9 ns of it in six wire buffers, with the banks'
+       logic in the centre and their macros in the east columns.
+     - moderate
+     - @@R48FIX@@
+     - @@R48@@
+   * - R49
+     - The ECO's second round repaired on placement estimates for its new
+       nets and routed 0.13 to 0.16 ns worse than it claimed in runs F
+       and G.
+     - moderate
+     - The second round repairs setup with 0.25 ns of margin, and every
+       round reports its claimed slack beside the routed one.
+     - run I: @@R49@@
+   * - R50
+     - ``views/`` held the GDS, the netlist and three SPEFs (about 68 MB),
+       layout data that the project does not commit.
+     - minor
+     - Only the LEF abstract, the Liberty views and the SDCs are committed;
+       ``make views`` builds the rest into ``build/views``.
+     - a rebuild of all 16 views from run G's database: the rebuilt check
+       passed on the 8 committed ones. The netlist and parasitics are no
+       longer compared, so a return of R34's checkout-path net names would
+       not be caught by sign-off.
+   * - R51
+     - Message ids FLW 40, 50, 60, 61, 80 and 81 were each used twice.
+     - minor
+     - Each message has an id of its own.
+     - a search of ``flow/`` and ``scripts/`` finds no id twice
+
+
+Change requests
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - C1
+     - STATUS bits 7:3 count rejected jobs modulo 32, so firmware that
+       reads the count through the ring after 32 rejections sees 0.
+     - moderate
+     - The count holds at 31 once 31 is reached, in revision 1.3, which the
+       ECO's patch gives beside revision 1.2 in the interface manual,
+       section STATUS. The release's base layers are kept: the RTL change
+       is a patch applied to a copy, and the layout change joins five spare
+       gates of ``spare_33`` by metal.
+     - the bench's ``reject_hold`` run, 40 rejections read through the ring
+       after each capture, on the patched RTL and on the ECO's netlist; it
+       fails on the frozen RTL, where 32 rejections read 0

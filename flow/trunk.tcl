@@ -176,27 +176,23 @@ proc low_shapes {net} {
     return $count
 }
 
-# Trunk nets without wires, or with shapes below met3 outside their pins, are routed alone from
-# met3, every other net held. The router keeps the pin access of its first call in a session
-# for the later ones: a second call from met1 in the same session found the guides of 1,002
-# nets unconnected (DRT-0218). So this is the only route of its session.
+# Every trunk net is routed alone from met3, every other net held. After the ECO rounds its wires
+# are taken up first: the rest was routed around them, so their places stay free, and a route
+# that held them could not mend a short against a cell that a round had resized beside them
+# (run I's second round left 5 such shorts on two trunk nets). The router keeps the pin access
+# of its first call in a session for the later ones: a second call from met1 in the same session
+# found the guides of 1,002 nets unconnected (DRT-0218). So this is the only route of its session.
 proc route_trunks_alone {name args} {
     global rule_clock_trunk_layers
     set block [ord::get_db_block]
     set chosen [dict create]
     set shapes 0
     foreach net [trunk_nets] {
-        set low [low_shapes $net]
-        if {[$net getWire] ne "NULL" && !$low} continue
-        incr shapes $low
+        incr shapes [low_shapes $net]
         dict set chosen [$net getName] $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-    }
-    if {![dict size $chosen]} {
-        utl::info FLW 151 "$name: every clock-trunk net is on met3 and met4 outside its pins"
-        return
     }
     set others {}
     foreach net [$block getNets] {
