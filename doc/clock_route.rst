@@ -246,9 +246,11 @@ of their own.
        locked rest, routes their nets again with the trunk wiring held, and
        repairs antennas up to three times on the routed wires
    * - trunk stage after the ECO
-     - trunk nets that the ECO changed, or left with shapes below met3
-       outside their pins, routed again alone on met3 and met4, every other
-       net held
+     - the trunk nets that the ECO left unrouted, with shapes below met3 or
+       in its router's last report, routed again alone on met3 and met4,
+       with the signal nets over their cells taken up and every other net
+       held; then those signal nets in a session of their own, around the
+       held trunks
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -286,8 +288,9 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
        trunks; detailed routing of the rest
      - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
    * - ``eco``
-     - two ECO rounds; the trunk nets that they changed routed again
-     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``
+     - two ECO rounds; the trunk nets that they changed routed again from
+       met3, then the signal nets over their cells
+     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``
    * - ``final``
      - fill, final database, netlist, extraction
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

@@ -44,5 +44,5 @@ set end_iteration 30
 if {[info exists ::env(DR_END_ITER)]} {
     set end_iteration $::env(DR_END_ITER)
 }
-route_trunks_alone 11_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/11_trunks_drc.rpt -verbose 1
+route_trunks_alone 11_trunks [trunk_nets] -droute_end_iter $end_iteration -output_drc $build_dir/reports/11_trunks_drc.rpt -verbose 1
 save_stage 11_trunks

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners 14_trunks
+open_corners 14_routed
 
 rename_driver_nets
 

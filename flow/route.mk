@@ -44,7 +44,7 @@ $(BUILD)/11_routed.odb: $(BUILD)/detail_route_rest.sum
 		> $(BUILD)/reports/11_route_iterations.rpt
 
 # timing ECO on the routed wires
-eco: $(BUILD)/14_trunks.odb
+eco: $(BUILD)/14_routed.odb
 
 $(BUILD)/eco.sum: FORCE flow/eco.tcl flow/trunk.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
@@ -63,17 +63,23 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 	ECO_IN=12_eco ECO_OUT=13_eco /usr/bin/time -f '13_eco: %e s elapsed, %M KB peak' $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(BUILD)/logs/13_eco.log
 
-# trunk nets that the ECO changed, routed again from met3
+# trunk nets that the ECO changed, routed again from met3, then the nets over their cells
 $(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/14_trunks.odb: $(BUILD)/trunk_repair.sum
 	$(call openroad_stage,flow/trunk_repair.tcl,14_trunks)
 
+$(BUILD)/trunk_repair_rest.sum: FORCE flow/trunk_repair_rest.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_trunks.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/14_routed.odb: $(BUILD)/trunk_repair_rest.sum
+	$(call openroad_stage,flow/trunk_repair_rest.tcl,14_routed)
+
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_trunks.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum

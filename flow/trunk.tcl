@@ -176,27 +176,20 @@ proc low_shapes {net} {
     return $count
 }
 
-# Every trunk net is routed alone from met3, every other net held. After the ECO rounds its wires
-# are taken up first: the rest was routed around them, so their places stay free, and a route
-# that held them could not mend a short against a cell that a round had resized beside them
-# (run I's second round left 5 such shorts on two trunk nets). The router keeps the pin access
-# of its first call in a session for the later ones: a second call from met1 in the same session
-# found the guides of 1,002 nets unconnected (DRT-0218). So this is the only route of its session.
-proc route_trunks_alone {name args} {
+# The trunk nets are routed alone from met3, every other net held or hidden. The router keeps the
+# pin access of its first call in a session for the later ones: a second call from met1 in the
+# same session found the guides of 1,002 nets unconnected (DRT-0218). So this is the only route
+# of its session.
+proc route_trunks_alone {name chosen args} {
     global rule_clock_trunk_layers
     set block [ord::get_db_block]
-    set chosen [dict create]
-    set shapes 0
-    foreach net [trunk_nets] {
-        incr shapes [low_shapes $net]
-        dict set chosen [$net getName] $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    set keep [dict create]
+    foreach net $chosen {
+        dict set keep [$net getName] 1
     }
     set others {}
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $chosen [$net getName]]} continue
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $keep [$net getName]]} continue
         lappend others $net
     }
     set held [hold_nets $others]
@@ -204,10 +197,126 @@ proc route_trunks_alone {name args} {
     set trunk_layers [join $rule_clock_trunk_layers -]
     set_routing_layers -signal $trunk_layers -clock $trunk_layers
     detailed_route {*}$args
-    utl::info FLW 150 [format "%s: %d clock-trunk nets routed from %s (%d shapes below it before), %d violations left" \
-        $name [dict size $chosen] [lindex $rule_clock_trunk_layers 0] $shapes [drt::detailed_route_num_drvs]]
+    utl::info FLW 150 [format "%s: %d clock-trunk nets routed from %s, %d violations left" \
+        $name [llength $chosen] [lindex $rule_clock_trunk_layers 0] [drt::detailed_route_num_drvs]]
     release_nets $held
     apply_routing_rules
+}
+
+# nets named in a router report
+proc report_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 152 "router report $report not found"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
+        foreach source $sources {
+            if {[string match net:* $source]} {
+                lappend names [string range $source 4 end]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Signal nets with a shape below met4 within margin of a cell of the given nets
+proc neighbour_nets {nets margin} {
+    set block [ord::get_db_block]
+    set step [ord::microns_to_dbu 10.0]
+    set margin [ord::microns_to_dbu $margin]
+    set windows [dict create]
+    set own [dict create]
+    foreach net $nets {
+        dict set own [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x0 [expr {[$box xMin] - $margin}]
+            set y0 [expr {[$box yMin] - $margin}]
+            set x1 [expr {[$box xMax] + $margin}]
+            set y1 [expr {[$box yMax] + $margin}]
+            for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+                for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+                    dict lappend windows $gx,$gy [list $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    set found {}
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $own [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set near 0
+        $iterator begin $wire
+        while {!$near && [$iterator getNextPath $path]} {
+            while {!$near && [$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set x0 [$shape xMin]
+                set y0 [$shape yMin]
+                set x1 [$shape xMax]
+                set y1 [$shape yMax]
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met4"} continue
+                for {set gx [expr {$x0 / $step}]} {!$near && $gx <= $x1 / $step} {incr gx} {
+                    for {set gy [expr {$y0 / $step}]} {!$near && $gy <= $y1 / $step} {incr gy} {
+                        if {![dict exists $windows $gx,$gy]} continue
+                        foreach box [dict get $windows $gx,$gy] {
+                            lassign $box bx0 by0 bx1 by1
+                            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+                                set near 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$near} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# After the ECO rounds, the trunk nets that they changed, left unrouted or with shapes below met3,
+# or that the last round's router reported, are routed again from met3. The signal nets with
+# wires over the cells of those nets are taken up too and routed again in a session of their
+# own, around the held trunks, as in the routing stage. Routed again with the rest held, all the
+# trunk nets of run I ended with 160 violations, on met3 at their pins; holding the trunks in the
+# ECO rounds left 10 shorts against cells that the second round had resized.
+proc reroute_trunks {name report args} {
+    set block [ord::get_db_block]
+    set listed [dict create]
+    foreach name_listed [report_nets $report] {
+        dict set listed $name_listed 1
+    }
+    set chosen {}
+    set trunk_names [dict create]
+    foreach net [trunk_nets] {
+        dict set trunk_names [$net getName] 1
+        if {[$net getWire] eq "NULL" || [low_shapes $net] || [dict exists $listed [$net getName]]} {
+            lappend chosen $net
+        }
+    }
+    set taken [neighbour_nets $chosen 1.0]
+    dict for {name_listed flag} $listed {
+        set net [$block findNet $name_listed]
+        if {$net ne "NULL" && ![dict exists $trunk_names $name_listed]} {
+            lappend taken $net
+        }
+    }
+    foreach net [concat $chosen $taken] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 153 "$name: [llength $chosen] trunk nets to route again from met3, [llength $taken] signal nets over their cells taken up"
+    route_trunks_alone $name $chosen {*}$args
 }
 
 # Every other route holds the trunk nets that have wires. The router keeps its first call's pin
