@@ -303,7 +303,15 @@ proc reroute_trunks {name report args} {
             lappend chosen $net
         }
     }
-    set taken [neighbour_nets $chosen 1.0]
+    # trunk nets among the neighbours are routed again from met3 with the chosen ones
+    set taken {}
+    foreach net [neighbour_nets $chosen 1.0] {
+        if {[dict exists $trunk_names [$net getName]]} {
+            lappend chosen $net
+        } else {
+            lappend taken $net
+        }
+    }
     dict for {name_listed flag} $listed {
         set net [$block findNet $name_listed]
         if {$net ne "NULL" && ![dict exists $trunk_names $name_listed]} {
