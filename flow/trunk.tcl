@@ -303,15 +303,26 @@ proc reroute_trunks {name report args} {
             lappend chosen $net
         }
     }
-    # trunk nets among the neighbours are routed again from met3 with the chosen ones
-    set taken {}
-    foreach net [neighbour_nets $chosen 1.0] {
-        if {[dict exists $trunk_names [$net getName]]} {
-            lappend chosen $net
-        } else {
-            lappend taken $net
+    # Trunk nets among the neighbours are routed again from met3 with the chosen ones, and their
+    # own neighbours taken up in turn: with one step, 14 spacing faults on met3 stayed between
+    # such nets and held wiring beside their cells (run I).
+    set taken [dict create]
+    set added $chosen
+    while {[llength $added]} {
+        set found {}
+        foreach net [neighbour_nets $added 1.0] {
+            if {[dict exists $trunk_names [$net getName]]} {
+                if {[lsearch -exact $chosen $net] < 0} {
+                    lappend chosen $net
+                    lappend found $net
+                }
+            } else {
+                dict set taken [$net getName] $net
+            }
         }
+        set added $found
     }
+    set taken [dict values $taken]
     dict for {name_listed flag} $listed {
         set net [$block findNet $name_listed]
         if {$net ne "NULL" && ![dict exists $trunk_names $name_listed]} {
