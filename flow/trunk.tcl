@@ -366,3 +366,60 @@ proc route_around_trunks {args} {
     detailed_route {*}$args
     release_nets $held
 }
+
+# Rerouted long nets can break the antenna rule again, so diodes are added on the routed wires
+# and the nets of moved diodes routed again, up to three times. The new diodes are placed
+# without the padding and legalized alone, around the cells that were there before, which are
+# locked. On a routed database they come FIRM, which legalization passes over (96 padding
+# violations beside them in run D). A diode that legalization moves takes its net's wires with
+# it; without the incremental global route around the move the router stopped with DRT-0352 in
+# run E. The trunk stage's signal session needs the same: in run I it left 24 nets over the
+# rule.
+proc repair_routed_antennas {name args} {
+    global build_dir
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        if {[check_antennas -report_file $build_dir/reports/${name}_antennas.rpt] == 0} break
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set placed [dict create]
+        foreach inst [$block getInsts] {
+            dict set placed [$inst getName] [$inst getLocation]
+        }
+        global_route -start_incremental -allow_congestion
+        legalize ${name}_antennas_$round
+        set rerouted 0
+        foreach inst [$block getInsts] {
+            set inst_name [$inst getName]
+            if {![dict exists $placed $inst_name] || [dict get $placed $inst_name] eq [$inst getLocation]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    # the antenna repair may have taken the wires already
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    incr rerouted
+                }
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        utl::info FLW 93 "$name antenna round $round: $rerouted nets of moved diodes routed again"
+        route_around_trunks {*}$args
+        utl::info FLW 97 "$name antenna round $round: [drt::detailed_route_num_drvs] violations left"
+    }
+}
