@@ -248,11 +248,9 @@ of their own.
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,
-       with the signal nets that have wires within 1 um of their cells taken
-       up and every other net held; trunk nets among those neighbours are
-       rerouted too, and their neighbours taken up in turn; then the signal
-       nets taken up are routed in a session of their own, around the held
-       trunks
+       with the signal nets over their cells taken up and every other net
+       held; then those signal nets in a session of their own, around the
+       held trunks
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the

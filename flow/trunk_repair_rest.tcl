@@ -6,7 +6,6 @@ apply_padding
 
 route_around_trunks -droute_end_iter 30 -output_drc $build_dir/reports/14_route_drc.rpt -verbose 1
 utl::info FLW 154 "nets around the rerouted trunks: [drt::detailed_route_num_drvs] violations left"
-repair_routed_antennas 14_routed -droute_end_iter 30 -output_drc $build_dir/reports/14_route_drc.rpt -verbose 1
 
 check_antennas -report_file $build_dir/reports/14_antennas.rpt
 save_stage 14_routed
