@@ -248,9 +248,12 @@ of their own.
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,
-       with the signal nets over their cells taken up and every other net
-       held; then those signal nets in a session of their own, around the
-       held trunks
+       with the signal nets that have wires within 1 um of their cells taken
+       up and every other net held; trunk nets among those neighbours are
+       rerouted too, and their neighbours taken up in turn; then the signal
+       nets taken up are routed in a session of their own, around the held
+       trunks. That session has no antenna repair yet: on run I it left 24
+       nets over the antenna rule
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -305,18 +308,22 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
 Results
 -------
 
-The figures come from run G of the run record "Closure run G". On the
-placement estimate at ss the tree has an insertion delay of 3.947 ns and a
-skew of 0.262 ns over 6,441 clock pins, 20 of them on SRAMs, with 31 taps,
-946 leaf buffers and 1,309 leaf-balance cells. Setup and hold repair after the
-tree left ss setup at -0.087 ns (flow constraints, test controls free), ss
-hold at +0.287 ns and ff hold at +0.050 ns.
+The figures come from run I of the run record "Closure run I". On the
+placement estimate at ss the tree has an insertion delay of 3.955 ns and a
+skew of 0.272 ns over 6,441 clock pins, 20 of them on SRAMs, with 31 taps,
+942 leaf buffers and 950 leaf-balance cells. Setup and hold repair after the
+tree left ss setup at -0.067 ns (flow constraints, test controls free), ss
+hold at +0.373 ns and ff hold at +0.050 ns.
 
-Global routing after the tree and after every repair has no overflow on any
-layer, and the detailed router ends with no violation after eight
-iterations. On the final layout, extracted with the kit's maximum rules, the
-project's clock check gives 3.919 ns of insertion delay (the write clock of
-``gram_sram[5]``) and 0.621 ns of skew, within the 4.0 ns and 0.7 ns of the
-specification. The rule check finds no wire on a reserved track, no padding
-lost and nothing on met5 or in the macro lanes, and 4,421 shapes of clock
-trunk nets below met3, which the pending list carries.
+The first global route after the tree overflowed by 404, 368 of it on met4
+at the row channels between the Gram rows, which the routing stage's own
+global route brought to 61 routing cells; the detailed router took them and
+ended with no violation, as did the ECO's first round and the trunk stage;
+the ECO's second round left 10, which the trunk stage took up.
+On the final layout, extracted with the kit's maximum rules, the project's
+clock check gives 3.964 ns of insertion delay and 0.630 ns of skew, within
+the 4.0 ns and 0.7 ns of the specification. The rule check finds no wire on
+a reserved track, no padding lost and nothing on met5 or in the macro lanes,
+and one shape of a clock trunk net below met3, the via onto ``ring_clk``'s
+met2 pin, which the pending list carries. Sign-off's antenna check fails on
+24 nets that the trunk stage routed again.

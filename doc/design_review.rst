@@ -554,7 +554,8 @@ run I of that record, and by the release run of run I's flow.
        rounds and in a trunk stage after them that routes again from met3
        the trunk nets that the rounds changed.
      - trial P on run G's database: 1 shape against 4,217, the via on
-       ``ring_clk``'s met2 pin; run I: @@R44@@
+       ``ring_clk``'s met2 pin; run I's final database: the same single
+       shape (4,421 in run G), which the pending list carries
    * - R45
      - 1,309 leaf-balance cells in chains of ``clkbuf_8`` made a trunk net
        of every cell (2,455 shapes on run G's routed database), and the
@@ -566,7 +567,9 @@ run I of that record, and by the release run of run I's flow.
        more than the units left.
      - run I: 950 balance cells on the tree stage, insertion 3.955 ns and
        skew 0.272 ns at ss on placement estimates (run G 3.947 and
-       0.262 ns); @@R45@@
+       0.262 ns); the ECO took out 7 units in the first round and 1 in the
+       second; the project's clock check on the final layout gives 3.964
+       and 0.630 ns
    * - R46
      - Run G's worst paths at ss held single stages of 1.670 ns
        (``u_acc_xbar/_10237_``) and 1.365 ns (``u_acc_xbar/_07470_``), and
@@ -578,8 +581,11 @@ run I of that record, and by the release run of run I's flow.
      - The flow's repair holds data nets to 0.8 ns of transition and 32
        loads (implementation manual, section Constraints).
      - run I: placement repair fixed 4,807 slew violations; setup at ss
-       after repair at global route -0.149 ns (run G -0.289 ns);
-       @@R46@@
+       after repair at global route -0.149 ns (run G -0.289 ns); on the
+       final database 5 pins over 0.8 ns at ss, the worst 1.462 ns on the
+       input of a scan-enable branch buffer, which case analysis holds in
+       ``func``, and the next 0.833 ns. The worst stage delays were not
+       measured again (the sign-off's path reports were lost)
    * - R47
      - At the worst endpoint the enable of bank 3's request-register clock
        gate lost 1.176 ns to the tree: the gate's clock came at 2.261 ns,
@@ -590,14 +596,24 @@ run I of that record, and by the release run of run I's flow.
      - serious
      - Where a gate drives its registers itself, or a single leaf, the
        balance goes ahead of the gate.
-     - run I: @@R47@@
+     - run I: before the first ECO round the enable still missed setup by
+       0.23 ns on the extracted wires; on the final database setup is met
+       in every mode at ss and ff (sign-off's slack check, stopped before
+       its verdict, found nothing under the pending slack row)
    * - R48
      - Bank 2's write data took 12.8 ns from the add stage to
        ``gram_sram[5]``, 2.9 ns of it in six wire buffers, with the banks'
        logic in the centre and their macros in the east columns.
      - moderate
-     - @@R48FIX@@
-     - @@R48@@
+     - None in the flow. Trial B of run record "Closure run I" moved each
+       bank's read-modify-write logic against the Gram columns; fences
+       stopped the global placer (GPL-0304), and the moved cells made
+       setup and routing worse.
+     - trial B at global route: setup at ss -4.218 ns against -0.293 ns on
+       the same flow, overflow 886 against 0 at the first route; bank 2's
+       worst write pin -0.745 ns against -0.008 ns. In the baseline each
+       bank's logic already stands at the east edge of the logic, beside
+       the Gram columns
    * - R49
      - The ECO's second round repaired on placement estimates for its new
        nets and routed 0.13 to 0.16 ns worse than it claimed in runs F
@@ -605,7 +621,9 @@ run I of that record, and by the release run of run I's flow.
      - moderate
      - The second round repairs setup with 0.25 ns of margin, and every
        round reports its claimed slack beside the routed one.
-     - run I: @@R49@@
+     - run I: the first round claimed -0.029 ns and routed to -0.128 ns;
+       the second claimed +0.164 ns, and the final database, after the
+       trunk stage, reads +0.002 ns in the flow's extraction
    * - R50
      - ``views/`` held the GDS, the netlist and three SPEFs (about 68 MB),
        layout data that the project does not commit.

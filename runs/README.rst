@@ -212,3 +212,33 @@ blank where the run did not reach the stage that measures them.
      - 0
      - 0 router
      -
+   * - Closure run I, trial P
+     - run G's routed database: trunk nets routed alone from met3, then
+       the rest around the held trunks
+     - detailed routing
+     -
+     -
+     -
+     -
+     - 0 router
+     -
+   * - Closure run I, trial B
+     - each Gram bank's logic moved against the Gram columns (4 threads)
+     - global routing
+     - -4.218
+     - -113.564
+     - +0.050 (ff, func)
+     - 886
+     -
+     -
+   * - Closure run I
+     - data-net limits, delay cells for leaf balance, balance ahead of
+       clock gates, trunks routed first and held, ECO margin, trunk stage
+       (fourth version)
+     - sign-off, stopped in the rule deck (antenna fails on 24 nets)
+     - +0.002 (flow's extraction; sign-off met)
+     - 0.000
+     - +0.056 (ff, func)
+     - 404 (first route only)
+     - 0 router
+     -

@@ -13,7 +13,7 @@ elements.
 Release 1.1 is commit 4021666, an open release: `make signoff` at that
 commit, in a clone that had built the flow from a clean checkout (see
 Releases below), ended in SIGNOFF OPEN (28 checks passed, slack open), and
-every miss is listed in `signoff/pending` with its
+every miss was listed in `signoff/pending` at that commit with its
 best figure, its cause and its attempts. The block is not signed off: setup
 at ss is 0.026 ns short on 2 of 13,559 endpoints, and the project's rule
 check still finds 4,421 clock-trunk shapes below met3. Everything else
@@ -83,10 +83,11 @@ spoiled input where the check is the project's own.
 | `make place` | global and detailed placement with repair, `build/flow/7_placed.odb` |
 | `make stitch` | eight scan chains, `build/flow/8_stitched.odb` |
 | `make cts` | clock tree with setup and hold repair, `build/flow/9_cts.odb` |
-| `make route`, `make eco`, `make final`, `make gds` | routing, two ECO rounds on the routed database, final database and GDS |
+| `make route`, `make eco`, `make final`, `make gds` | routing (clock trunks first, from met3), two ECO rounds on the routed database and the trunk stage, final database and GDS |
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
+| `make eco-rtl`, `make eco-bench`, `make eco-layout` | the reject-count change request: patched sources in `build/eco1`, its bench run, and the metal-only ECO on the final database (`eco/eco.mk`) |
 | `make ci` | the CI checks |
 
 `build/` holds every generated file and can be removed at any time. Stages
@@ -105,6 +106,24 @@ run G's release run through the final stage, and its sign-off figures.
 
 ## Releases
 
+Release 1.2 is being prepared and is not declared. The flow at commit
+60699e4 answers run G's findings (design review rows R44 to R51, run record
+"Closure run I"): the clock trunks are routed first from met3 and held,
+leaf balance takes delay cells and goes ahead of clock gates, repair holds
+data nets to 0.8 ns, and the ECO keeps a margin taken from its measured gap.
+Run I built that flow's final database in parts (the stages through global
+route with `make`, the later ones by hand in a copy of the checkout, and the
+trunk stage's last version on a copy of its second ECO round). On it setup
+and hold are met in every mode at ss and ff, the project's rule check finds
+one clock-trunk shape below met3 (the via onto `ring_clk`'s met2 pin), and
+the clock check gives 3.964 and 0.630 ns; sign-off's antenna check fails on
+24 nets that the trunk stage routes again without antenna repair, and its
+rule deck was not run. The pending list carries both. The clean-checkout
+release run has not been made: the flow now takes about three hours on 8
+threads (global route 26 minutes, detailed routing 8 and 19, the ECO rounds
+33 and 20) and the sign-off about 40 minutes. The views in `views/` are
+still run G's.
+
 Release 1.1 is commit 4021666, an open release. `make signoff
 SIGNOFF_ARGS=--record` at that commit ended in SIGNOFF OPEN: 28 checks
 passed, slack open, and lock, frozen, levels, faults and record not applicable. The clone
@@ -118,7 +137,7 @@ beside it, passed. A second clean clone, made at eac8b65 (the same flow) and
 built from synthesis to the GDS, was brought to f0c9065 (views, pending list
 and documents) and its `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF
 OPEN with 29 checks passed, the lock and the 12 committed views included,
-the same `runs/signoff.csv`, and the same result of the project's checks. The misses are listed in `signoff/pending` with their
+the same `runs/signoff.csv`, and the same result of the project's checks. The misses were listed in `signoff/pending` at that commit with their
 best figure, what limits them and each attempt's record, and `signoff run
 signoff/burgee_smg.toml --release` cannot pass while any is open:
 
