@@ -93,7 +93,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_TREE)/patched $(ECO_PLATFORM)/rules.tcl flow/confi
 # the layout ECO on the release's final database
 eco-layout: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.odb: $(ECO_START) eco/metal_eco.tcl $(ECO_PLATFORM)/rules.tcl
+$(ECO_BUILD)/final.odb: $(ECO_START) eco/metal_eco.tcl flow/trunk.tcl $(ECO_PLATFORM)/rules.tcl
 	mkdir -p $(ECO_BUILD)/logs
 	ECO_START=$(ECO_START) ECO_OUT=$(ECO_BUILD) ECO_PLATFORM=$(ECO_PLATFORM) ECO_HOLD=$(ECO_HOLD) \
 		/usr/bin/time -f 'metal_eco: %e s elapsed, %M KB peak' $(ECO_OPENROAD) eco/metal_eco.tcl 2>&1 \

@@ -306,71 +306,10 @@ global_route -end_incremental -allow_congestion
 utl::info FLW 310 "[dict size $touched] nets reconnected and routed again: [lsort [dict keys $touched]]"
 
 # hold the other wires
-# Every other signal net becomes special for the router, its wire copied into special wires and
-# detached, so the router can neither rip it up nor move it. The router stops on guides of a
-# special net, so their guides are kept aside. The access points stored in the database are
-# dropped first: with them, a router run beside special signal nets ended in
-# drt::io::Writer::updateDbAccessPoints.
-proc hold_nets {nets} {
-    set held {}
-    foreach net $nets {
-        set wire [$net getWire]
-        set special_wire ""
-        if {$wire ne "NULL"} {
-            set special_wire [odb::dbSWire_create $net ROUTED]
-            set path [odb::dbWirePath]
-            set path_shape [odb::dbWirePathShape]
-            set iterator [odb::dbWirePathItr]
-            $iterator begin $wire
-            while {[$iterator getNextPath $path]} {
-                while {[$iterator getNextShape $path_shape]} {
-                    set shape [$path_shape cget -shape]
-                    if {[$shape isVia]} {
-                        lassign [$shape getViaXY] x y
-                        set via [$shape getTechVia]
-                        if {$via eq "NULL"} {
-                            set via [$shape getVia]
-                        }
-                        odb::dbSBox_create $special_wire $via $x $y NONE
-                    } else {
-                        odb::dbSBox_create $special_wire [$shape getTechLayer] \
-                            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                    }
-                }
-            }
-            $wire detach
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        $net clearGuides
-        $net setSpecial
-        lappend held [list $net $wire $special_wire $guides]
-    }
-    return $held
-}
-
-proc release_nets {held} {
-    foreach item $held {
-        lassign $item net wire special_wire guides
-        foreach guide $guides {
-            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
-            set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-            $restored setIsJumper $jumper
-            $restored setIsConnectedToTerm $connected
-        }
-        if {$special_wire ne ""} {
-            odb::dbSWire_destroy $special_wire
-        }
-        if {$wire ne "NULL"} {
-            $wire attach $net
-        }
-        $net clearSpecial
-    }
-}
+# Every other signal net is held as the routing stages hold the clock trunks: special for the
+# router, its wire copied into special wires and detached, its guides kept aside, with the stored
+# access points dropped first.
+source flow/trunk.tcl
 
 set held {}
 if {$hold_others} {
@@ -379,14 +318,7 @@ if {$hold_others} {
         if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
         lappend others $net
     }
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-    }
-    foreach access_point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $access_point
-    }
+    forget_access_points
     set held [hold_nets $others]
     utl::info FLW 311 "[llength $held] other nets held"
 }
