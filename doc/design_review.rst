@@ -527,10 +527,11 @@ answered in run G of that record.
 Findings from run G
 -------------------
 
-The rows below came from a reading of run G's records, worst paths, rule
-report and layout picture, and from a clean-checkout sign-off of its state,
-as listed in the run record "Closure run I". Each was answered by trial P or
-run I of that record, and by the release run of run I's flow.
+The rows below were filed against run G, from a reading of its records,
+worst paths, rule report and layout picture, for the second round of
+closure in the run record "Closure run I". Each was answered by a trial or
+by run I of that record; the clean-checkout release run of run I's flow has
+not been made.
 
 .. list-table::
    :header-rows: 1
