@@ -252,8 +252,11 @@ of their own.
        up and every other net held; trunk nets among those neighbours are
        rerouted too, and their neighbours taken up in turn; then the signal
        nets taken up are routed in a session of their own, around the held
-       trunks. That session has no antenna repair yet: on run I it left 24
-       nets over the antenna rule
+       trunks
+   * - antenna stage after the trunk stage
+     - up to three rounds of diodes on the routed wires, each round in a
+       session of its own, with the nets of moved diodes routed again around
+       the held trunks; trunk nets get no diode
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -292,8 +295,9 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
      - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
    * - ``eco``
      - two ECO rounds; the trunk nets that they changed routed again from
-       met3, then the signal nets over their cells
-     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``
+       met3, then the signal nets over their cells; antenna rounds
+     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``,
+       ``14_antennas.odb``
    * - ``final``
      - fill, final database, netlist, extraction
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/extract.tcl
 source flow/trunk.tcl
+source flow/antennas.tcl
 
 # One ECO round reads ECO_IN and writes ECO_OUT, 11_routed to 12_eco by default. The make stages
 # run two rounds, the second on the routed result of the first.
@@ -593,55 +594,11 @@ if {[info exists ::env(DR_END_ITER)]} {
 route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 utl::info FLW 96 "ECO route: [drt::detailed_route_num_drvs] violations left"
 
-# Rerouted long nets can break the antenna rule again, so diodes are added on the routed wires
-# and the touched nets routed again, up to three times.
+# Rerouted long nets can break the antenna rule again: up to three rounds of diodes on the routed
+# wires, with the nets of moved diodes routed again.
 for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt] == 0} break
-    # The new diodes are placed without the padding: they alone are legalized, around the
-    # cells that were there before, which are locked.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    # On a routed database the new diodes come FIRM, which legalization passes over: in run D
-    # the rule check found 96 padding violations beside them.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    # A diode that legalization moves takes its net's wires with it, and the net is routed
-    # again. Without the incremental global route around the move, the router stopped with
-    # DRT-0352 (congested guides) in run E's first attempt.
-    set placed [snapshot]
-    global_route -start_incremental -allow_congestion
-    legalize ${eco_out}_antennas_$round
-    set rerouted 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                # the antenna repair may have taken the wires already
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                incr rerouted
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    utl::info FLW 93 "ECO antenna round $round: $rerouted nets of moved diodes routed again"
-    route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
-    utl::info FLW 97 "ECO antenna round $round: [drt::detailed_route_num_drvs] violations left"
+    if {![antenna_round ${eco_out}_antennas_$round 30 -droute_end_iter $end_iteration \
+            -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1]} break
 }
 check_antennas -report_file $build_dir/reports/${eco_out}_antennas.rpt
 save_stage $eco_out

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners 14_routed
+open_corners 14_antennas
 
 rename_driver_nets
 

@@ -44,9 +44,9 @@ $(BUILD)/11_routed.odb: $(BUILD)/detail_route_rest.sum
 		> $(BUILD)/reports/11_route_iterations.rpt
 
 # timing ECO on the routed wires
-eco: $(BUILD)/14_routed.odb
+eco: $(BUILD)/14_antennas.odb
 
-$(BUILD)/eco.sum: FORCE flow/eco.tcl flow/trunk.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
+$(BUILD)/eco.sum: FORCE flow/eco.tcl flow/trunk.tcl flow/antennas.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
@@ -54,7 +54,7 @@ $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
 	$(call openroad_stage,flow/eco.tcl,12_eco)
 
 # a second round on the routed result of the first
-$(BUILD)/eco2.sum: FORCE flow/eco.tcl flow/trunk.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
+$(BUILD)/eco2.sum: FORCE flow/eco.tcl flow/trunk.tcl flow/antennas.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
@@ -76,10 +76,29 @@ $(BUILD)/trunk_repair_rest.sum: FORCE flow/trunk_repair_rest.tcl flow/trunk.tcl 
 $(BUILD)/14_routed.odb: $(BUILD)/trunk_repair_rest.sum
 	$(call openroad_stage,flow/trunk_repair_rest.tcl,14_routed)
 
+# antenna repair on the trunk stage's result, one round a session, up to three rounds; the last
+# round's database is the stage's
+$(BUILD)/trunk_antennas.sum: FORCE flow/trunk_antennas.tcl flow/antennas.tcl flow/trunk.tcl $(STAGE_CORNERS) \
+		$(STAGE_COMMON) $(BUILD)/14_routed.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/14_antennas.odb: $(BUILD)/trunk_antennas.sum
+	mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/14_antennas_*.odb $(BUILD)/reports/14_antennas_*.left
+	last=14_routed; \
+	for round in 1 2 3; do \
+		ANTENNA_IN=$$last ANTENNA_ROUND=$$round /usr/bin/time -f "14_antennas_$$round: %e s elapsed, %M KB peak" \
+			$(OPENROAD) flow/trunk_antennas.tcl 2>&1 | tee $(BUILD)/logs/14_antennas_$$round.log; \
+		last=14_antennas_$$round; \
+		if [ "$$(cat $(BUILD)/reports/$$last.left)" = 0 ]; then break; fi; \
+	done; \
+	cp $(BUILD)/$$last.odb $@.partial
+	mv $@.partial $@
+
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_routed.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_antennas.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
