@@ -640,6 +640,18 @@ not been made.
      - minor
      - Each message has an id of its own.
      - a search of ``flow/`` and ``scripts/`` finds no id twice
+   * - R52
+     - The trunk stage's signal session routed some 9,500 nets again with
+       no antenna repair after it, and sign-off's antenna check failed on 24
+       of them on run I's final database. Run in that session, the ECO's
+       antenna loop broke the rules (7e5cc2b).
+     - serious
+     - An antenna stage after the trunk stage: up to three rounds, each in
+       a session of its own, with no ratio margin, so that trunk nets under
+       the rule keep their wires.
+     - run J: 24 nets, then 3, then none; one trunk shape (the port) on the
+       final database; sign-off's antenna, routing and rule-deck checks
+       pass on it
 
 
 Change requests

@@ -1,0 +1,99 @@
+Closure run J
+=============
+
+Run J closes the antenna miss that run I left: the trunk stage's signal
+session routes some 9,500 nets again, and 24 of them broke the antenna rule
+on run I's final database. Every run below used 8 threads.
+
+Antenna stage
+-------------
+
+The trunk stage now ends in an antenna stage (``14_antennas``,
+``flow/trunk_antennas.tcl``): up to three rounds of diodes on the routed
+wires, each in a session of its own, with the nets of moved diodes routed
+again around the held trunks. The round itself is the ECO's antenna loop,
+made the procedure ``antenna_round`` that both stages call. Each version
+was run by hand in a clone, from run I's second ECO round through the trunk
+stage, the antenna stage and the final stage:
+
+.. list-table:: Versions of the antenna stage
+   :header-rows: 1
+
+   * - version
+     - nets over the rule, before each round
+     - trunk shapes below met3 (final)
+     - result
+   * - ratio margin 30%, as in the ECO
+     - 24, 2
+     - 16 (15 on two clock-gate nets of ``u_job_intake``, and the port)
+     - not kept
+   * - trunk nets made special around the repair
+     -
+     -
+     - signal 11 in ``grt::GlobalRouter::mergeSegments``
+   * - trunk nets' wires detached around the repair
+     -
+     -
+     - the checker read their global routes and gave 8 trunk nets diodes
+   * - no ratio margin
+     - 24, 3
+     - 1 (the port)
+     - the flow's (db238ec)
+
+With the margin, the repair also gave diodes to nets under the rule, and it
+takes up the wires of every net it repairs. Two of them were trunk nets
+(``u_job_intake/tap_entry[5].estimate/gated_clock`` and ``[22]``), which the
+round then routed from met1 with the rest. Without the margin, the first
+round added 26 diodes, none on a trunk net. The rounds took 246 and 250 s.
+
+Run 7e5cc2b of run I ran the same loop inside the trunk stage's signal
+session and broke the rules (two nets sharing met4 shapes, 137 trunk
+shapes, an unrouted trunk net). The margin's diodes on trunk nets may
+account for part of that, which was not tried again in one session.
+
+The procedure did not change the ECO. The second ECO round, run by hand
+with it from run I's first round, wrote a database equal byte for byte to
+run I's ``13_eco.odb``, and the trunk stage's first session wrote one equal
+to run I's fourth-version ``14_trunks.odb``.
+
+Final database
+--------------
+
+.. image:: ../doc/images/routed_run_j.png
+   :alt: Run J's final database: the response SRAMs in the west, the logic in the centre, the Gram banks in the east
+
+The final stage read +0.002 ns of setup at ss (TNS 0.000), +0.336 ns of
+hold at ss and +0.056 ns at ff, on the kit's maximum and minimum extraction
+rules. The project's checks on that database:
+
+::
+
+   reserved     pass                0
+   trunk        FAIL                1
+   padding      pass                0
+   power_layer  pass                0
+   macro_lane   pass                0
+   trunk: clock net ring_clk has met2 at (1429.310 1982.355) (1429.590 1982.725)
+   kind          1-2      2-5     5-10  over 10
+   port            0        0        0        1
+   branch          0        0        0        0
+   balance         0        0        0        0
+   gate            0        0        0        0
+
+   insertion delay             3.964      4.000
+   skew                        0.630      0.700
+   clock check passed on out/final.odb
+
+A partial sign-off run on that database in the clone, with the pending list
+of db238ec:
+
+::
+
+   FAIL  antenna      1 of 2 items passed, 94 s
+           fail pending/*: nothing fails under the pending row burgee_smg:antenna: remove the row
+   PASS  routing      6 of 6 items passed, 318 s
+   PASS  drc          3 of 3 items passed, 1590 s
+
+The antenna row left the pending list, and the Liberty views were built
+from this database, each corner in a session of its own (f6ab344). The LEF
+abstract did not change.
