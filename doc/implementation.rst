@@ -393,6 +393,47 @@ every flip-flop a scan flip-flop on ``scan_en``, and one free site beside
 every padded cell. ``make check-floorplan-spoiled`` moves ``gram_ack`` to
 the west edge of a copy and expects the check to fail.
 
+Metal-only ECO
+--------------
+
+A change after release is made on the release's final database with the
+spare cells, in metal and via layers only (``eco/metal_eco.tcl``, ``make
+eco-layout``). The script joins spare gates to the nets of the change, takes
+up the wires of exactly those nets, and routes them again in a session where
+every other net is held as special wiring, with the same procedures as the
+routing stages. No cell is added, moved, resized or removed, so the base
+layers, the pins and the outline stay as they are. The ECO's own sign-off
+configuration (``signoff/burgee_smg_eco1.toml``) freezes them against the
+release's final database and bounds the cells changed and the nets routed
+again.
+
+Change request C1 of the design review holds the reject count of STATUS at
+31. The step into the count registers ``u_job_intake/reject_total[4:0]`` is
+blocked once all five bits are 1:
+
+.. list-table:: Gates of the reject-count ECO
+   :header-rows: 1
+
+   * - spare gate
+     - function
+   * - ``spare_33_nand2``
+     - count bits 0 and 1
+   * - ``spare_33_o21ai``
+     - count bits 2 and 3 (its A1 stays tied low)
+   * - ``spare_33_nor2``
+     - bits 0 to 3 all 1
+   * - ``spare_33_inv``
+     - the reject step, inverted
+   * - ``spare_33_a21oi``
+     - step unless all five bits are 1
+
+The script takes the nearest cluster with all five gates free; cluster 33
+stands 36.1 um from the count registers. The four loads of the old step net
+(``u_job_intake/net4685``) move to the new step net. Run on run J's final
+database of run record "Closure run J" (4 threads), it routed 12 nets again
+and changed no other net's wires, with no router or antenna violation, in
+78 s.
+
 Known risks
 -----------
 

@@ -763,6 +763,12 @@ the cluster low, the flip-flop's clock and scan pins included.
      - ``sky130_fd_sc_hd__conb_1``
      - yes, with its net ``spare_NN_tie_lo``
 
+Every cluster is free in revision 1.2. The reject-count ECO of change
+request C1 (implementation manual, section Metal-only ECO), for revision
+1.3, uses five gates of cluster 33: ``nand2``, ``nor2``, ``inv``, ``a21oi``
+and ``o21ai``. Its flip-flop, buffer and multiplexer, and every other
+cluster, stay free.
+
 The flip-flops are not dont_touch, because a dont_touch flip-flop stops the
 clock tree builder. They are on no scan chain. The cells of a cluster stand
 within 35 um in x and 10 rows in y of its tie cell, whose lower-left corner
