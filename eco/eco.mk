@@ -22,7 +22,7 @@ ECO_KLAYOUT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv
+.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff
 
 # patched copy of the frozen sources
 # The committed case tests/cases/reject_hold.hex is what sign-off's bench reads, so it must equal
@@ -119,6 +119,36 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_KLAYOUT_LEFS) $(ECO_KLAYOUT
 eco-equiv: $(ECO_BUILD)/final.odb $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.json
 	signoff run signoff/burgee_smg_eco1.toml --only equiv -D eco=$(ECO_BUILD) -D start=$(ECO_START) \
 		-D platform=$(ECO_PLATFORM) -j $(ECO_THREADS) --out $(ECO_BUILD)/signoff/equiv
+
+# views of the revision from the ECO's database, compared by its sign-off with the committed ones
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_FILES := $(ECO_VIEWS)/burgee_smg.lef $(VIEW_CORNERS:%=$(ECO_VIEWS)/burgee_smg_%.lib) \
+	$(VIEW_MODES:%=$(ECO_VIEWS)/burgee_smg_%.sdc)
+ECO_VIEW_ARGS := VIEWS_DIR=$(ECO_VIEWS) VIEWS_BUILD=$(ECO_VIEWS) VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS_DEF=$(ECO_BUILD)/final.def
+
+eco-views: $(ECO_BUILD)/final.odb
+	$(MAKE) --no-print-directory $(ECO_VIEW_ARGS) $(ECO_VIEW_FILES)
+
+# sign-off of the revision: its own configuration, then the project's checks on the ECO's database
+# and, for the four-state check, on the patched RTL. Every check runs whatever the others gave.
+ECO_CHECKS := check-rules check-clock check-scan check-abstract
+ECO_DATABASES := CHECKS=$(ECO_BUILD)/checks RULES_DB=$(ECO_BUILD)/final.odb CLOCK_DB=$(ECO_BUILD)/final.odb \
+	CLOCK_SPEF=$(ECO_VIEWS)/burgee_smg_ss_100C_1v60.spef SCAN_DB=$(ECO_BUILD)/final.odb $(ECO_VIEW_ARGS)
+ECO_FAILED := $(ECO_BUILD)/checks/signoff_failed
+
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.json $(BUILD)/8_stitched.chains
+	mkdir -p $(ECO_BUILD)/checks
+	rm -f $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-views || echo views >> $(ECO_FAILED)
+	signoff run signoff/burgee_smg_eco1.toml $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/checks/signoff.log \
+		|| echo signoff >> $(ECO_FAILED)
+	for check in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(ECO_DATABASES) || echo $$check >> $(ECO_FAILED); \
+	done
+	RTL_DIR=$(ECO_TREE)/rtl $(MAKE) --no-print-directory check-fourstate CHECKS=$(ECO_BUILD)/checks \
+		|| echo check-fourstate >> $(ECO_FAILED)
+	if [ -s $(ECO_FAILED) ]; then echo "failed:" $$(cat $(ECO_FAILED)); exit 1; fi
+	echo "every check passed"
 
 ifneq ($(ECO_PLATFORM),$(PLATFORM_DIR))
 $(ECO_PLATFORM)/rules.tcl: flow/make_platform.py

@@ -147,3 +147,18 @@ reason = "the configuration is stable for a ring cycle after each update, and th
 scheme = "qualified"
 from = ["u_cfg_ring.cfg_core", "u_cfg_ring.snapshot"]
 reason = "the status snapshot is held in the core from each capture, and the ring loads it when the synchronized status toggle changes"
+
+# views
+# make eco-signoff builds the revision's views into $eco/views from the ECO's database. The
+# abstract and the SDCs must equal release 1.2's; the Liberty views are the revision's own.
+[[rebuilt]]
+committed = "views/burgee_smg.lef"
+built = "$eco/views/burgee_smg.lef"
+
+[[rebuilt]]
+committed = "views/eco1/burgee_smg_*.lib"
+built = "$eco/views/burgee_smg_*.lib"
+
+[[rebuilt]]
+committed = "views/burgee_smg_*.sdc"
+built = "$eco/views/burgee_smg_*.sdc"
