@@ -97,3 +97,45 @@ of db238ec:
 The antenna row left the pending list, and the Liberty views were built
 from this database, each corner in a session of its own (f6ab344). The LEF
 abstract did not change.
+
+Release rehearsal
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran once at f6ab344, in a fresh clone
+with an empty build folder and the lock beside it, on 8 threads, with a
+second flow run beside it for the whole time. The flow took 1 hour 31
+minutes to the GDS (global route 13 minutes, detailed routing 5 and 12, the
+ECO rounds 24 and 12, the trunk stage 2 and 9, the antenna rounds 3 and 3),
+the views and the sign-off command 25 minutes, and the project's checks 9.
+The logged figures of global routing, both ECO rounds, the trunk stage,
+the antenna rounds and the final stage equal those of run I and of the
+stages run by hand above, and the sign-off command's rebuilt check found
+the committed views equal to the ones the run built. The sign-off command ended in:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 188 s
+   PASS  slack        96 of 96 items passed, 275 s
+   PASS  routing      6 of 6 items passed, 428 s
+   PASS  lvs          11 of 11 items passed, 783 s
+   PASS  drc          3 of 3 items passed, 1315 s
+   figures: ... setup_slack_ns=0.002508 hold_slack_ns=0.045296 ...
+   SIGNOFF PASS burgee_smg: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks passed apart from the rule check, which found the one
+trunk shape on ``ring_clk``'s pin: clock 3.964 and 0.630 ns, utilization
+44.19% at the floorplan and 47.48% at the end, 8 scan chains, the
+floorplan, the abstract and the four-state simulation. ``make signoff``
+therefore ended with ``failed: check-rules``. ``runs/signoff.csv`` is this
+run's, and ``runs/16_worst_paths_run_j.txt`` lists the three worst paths of
+each mode at ss and ff from its reports. The worst setup path in ``func``
+at ss, +0.003 ns, runs from ``u_job_intake/check_index[1]`` to
+``u_job_intake/job_bad`` in 25 stages, the slowest a hold buffer of the
+first ECO round (1.176 ns); the worst hold at ff, +0.045 ns, is
+``est_valid`` into ``u_job_intake/set_full``.
+
+This run is not declared as release 1.2. The metal-only revision that
+follows 1.2 freezes the pins with the base layers, so the trunk shape on
+the ``ring_clk`` pin would stay in every revision of 1.2; run K moves that
+pin to met4 first.

@@ -242,3 +242,22 @@ blank where the run did not reach the stage that measures them.
      - 404 (first route only)
      - 0 router
      -
+   * - Closure run J
+     - antenna stage after the trunk stage, one round a session, no ratio
+       margin (run I's second ECO round onwards, by hand)
+     - final stage; partial sign-off (antenna, routing, rule deck)
+     - +0.002 (flow's extraction)
+     - 0.000
+     - +0.056 (ff, func)
+     -
+     - 0 router, 0 deck
+     -
+   * - Closure run J, release rehearsal
+     - clean clone of f6ab344
+     - ``make signoff``, recorded in ``runs/signoff.csv``
+     - +0.003 (signed off)
+     - 0.000
+     - +0.045 (ff, func)
+     - 404 (first route only)
+     - 0 router, 0 deck
+     - 586,017
