@@ -555,8 +555,11 @@ not been made.
        rounds and in a trunk stage after them that routes again from met3
        the trunk nets that the rounds changed.
      - trial P on run G's database: 1 shape against 4,217, the via on
-       ``ring_clk``'s met2 pin; run I's final database: the same single
-       shape (4,421 in run G), which the pending list carries
+       ``ring_clk``'s met2 pin; the final databases of run I and of release
+       1.2 (run J): the same single shape (4,421 in run G), which the
+       pending list carries. Run K put ``ring_clk`` on met4: no shape at the
+       port, but setup at ss -0.169 ns and 17 shapes on two other nets, so
+       the pin stays on met2
    * - R45
      - 1,309 leaf-balance cells in chains of ``clkbuf_8`` made a trunk net
        of every cell (2,455 shapes on run G's routed database), and the

@@ -98,8 +98,8 @@ The antenna row left the pending list, and the Liberty views were built
 from this database, each corner in a session of its own (f6ab344). The LEF
 abstract did not change.
 
-Release rehearsal
------------------
+Release run
+-----------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran once at f6ab344, in a fresh clone
 with an empty build folder and the lock beside it, on 8 threads, with a
@@ -135,7 +135,58 @@ at ss, +0.003 ns, runs from ``u_job_intake/check_index[1]`` to
 first ECO round (1.176 ns); the worst hold at ff, +0.045 ns, is
 ``est_valid`` into ``u_job_intake/set_full``.
 
-This run is not declared as release 1.2. The metal-only revision that
-follows 1.2 freezes the pins with the base layers, so the trunk shape on
-the ``ring_clk`` pin would stay in every revision of 1.2; run K moves that
-pin to met4 first.
+This run is release 1.2's, at f6ab344, declared as an open release with
+the trunk shape on the ``ring_clk`` pin as its one miss. The metal
+revisions of 1.2 keep its pins.
+
+Run K: ``ring_clk`` on met4
+---------------------------
+
+A met4 pin reaches the north edge on its own vertical track, so the trunk
+can leave ``ring_clk`` on a trunk layer. In a clone, the floorplan put the
+pin on the nearest met4 track outside the reserved groups (1,431.98 um,
+2.53 um east of the met2 pin), and the floorplan and abstract checks were
+taught the pin's layer. Its run, with the flow otherwise as f6ab344 and on
+8 threads beside run J's release run:
+
+.. list-table:: Run K against run J
+   :header-rows: 1
+
+   * - figure
+     - run J
+     - run K
+   * - setup at ss after the tree (ns)
+     - -0.067
+     - -0.138
+   * - first global route overflow
+     - 404
+     - 458
+   * - setup at ss before detailed routing (ns)
+     - +0.002
+     - -0.022
+   * - setup at ss before the first ECO round (ns)
+     - -0.310
+     - -1.316
+   * - second round, claimed (ns)
+     - +0.164
+     - +0.115
+   * - final, setup at ss / hold at ff (ns)
+     - +0.002 / +0.056
+     - -0.169 / +0.069
+   * - nets over the antenna rule after the antenna rounds
+     - 0
+     - 1 (``sum_imag[7]``, after three rounds)
+   * - trunk shapes below met3 (final)
+     - 1 (the port)
+     - 17, none at the port (``clk_delay_7_net`` and a clock gate's output
+       in ``u_job_intake``)
+
+The second ECO round's route stopped in its second optimization iteration
+with DRT-1231 on ``u_job_intake/word_check$_DFF_PN0_/RESET_B``, a pin of a
+net that the round had not touched. Run again by hand with that net's wires
+taken up first, the round routed with 12 violations left, which the trunk
+stage took. The pin, the checks, the spoiled cases for them and the ECO's
+retry are kept as ``runs/16_ring_clk_met4.patch`` against f6ab344's flow,
+and are not in the flow: the moved pin changed the placement, and one
+run did not close it. The 17 trunk shapes and the antenna net were not
+traced to their cause.

@@ -252,7 +252,7 @@ blank where the run did not reach the stage that measures them.
      -
      - 0 router, 0 deck
      -
-   * - Closure run J, release rehearsal
+   * - Closure run J, release run
      - clean clone of f6ab344
      - ``make signoff``, recorded in ``runs/signoff.csv``
      - +0.003 (signed off)
@@ -261,3 +261,13 @@ blank where the run did not reach the stage that measures them.
      - 404 (first route only)
      - 0 router, 0 deck
      - 586,017
+   * - Closure run J, run K
+     - ``ring_clk`` on met4 (clone, beside the release run); second ECO
+       round run again by hand after DRT-1231
+     - final stage
+     - -0.169 (flow's extraction)
+     - -0.187
+     - +0.069 (ff, func)
+     - 458 (first route only)
+     - 0 router
+     -
