@@ -312,22 +312,25 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
 Results
 -------
 
-The figures come from run I of the run record "Closure run I". On the
-placement estimate at ss the tree has an insertion delay of 3.955 ns and a
-skew of 0.272 ns over 6,441 clock pins, 20 of them on SRAMs, with 31 taps,
-942 leaf buffers and 950 leaf-balance cells. Setup and hold repair after the
-tree left ss setup at -0.067 ns (flow constraints, test controls free), ss
-hold at +0.373 ns and ff hold at +0.050 ns.
+The figures come from release 1.2's release run (run J of the run record
+"Closure run J"), whose stages through the second ECO round repeat run I's.
+On the placement estimate at ss the tree has an insertion delay of 3.955 ns
+and a skew of 0.272 ns over 6,441 clock pins, 20 of them on SRAMs, with 31
+taps, 942 leaf buffers and 950 leaf-balance cells. Setup and hold repair
+after the tree left ss setup at -0.067 ns (flow constraints, test controls
+free), ss hold at +0.373 ns and ff hold at +0.050 ns.
 
 The first global route after the tree overflowed by 404, 368 of it on met4
 at the row channels between the Gram rows, which the routing stage's own
-global route brought to 61 routing cells; the detailed router took them and
-ended with no violation, as did the ECO's first round and the trunk stage;
-the ECO's second round left 10, which the trunk stage took up.
-On the final layout, extracted with the kit's maximum rules, the project's
-clock check gives 3.964 ns of insertion delay and 0.630 ns of skew, within
-the 4.0 ns and 0.7 ns of the specification. The rule check finds no wire on
-a reserved track, no padding lost and nothing on met5 or in the macro lanes,
-and one shape of a clock trunk net below met3, the via onto ``ring_clk``'s
-met2 pin, which the pending list carries. Sign-off's antenna check fails on
-24 nets that the trunk stage routed again.
+global route brought to 61 routing cells. The detailed router took them and
+ended with no violation, as did the ECO's first round, the trunk stage and
+the antenna rounds; the ECO's second round left 10, which the trunk stage
+took up. The antenna rounds found 24 nets over the rule after the trunk
+stage, 3 after the first round and none after the second. On the final
+layout, extracted with the kit's maximum rules, the project's clock check
+gives 3.964 ns of insertion delay and 0.630 ns of skew, within the 4.0 ns
+and 0.7 ns of the specification. The rule check finds no wire on a reserved
+track, no padding lost and nothing on met5 or in the macro lanes, and one
+shape of a clock trunk net below met3, the via onto ``ring_clk``'s met2
+pin, which the pending list carries. Sign-off's routing, antenna and rule
+deck checks pass.
