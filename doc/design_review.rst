@@ -588,8 +588,10 @@ not been made.
        after repair at global route -0.149 ns (run G -0.289 ns); on the
        final database 5 pins over 0.8 ns at ss, the worst 1.462 ns on the
        input of a scan-enable branch buffer, which case analysis holds in
-       ``func``, and the next 0.833 ns. The worst stage delays were not
-       measured again (the sign-off's path reports were lost)
+       ``func``, and the next 0.833 ns. Release 1.2's release run (run J):
+       the slowest stages of the three worst ``func`` paths at ss are
+       1.176 ns (a hold buffer of the first ECO round), 0.836 ns and
+       1.091 ns, against run G's 1.670 and 1.365 ns
    * - R47
      - At the worst endpoint the enable of bank 3's request-register clock
        gate lost 1.176 ns to the tree: the gate's clock came at 2.261 ns,
