@@ -105,6 +105,13 @@ equal to its own.
 
 ## Releases
 
+Release 1.3, the metal revision of 1.2 for change request C1 (the reject
+count of STATUS holds at 31), is not declared. The ECO on release 1.2's
+final database joins five spare gates of cluster 33 and routes 12 nets
+again, with no cell added, removed, resized or moved (run record "Metal ECO
+for change request C1"), and its Liberty views are in `views/eco1`; `make
+eco-signoff` from a clean checkout has not been run.
+
 Release 1.2 is commit f6ab344, an open release. Its flow answers run G's
 findings (design review rows R44 to R52): the clock trunks are routed first
 from met3 and held, leaf balance takes delay cells and goes ahead of clock
