@@ -40,12 +40,41 @@ from the ECO's database: the LEF abstract and the four SDCs equal release
 1.2's committed ones, and the Liberty views are committed in
 ``views/eco1``.
 
+Sign-off of the ECO's database, by hand
+---------------------------------------
+
+In the same clone, ``make eco-rtl eco-synth eco-gds`` and then ``signoff
+run signoff/burgee_smg_eco1.toml`` with ``start`` set to the release run's
+final database (6 cores). The clone's ``views/eco1`` held copies of the
+views that it had built, so its rebuilt check compared those views with
+themselves. The run ended in SIGNOFF FAIL with 31 checks passed and one
+failed, record, because ``runs/signoff.csv`` has no row for
+``burgee_smg-eco1`` until a run with ``--record``:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 204 s
+           base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+   PASS  goals        12 of 12 items passed, 0 s
+           cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 12 (at most 12)
+   PASS  bench        14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 97 s
+   PASS  slack        96 of 96 items passed, 344 s
+   PASS  antenna      1 of 1 items passed, 224 s
+   PASS  routing      6 of 6 items passed, 436 s
+   PASS  lvs          11 of 11 items passed, 702 s
+   PASS  drc          3 of 3 items passed, 1214 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for burgee_smg-eco1: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.002508 hold_slack_ns=0.045296 ...
+
+Setup and hold are those of release 1.2 to the picosecond: the worst paths
+do not pass the reject counter.
+
 What is open
 ------------
 
-The revision's own sign-off, ``make eco-signoff`` from a clean checkout,
-has not been run, so release 1.3 is not declared, and the frozen check's
-figures, the worst paths and the sign-off summary of the ECO's database are
-not in this record yet. The bench's reject-hold run on the ECO's netlist
-and the equivalence of the ECO's netlist with the patched RTL were run on
-run G's database in an earlier session, not on release 1.2's.
+The revision's clean-checkout ``make eco-signoff SIGNOFF_ARGS=--record``
+has not been run, so release 1.3 is not declared, and ``eco-signoff`` has
+not yet run end to end (the project's checks on the ECO's database were
+not run here). The worst paths of the ECO's database were not extracted.
