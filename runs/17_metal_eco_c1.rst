@@ -68,8 +68,7 @@ failed, record, because ``runs/signoff.csv`` has no row for
            error run: runs/signoff.csv has no row for burgee_smg-eco1: run once with --record, and commit it
    figures: ... setup_slack_ns=0.002508 hold_slack_ns=0.045296 ...
 
-Setup and hold are those of release 1.2 to the picosecond: the worst paths
-do not pass the reject counter.
+Setup and hold slack equal release 1.2's (0.002508 and 0.045296 ns).
 
 What is open
 ------------
