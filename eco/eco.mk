@@ -130,7 +130,8 @@ eco-views: $(ECO_BUILD)/final.odb
 	$(MAKE) --no-print-directory $(ECO_VIEW_ARGS) $(ECO_VIEW_FILES)
 
 # sign-off of the revision: its own configuration, then the project's checks on the ECO's database
-# and, for the four-state check, on the patched RTL. Every check runs whatever the others gave.
+# and, for the four-state check, on the patched RTL, and the bench's reject_hold run on the ECO's
+# netlist and on the frozen RTL, where it must fail. Every check runs whatever the others gave.
 ECO_CHECKS := check-rules check-clock check-scan check-abstract
 ECO_DATABASES := CHECKS=$(ECO_BUILD)/checks RULES_DB=$(ECO_BUILD)/final.odb CLOCK_DB=$(ECO_BUILD)/final.odb \
 	CLOCK_SPEF=$(ECO_VIEWS)/burgee_smg_ss_100C_1v60.spef SCAN_DB=$(ECO_BUILD)/final.odb $(ECO_VIEW_ARGS)
@@ -147,6 +148,8 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/design.j
 	done
 	RTL_DIR=$(ECO_TREE)/rtl $(MAKE) --no-print-directory check-fourstate CHECKS=$(ECO_BUILD)/checks \
 		|| echo check-fourstate >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-bench ECO_NETLIST=$(ECO_BUILD)/final.v || echo eco-bench-netlist >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-bench-frozen || echo eco-bench-frozen >> $(ECO_FAILED)
 	if [ -s $(ECO_FAILED) ]; then echo "failed:" $$(cat $(ECO_FAILED)); exit 1; fi
 	echo "every check passed"
 
