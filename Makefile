@@ -109,7 +109,7 @@ $(BUILD)/7_placed.odb: $(BUILD)/detail_place.sum
 
 image: $(BUILD)/7_placed.png
 
-$(BUILD)/7_placed.png: $(BUILD)/7_placed.odb flow/image.py flow/settings.tcl
+$(BUILD)/7_placed.png: $(BUILD)/7_placed.odb flow/image.py flow/picture.py flow/settings.tcl
 	openroad -python -no_init flow/image.py $(BUILD)/7_placed.odb $@
 
 # checks

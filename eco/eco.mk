@@ -22,7 +22,7 @@ ECO_KLAYOUT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff
+.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff eco-image
 
 # patched copy of the frozen sources
 # The committed case tests/cases/reject_hold.hex is what sign-off's bench reads, so it must equal
@@ -157,3 +157,9 @@ ifneq ($(ECO_PLATFORM),$(PLATFORM_DIR))
 $(ECO_PLATFORM)/rules.tcl: flow/make_platform.py
 	python3 flow/make_platform.py $(ECO_PLATFORM)
 endif
+
+# picture of the ECO's window, for its run record
+eco-image: $(ECO_BUILD)/eco1.png
+
+$(ECO_BUILD)/eco1.png: $(ECO_BUILD)/final.odb eco/eco_image.py flow/picture.py
+	openroad -python -no_init eco/eco_image.py $< $(ECO_BUILD)/metal_eco.rpt $@

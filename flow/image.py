@@ -1,9 +1,11 @@
+import os
 import re
-import struct
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import Picture  # noqa: E402
 
 SCALE = float(sys.argv[3]) if len(sys.argv) > 3 else 1.5
 COLOURS = {
@@ -22,20 +24,8 @@ odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 die = block.getDieArea()
-width = int(die.dx() / units / SCALE) + 1
-height = int(die.dy() / units / SCALE) + 1
-pixels = bytearray(b"\xff" * (width * height * 3))
-
-
-def fill(x0, y0, x1, y1, colour):
-    left = max(0, int(x0 / units / SCALE))
-    right = min(width - 1, max(left, int(x1 / units / SCALE) - 1))
-    top = max(0, height - 1 - int(y1 / units / SCALE))
-    bottom = min(height - 1, max(top, height - 1 - int(y0 / units / SCALE)))
-    row = bytes(colour) * (right - left + 1)
-    for y in range(top, bottom + 1):
-        start = (y * width + left) * 3
-        pixels[start:start + len(row)] = row
+picture = Picture(die.xMin(), die.yMin(), die.xMax(), die.yMax(), units, SCALE)
+fill = picture.fill
 
 
 # reserved met4 bands, macros with their halos, then cells by kind
@@ -82,15 +72,4 @@ if len(sys.argv) > 4:
             x0, y0, x1, y1 = (float(value) * units for value in found.groups())
             fill(x0, y0, x1, y1, COLOURS["overflow"])
 
-raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(sys.argv[2], "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    handle.write(chunk(b"IEND", b""))
+picture.write(sys.argv[2])
