@@ -22,7 +22,7 @@ ECO_KLAYOUT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
-.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff eco-image
+.PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff eco-image eco-paths
 
 # patched copy of the frozen sources
 # The committed case tests/cases/reject_hold.hex is what sign-off's bench reads, so it must equal
@@ -163,3 +163,17 @@ eco-image: $(ECO_BUILD)/eco1.png
 
 $(ECO_BUILD)/eco1.png: $(ECO_BUILD)/final.odb eco/eco_image.py flow/picture.py
 	openroad -python -no_init eco/eco_image.py $< $(ECO_BUILD)/metal_eco.rpt $@
+
+# slack through the ECO's gates in func at ss and ff, for its run record
+eco-paths: $(ECO_BUILD)/paths.txt
+
+$(ECO_BUILD)/paths.txt: $(ECO_BUILD)/final.odb eco/eco_paths.tcl constraints/func.sdc
+	rm -f $@.partial
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		ECO_DB=$< ECO_REPORT=$(ECO_BUILD)/metal_eco.rpt ECO_CORNER=$${corner%%_*} ECO_PLATFORM=$(ECO_PLATFORM) \
+		ECO_SPEF=$(ECO_VIEWS)/burgee_smg_$$corner.spef $(ECO_OPENROAD) eco/eco_paths.tcl > $(ECO_BUILD)/paths_$$corner.log 2>&1 \
+		|| { tail -n 5 $(ECO_BUILD)/paths_$$corner.log; exit 1; }; \
+		grep " slack " $(ECO_BUILD)/paths_$$corner.log >> $@.partial; \
+	done
+	mv $@.partial $@
+	cat $@
