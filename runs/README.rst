@@ -271,3 +271,23 @@ blank where the run did not reach the stage that measures them.
      - 458 (first route only)
      - 0 router
      -
+   * - Metal ECO for change request C1
+     - five spare gates of cluster 33 joined by metal on release 1.2's
+       final database (clone at 4bd6dda); its sign-off configuration run by
+       hand
+     - ECO's final database; sign-off without ``--record``
+     - +0.003 (signed off)
+     - 0.000
+     - +0.045 (ff, func)
+     - not measured (12 nets routed alone)
+     - 0 router, 0 deck
+     - 586,017
+   * - Metal ECO for change request C1, release run
+     - clean clone of 44b0414 (release 1.3)
+     - ``make eco-signoff``, recorded in ``runs/signoff.csv``
+     - +0.003 (signed off)
+     - 0.000
+     - +0.045 (ff, func)
+     - not measured (12 nets routed alone)
+     - 0 router, 0 deck
+     - 586,017
