@@ -682,4 +682,6 @@ Change requests
        gates of ``spare_33`` by metal.
      - the bench's ``reject_hold`` run, 40 rejections read through the ring
        after each capture, on the patched RTL and on the ECO's netlist; it
-       fails on the frozen RTL, where 32 rejections read 0
+       fails on the frozen RTL, where 32 rejections read 0. In release 1.3's
+       release run it passed on both and failed on the frozen RTL at cycle
+       2092 (run record "Metal ECO for change request C1")

@@ -432,7 +432,9 @@ stands 36.1 um from the count registers. The four loads of the old step net
 (``u_job_intake/net4685``) move to the new step net. Run on run J's final
 database of run record "Closure run J" (4 threads), it routed 12 nets again
 and changed no other net's wires, with no router or antenna violation, in
-78 s.
+78 s. Release 1.3's release run gave the same figures in 72 s, and its
+sign-off found the base layers, pins and outline unchanged (run record
+"Metal ECO for change request C1").
 
 Known risks
 -----------

@@ -19,8 +19,9 @@ ones into ``views/`` and the others into ``build/views``. With
 so in a fresh checkout it runs the whole flow first. Each text view begins
 with a line that names its source and the script that wrote it.
 
-The committed views come from the final database of run G in run record
-"Closure run G", whose release run built them again before its sign-off. The
+The committed views in ``views/`` are release 1.2's, from the final database
+of run J in run record "Closure run J"; that release run built them again and
+its sign-off found them equal to the committed ones. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
 checkout. ``make signoff`` builds every view again into ``build/views``, and
@@ -85,7 +86,11 @@ match byte for byte.
 
 Each Liberty view is a timing model written by OpenROAD at its corner from
 the ``func`` constraints with the tree built and clocks propagated, so its
-arcs include the clock tree. The SRAMs have a typical view only, which serves
+arcs include the clock tree. Each corner's view is written in a session of
+its own, with only that corner's cell library and parasitics loaded, so the
+fast view carries the fast corner's clock-to-output delays: in the committed
+views, ``est_ready`` rises 1.65 ns after ``clk`` at ff and 4.30 ns after it
+at ss, at the smallest load of the table. The SRAMs have a typical view only, which serves
 every corner. The SPEF date line is left blank, so that a view built again
 from the same layout is the same file.
 
@@ -99,6 +104,13 @@ the core and the die edge. met5 carries the supply pins and no obstruction.
 ``make check-abstract`` compares the abstract with the final DEF in KLayout:
 pins, edges and order, obstruction cover, open reserved groups, straps and
 macro lanes.
+
+Revision 1.3, the metal revision of change request C1 (section `Spare
+cells`_), has its own Liberty views in ``views/eco1``, built from the ECO's
+final database. Its LEF abstract and SDCs are release 1.2's: release 1.3's
+release run built them again from the ECO's database, and its sign-off found
+them equal to the committed ones in ``views/``. ``make eco-views`` builds the
+revision's views into ``build/eco1/views``.
 
 The SDC views take their port budgets from ``at_mean_arrival``, which they
 source from the sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``).
@@ -764,10 +776,12 @@ the cluster low, the flip-flop's clock and scan pins included.
      - yes, with its net ``spare_NN_tie_lo``
 
 Every cluster is free in revision 1.2. The reject-count ECO of change
-request C1 (implementation manual, section Metal-only ECO), for revision
-1.3, uses five gates of cluster 33: ``nand2``, ``nor2``, ``inv``, ``a21oi``
-and ``o21ai``. Its flip-flop, buffer and multiplexer, and every other
-cluster, stay free.
+request C1 (implementation manual, section Metal-only ECO), in revision 1.3,
+uses five gates of cluster 33: ``nand2``, ``nor2``, ``inv``, ``a21oi`` and
+``o21ai``, with their inputs taken off ``spare_33_tie_lo`` except the
+``o21ai``'s A1. Free in revision 1.3: clusters 00 to 32 and 34 to 44 whole
+(44 clusters), and cluster 33's flip-flop, buffer and multiplexer, whose
+inputs stay on its tie net.
 
 The flip-flops are not dont_touch, because a dont_touch flip-flop stops the
 clock tree builder. They are on no scan chain. The cells of a cluster stand

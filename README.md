@@ -10,6 +10,15 @@ elements.
 
 ![Final layout (run J): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_j.png)
 
+Release 1.3 is commit 44b0414, an open metal revision of release 1.2 for
+change request C1: the reject count of STATUS holds at 31. Its `make
+eco-signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit
+ended in SIGNOFF PASS with 31 checks passed, the frozen check finding
+release 1.2's base layers, pins, pin order and outline unchanged, and the
+project's checks failing only on release 1.2's listed miss (run record
+"Metal ECO for change request C1"). Its wires and vias changed on li1,
+mcon, met1, via, met2, via2 and met3.
+
 Release 1.2 is commit f6ab344, an open release. `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of that commit (run J's
 release run, run record "Closure run J") ended in SIGNOFF PASS with 30
@@ -26,8 +35,10 @@ outline.
 
 Figures name their run. Run J's come from its release run, `make
 signoff SIGNOFF_ARGS=--record` in a clean checkout of f6ab344
-(`runs/signoff.csv` is that run's); run G's from the release run of
-release 1.1 at 4021666.
+(`runs/signoff.csv` holds that run's `burgee_smg` rows, and release 1.3's
+release run added the `burgee_smg-eco1` rows); run G's from the release run
+of release 1.1 at 4021666. Release 1.3's figures, where they differ from
+release 1.2's, are in the last row.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -52,6 +63,7 @@ release 1.1 at 4021666.
 | slew and capacitance | Liberty and SDC limits | pass | Closure run J |
 | manufacturability rules (project check) | reserved tracks, trunk layers, padding, met5 | reserved tracks, padding, met5 and macro lanes pass; 1 clock-trunk shape below met3 fails, the via onto `ring_clk`'s met2 pin (run G: 4,421) | Closure run J |
 | scan shift on the final database (project check) | every chain | 8 chains passed | Closure run J |
+| release 1.3: metal-only ECO for change request C1 | base layers, pins, outline kept; no cell added, removed, resized or moved; the nets that the ECO's record states | 0 changes to each; 0 cells; 12 nets routed again (at most 12); slack, clock, scan and rule figures as release 1.2's | Metal ECO for change request C1, release run |
 
 Run records are in `runs/`, with a table of every run in `runs/README.rst`.
 
@@ -87,6 +99,7 @@ spoiled input where the check is the project's own.
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
 | `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-signoff` | the reject-count change request: patched sources in `build/eco1`, its bench run, the metal-only ECO on the final database, and the revision's views, sign-off and project checks (`eco/eco.mk`) |
+| `make eco-paths`, `make eco-image` | the ECO's records: slack through its spare gates at ss and ff, and the picture of its window |
 | `make ci` | the CI checks |
 
 `build/` holds every generated file and can be removed at any time. Stages
@@ -105,12 +118,42 @@ equal to its own.
 
 ## Releases
 
-Release 1.3, the metal revision of 1.2 for change request C1 (the reject
-count of STATUS holds at 31), is not declared. The ECO on release 1.2's
-final database joins five spare gates of cluster 33 and routes 12 nets
-again, with no cell added, removed, resized or moved (run record "Metal ECO
-for change request C1"), and its Liberty views are in `views/eco1`; `make
-eco-signoff` from a clean checkout has not been run.
+Release 1.3 is commit 44b0414, an open metal revision of release 1.2, for
+change request C1 of the design review: STATUS bits 7:3 count the jobs
+rejected since the core reset and hold at 31, where release 1.2 wrapped at
+32 and read 0. The frozen design's RTL and scripts are unchanged, so `make`
+still builds release 1.2's final database; the RTL, model, bench and manual
+changes are the patch `eco/reject_saturate.patch`, which `make eco-rtl`
+applies to a copy. The ECO (`eco/metal_eco.tcl`) joins five spare gates of
+cluster 33 on release 1.2's final database and routes 12 nets again, with no
+cell added, removed, resized or moved. `make eco-signoff
+SIGNOFF_ARGS=--record` ran once, in a fresh clone of 44b0414 with an empty
+build folder and the lock beside it (1 hour 56 minutes; the flow on 8
+threads, whose final DEF and netlist equal release 1.2's release run's):
+
+- the sign-off command, with the revision's own configuration
+  `signoff/burgee_smg_eco1.toml`, ended in SIGNOFF PASS (31 checks passed;
+  levels, faults and record not applicable). Frozen: base layers, pins, pin
+  order and outline 0 changes; goals: 0 cells added, removed, resized or
+  moved, 12 nets routed again. Setup and hold in every mode at ss and ff,
+  routing, antennas, the rule deck, LVS, IR drop and equivalence with the
+  patched RTL passed; the rebuilt LEF abstract and SDCs equal release 1.2's,
+  and the Liberty views equal `views/eco1`.
+- the project's checks on the ECO's database passed (clock, scan shift,
+  abstract, four-state on the patched RTL, the bench's `reject_hold` run on
+  the ECO's netlist, and the same run failing on the frozen RTL) except the
+  rule check, which finds release 1.2's one trunk shape at `ring_clk`'s pin
+  (`signoff/pending`, row `trunk_rule`). Revision 1.3 adds no miss.
+- masks: the wiring of 12 nets changed, on li1 (via pads only), mcon, met1,
+  via, met2, via2 and met3; every cell and fill cell stands as in 1.2.
+
+What the block's users get in 1.3: release 1.2's LEF abstract and SDCs in
+`views/`, the revision's Liberty views in `views/eco1`, the interface
+manual's table of STATUS by revision in the patched manual (`make eco-rtl`
+writes it to `build/eco1/tree/doc/interface.rst`), and the spare cells still
+free in the integration notes, section Spare cells. The commits after
+44b0414 add `runs/signoff.csv` from that run, the records and the
+documents, and the scripts that made the records.
 
 Release 1.2 is commit f6ab344, an open release. Its flow answers run G's
 findings (design review rows R44 to R52): the clock trunks are routed first
