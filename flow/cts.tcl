@@ -52,6 +52,8 @@ set response_x0 [tcl::mathfunc::min {*}[lmap box $response_boxes {lindex $box 0}
 set response_x1 [tcl::mathfunc::max {*}[lmap box $response_boxes {lindex $box 2}]]
 set gram_x0 [tcl::mathfunc::min {*}[lmap box $gram_boxes {lindex $box 0}]]
 set gram_x1 [tcl::mathfunc::max {*}[lmap box $gram_boxes {lindex $box 2}]]
+set middle_x0 [expr {[tcl::mathfunc::min {*}[lmap box $gram_boxes {lindex $box 2}]] + $macro_halo}]
+set middle_x1 [expr {[tcl::mathfunc::max {*}[lmap box $gram_boxes {lindex $box 0}]] - $macro_halo}]
 set gram_rows [lsort -real -unique -index 0 [lmap box $gram_boxes {list [lindex $box 1] [lindex $box 3]}]]
 set gram_top [lindex $gram_rows end 1]
 set response_rows [lsort -real -index 1 $response_boxes]
@@ -95,7 +97,7 @@ proc take_column {x} {
 }
 
 proc region_of {x y} {
-    global response_x0 response_x1 gram_x0 gram_x1 gram_rows gram_top macro_halo
+    global response_x0 response_x1 gram_x0 gram_x1 gram_rows gram_top macro_halo middle_x0 middle_x1
     if {$x < $response_x0 - $macro_halo} {
         return west
     }
@@ -113,6 +115,9 @@ proc region_of {x y} {
         if {$y > [lindex $row 1]} {
             incr channel
         }
+    }
+    if {$x > $middle_x0 && $x < $middle_x1} {
+        return middle$channel
     }
     return gram$channel
 }

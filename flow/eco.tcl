@@ -589,6 +589,24 @@ set end_iteration 30
 if {[info exists ::env(DR_END_ITER)]} {
     set end_iteration $::env(DR_END_ITER)
 }
+# A route can stop with DRT-1231 on a pin of a net that the round did not touch. The stage then
+# runs the round again with the pins that it named in ECO_TAKE_UP, whose nets lose their wires
+# here and are routed with the rest.
+if {[info exists ::env(ECO_TAKE_UP)]} {
+    foreach pin [split [string trim $::env(ECO_TAKE_UP)] "\n"] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+            utl::error FLW 157 "pin $pin of ECO_TAKE_UP not found"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            utl::info FLW 158 "[$net getName] of $pin taken up"
+        }
+    }
+}
+
 # The trunks' wiring is held. Trunk nets that this round changed are routed with the rest, and
 # the trunk stage after the last round routes them again from met3.
 route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1

@@ -180,6 +180,10 @@ proc floorplan_at {core_width core_height} {
     set spare [expr {$core_height - 4 * $gram_height}]
     set gap [expr {$spare / 5.0}]
     set edge $gap
+    if {$::gram_edge_band ne {}} {
+        set edge $::gram_edge_band
+        set gap [expr {($spare - 2 * $edge) / 3.0}]
+    }
     if {$gap < $gram_row_gap_min} {
         set gap $gram_row_gap_min
         set edge [expr {($spare - 3 * $gap) / 2.0}]
@@ -204,10 +208,11 @@ proc floorplan_at {core_width core_height} {
         incr row
     }
 
-    # The row channels between Gram banks are the only way for the banks' buses to reach the
-    # crossbar, so they carry no logic, and the crossbar stands west of the banks. Beside the
-    # banks, rows end a strip short of the west halo of the Gram columns, where the buses turn
-    # north and south into the channels.
+    # The row channels between Gram banks carry the banks' buses, so they carry no logic. The
+    # banks' add stages stand in the middle channel between the columns, beside both macros'
+    # write pins; in release 1.2 they stood west of the columns, and the imaginary macro's write
+    # data crossed the real one in the row channels. Beside the banks, rows end a strip short of
+    # the west halo of the Gram columns, where the buses turn north and south into the channels.
     # The channels themselves, and the bands south and north of the columns, keep their rows
     # from the west rows to the east strip, under a soft blockage: the global placer leaves them
     # to the buses, and the repair buffers of the buses, the clock tree and hold repair may stand
@@ -222,6 +227,9 @@ proc floorplan_at {core_width core_height} {
     set keep_x [expr {round([snap_down [expr {$west_x - $macro_halo - $gram_route_strip}] $site_width] * $units)}]
     set east_from [expr {round(ceil(($east_x + $gram_width + $macro_halo - $x0) / $site_width - 1e-9) * $site_width * $units \
         + $x0 * $units)}]
+    set middle_from [expr {round(ceil(($west_x + $gram_width + $macro_halo - $x0) / $site_width - 1e-9) * $site_width * $units \
+        + $x0 * $units)}]
+    set middle_to [expr {round(floor(($east_x - $macro_halo - $x0) / $site_width + 1e-9) * $site_width * $units + $x0 * $units)}]
     set channel_rows 0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -237,9 +245,13 @@ proc floorplan_at {core_width core_height} {
         set spacing [$row getSpacing]
         set sites [expr {($keep_x - [$box xMin]) / $spacing}]
         set east_sites [expr {([$box xMax] - $east_from) / $spacing}]
+        set middle_sites [expr {($middle_to - $middle_from) / $spacing}]
         odb::dbRow_destroy $row
         if {$sites > 0} {
             odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+        }
+        if {$middle_sites > 0} {
+            odb::dbRow_create $block ${name}_middle $site $middle_from [lindex $origin 1] $orient HORIZONTAL $middle_sites $spacing
         }
         if {$east_sites > 0} {
             odb::dbRow_create $block ${name}_east $site $east_from [lindex $origin 1] $orient HORIZONTAL $east_sites $spacing
@@ -250,6 +262,7 @@ proc floorplan_at {core_width core_height} {
     utl::info FLW 19 "$channel_rows rows run through the Gram channels and the bands beside the columns"
     set ::gram_keep_x $keep_x
     set ::gram_east_x $east_from
+    set ::gram_middle [list $middle_from $middle_to]
     set ::gram_bank_bands $bank_bands
 
     tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
@@ -307,10 +320,17 @@ lappend edges [$core yMax]
 for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
     set low [lindex $edges $index]
     set high [lindex $edges [expr {$index + 1}]]
-    set kind [expr {$index % 2 ? "hard" : "soft"}]
-    set blockage [odb::dbBlockage_create $block $gram_keep_x $low $gram_east_x $high]
-    if {$kind eq "soft"} {
+    if {$index % 2 == 0} {
+        set blockage [odb::dbBlockage_create $block $gram_keep_x $low $gram_east_x $high]
         $blockage setSoft
+        continue
+    }
+    lassign $gram_middle middle_from middle_to
+    if {$middle_to > $middle_from} {
+        odb::dbBlockage_create $block $gram_keep_x $low $middle_from $high
+        odb::dbBlockage_create $block $middle_to $low $gram_east_x $high
+    } else {
+        odb::dbBlockage_create $block $gram_keep_x $low $gram_east_x $high
     }
 }
 
@@ -342,8 +362,36 @@ proc port_bits {name} {
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set layer_pitch {met2 0.46 met3 0.68}
-set layer_offset {met2 0.23 met3 0.34}
+set layer_pitch {met2 0.46 met3 0.68 met4 0.92}
+set layer_offset {met2 0.23 met3 0.34 met4 0.46}
+set reserved_groups [reserved_bands [microns [$core xMin]] [microns [$core xMax]]]
+
+# A clock port off its edge's layer takes the nearest track of its own layer, on met4 the nearest
+# one outside every reserved group. The met4 straps come later with the power grid, between the
+# groups, and check_floorplan sees that the pin clears them.
+proc clock_pin_track {layer position} {
+    global layer_pitch layer_offset rule_reserved_layer reserved_groups
+    set pitch [dict get $layer_pitch $layer]
+    set offset [dict get $layer_offset $layer]
+    set nearest [expr {round(($position - $offset) / $pitch)}]
+    set groups [expr {$layer eq $rule_reserved_layer ? $reserved_groups : {}}]
+    for {set step 0} {1} {incr step} {
+        foreach index [list [expr {$nearest - $step}] [expr {$nearest + $step}]] {
+            set along [expr {$offset + $index * $pitch}]
+            set free 1
+            foreach group $groups {
+                lassign $group left right
+                if {$along > $left && $along < $right} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                return $along
+            }
+        }
+    }
+}
+
 foreach {edge interfaces} $pin_edges {
     set layer [dict get $pin_layers $edge]
     set pitch [expr {[dict get $layer_pitch $layer] * $pin_pitch_tracks}]
@@ -368,6 +416,11 @@ foreach {edge interfaces} $pin_edges {
     }
     foreach pin [concat $corner_pins $pins] position $positions {
         set along [expr {$offset + round(($position - $offset) / ($pitch / $pin_pitch_tracks)) * ($pitch / $pin_pitch_tracks)}]
+        set pin_layer $layer
+        if {[dict exists $clock_pin_layers $pin]} {
+            set pin_layer [dict get $clock_pin_layers $pin]
+            set along [clock_pin_track $pin_layer $position]
+        }
         switch $edge {
             west {set location [list 0 $along]}
             east {set location [list $die_width $along]}
@@ -375,7 +428,7 @@ foreach {edge interfaces} $pin_edges {
             north {set location [list $along $die_height]}
         }
         set size [expr {$edge in {west east} ? {1.0 0.3} : {0.3 1.0}}]
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        place_pin -pin_name $pin -layer $pin_layer -location $location -pin_size $size -force_to_die_boundary
     }
 }
 

@@ -49,9 +49,25 @@ eco: $(BUILD)/14_antennas.odb
 $(BUILD)/eco.sum: FORCE flow/eco.tcl flow/trunk.tcl flow/antennas.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/11_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
+# A round whose route stops with DRT-1231 (a pin without access point, on a net that the round did
+# not touch) runs again with that pin's net taken up, up to three times.
+define eco_round
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -f $(BUILD)/reports/$(2)_take_up.txt
+	for attempt in 1 2 3 4; do \
+		if ECO_IN=$(1) ECO_OUT=$(2) ECO_TAKE_UP="$$(cat $(BUILD)/reports/$(2)_take_up.txt 2>/dev/null)" \
+			/usr/bin/time -f '$(2): %e s elapsed, %M KB peak' $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/$(2).log; then \
+			break; \
+		fi; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/logs/$(2).log | head -1); \
+		if [ -z "$$pin" ] || [ $$attempt = 4 ]; then exit 1; fi; \
+		echo "$$pin" >> $(BUILD)/reports/$(2)_take_up.txt; \
+	done
+endef
+
 $(BUILD)/12_eco.odb: $(BUILD)/eco.sum
 	ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/12_eco_extract.log
-	$(call openroad_stage,flow/eco.tcl,12_eco)
+	$(call eco_round,11_routed,12_eco)
 
 # a second round on the routed result of the first
 $(BUILD)/eco2.sum: FORCE flow/eco.tcl flow/trunk.tcl flow/antennas.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/12_eco.odb
@@ -59,9 +75,7 @@ $(BUILD)/eco2.sum: FORCE flow/eco.tcl flow/trunk.tcl flow/antennas.tcl $(ECO_RUL
 
 $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 	ECO_IN=12_eco ECO_OUT=13_eco ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/13_eco_extract.log
-	mkdir -p $(BUILD)/logs
-	ECO_IN=12_eco ECO_OUT=13_eco /usr/bin/time -f '13_eco: %e s elapsed, %M KB peak' $(OPENROAD) flow/eco.tcl 2>&1 \
-		| tee $(BUILD)/logs/13_eco.log
+	$(call eco_round,12_eco,13_eco)
 
 # trunk nets that the ECO changed, routed again from met3, then the nets over their cells
 $(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb

@@ -22,7 +22,12 @@ set macro_halo 10.0
 set west_strip 240.0
 set response_channel 80.0
 set gram_row_gap_min 60.0
-set gram_column_gap 20.0
+# The two Gram columns stand 160 um apart, and the channel between them keeps its rows for the
+# banks' read-modify-write logic (revision 2.0). With the west column mirrored, both macros'
+# write and read pins face that channel. An empty edge band spaces the rows evenly; candidate B
+# of revision 2.0 set it to 40 um to widen the row channels.
+set gram_column_gap 160.0
+set gram_edge_band {}
 set east_strip 120.0
 set gram_route_strip 30.0
 
@@ -39,7 +44,7 @@ set response_top_gap 0.6
 
 # orientation of each macro, by its place in the floorplan
 set response_orients {R0 MX}
-set gram_orients {R0 R0}
+set gram_orients {MY R0}
 
 # ports, edge by edge, in the order of the interface table
 set pin_edges {
@@ -50,6 +55,9 @@ set pin_edges {
 }
 set pin_layers {west met3 east met3 north met2 south met2}
 set clock_pins {clk ring_clk}
+# A clock port on met2 leaves its via below met3, the trunk layers. ring_clk takes met4, which runs
+# to the north edge, on the nearest met4 track outside the reserved groups.
+set clock_pin_layers {ring_clk met4}
 set pin_pitch_tracks 12
 
 # placement

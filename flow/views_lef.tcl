@@ -277,7 +277,7 @@ dict for {column spans} $columns {
     }
 }
 utl::info FLW 117 "[llength $open_corridors] reserved corridors, $extended ends carried to the die edge"
-dict set holes $rule_reserved_layer $open_corridors
+dict lappend holes $rule_reserved_layer {*}$open_corridors
 
 # obstructions
 set obstructed_layers {li1 met1 met2 met3 met4}

@@ -91,6 +91,7 @@ def settings():
         values[name] = to_dbu(find(r"^set %s ([\d.]+)" % name, text, SETTINGS, re.M).group(1))
     if set(key for key, _ in edges) != set(layers):
         raise Unreadable("%s: pin_edges and pin_layers name different edges" % SETTINGS)
+    values["clock_pin_layers"] = dict((key, value[0]) for key, value in tcl_pairs(text, "clock_pin_layers"))
     return edges, layers, values
 
 
@@ -320,7 +321,7 @@ def describe(region, limit=None):
 
 
 # checks
-def check_pins(pins, pin_order, kinds, ports, edges, layers, die):
+def check_pins(pins, pin_order, kinds, ports, edges, layers, clock_pin_layers, die):
     expected = []
     for name, width, direction in ports:
         bits = [name] if width == 1 else ["%s[%d]" % (name, bit) for bit in range(width)]
@@ -360,9 +361,10 @@ def check_pins(pins, pin_order, kinds, ports, edges, layers, die):
             shapes = [(layer, box) for (pin, layer), boxes in pins.items() if pin == name for box in boxes]
             if not shapes:
                 continue
+            planned = clock_pin_layers.get(name, layers[edge])
             for layer, box in shapes:
-                if layer != layers[edge]:
-                    fail("pin %s has a shape on %s, its edge takes %s" % (name, layer, layers[edge]))
+                if layer != planned:
+                    fail("pin %s has a shape on %s, planned %s" % (name, layer, planned))
             on_edge = [box for layer, box in shapes if touches(box, edge, die)]
             if not on_edge:
                 fail("pin %s is not on the %s edge" % (name, edge))
@@ -383,6 +385,10 @@ def check_cover(pins, obstructions, die):
                            if pin_layer == layer for box in boxes)
         for text in describe(db.Region(die) - obstructions.get(layer, db.Region()) - clearance):
             fail("%s is open at %s, away from every pin" % (layer, text))
+    for (name, layer), boxes in pins.items():
+        covered = obstructions.get(layer, db.Region()) & merged(boxes)
+        if name not in SUPPLIES and not covered.is_empty():
+            fail("pin %s lies under the %s obstruction at %s" % (name, layer, describe(covered, 1)[0]))
 
 
 def touches(box, edge, die):
@@ -422,6 +428,9 @@ def check_reserved(pins, obstructions, rule, core, die, halos):
                  (layer, um(left), um(right), box_text(polygon.bbox())))
         allowed.insert(db.Box(left - rule["pitch"], die.bottom, right + rule["pitch"], die.top))
     allowed -= merged(halos)
+    # a pin on the reserved layer keeps its own clearance open, as on the layers below
+    allowed += merged(box.enlarged(1000, 1000) for (_, pin_layer), boxes in pins.items()
+                      if pin_layer == layer for box in boxes)
     for text in describe(db.Region(die) - metal - allowed):
         fail("%s is open at %s, outside every reserved group" % (layer, text))
 
@@ -508,7 +517,7 @@ def main():
                   die.right - values["core_margin_x"], die.top - values["core_margin_y"])
     halos = [box.enlarged(values["macro_halo"], values["macro_halo"]) for _, box, _ in macros]
 
-    check_pins(pins, pin_order, kinds, ports, edges, layers, die)
+    check_pins(pins, pin_order, kinds, ports, edges, layers, values["clock_pin_layers"], die)
     check_cover(pins, obstructions, die)
     check_reserved(pins, obstructions, rule, core, die, halos)
     check_straps(pins, obstructions, straps, core, macros, values["macro_halo"])

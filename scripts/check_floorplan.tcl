@@ -138,6 +138,7 @@ if {[llength $grams] != 8} {
 }
 
 # ports on their edges, in order
+set reserved_layer_pins {}
 foreach {edge interfaces} $pin_edges {
     set planned {}
     foreach name $interfaces {
@@ -175,8 +176,15 @@ foreach {edge interfaces} $pin_edges {
         if {!$on_edge} {
             fail "port [$bterm getName] is not on the $edge edge"
         }
-        if {$layer ne [dict get $pin_layers $edge]} {
-            fail "port [$bterm getName] is on $layer, planned [dict get $pin_layers $edge]"
+        set planned_layer [dict get $pin_layers $edge]
+        if {[dict exists $clock_pin_layers [$bterm getName]]} {
+            set planned_layer [dict get $clock_pin_layers [$bterm getName]]
+        }
+        if {$layer ne $planned_layer} {
+            fail "port [$bterm getName] is on $layer, planned $planned_layer"
+        }
+        if {$layer eq $rule_reserved_layer} {
+            lappend reserved_layer_pins [list [$bterm getName] [$box xMin] [$box xMax]]
         }
         lappend along $position
     }
@@ -281,6 +289,34 @@ foreach net [$block getNets] {
                     fail "signal net [$net getName] uses [[$shape getTechLayer] getName]"
                 }
             }
+        }
+    }
+}
+
+# met4 pins clear of the reserved groups and the straps
+# Groups and straps stop at the core, the pin lies above it. Its x span is taken alone, since its
+# wire may run on into the core on the pin's track.
+set clearance [[$tech findLayer $rule_reserved_layer] getSpacing]
+set blocked {}
+foreach rect $expected {
+    lassign $rect x0 y0 x1 y1
+    lappend blocked [list "the reserved group at [um $x0] um" $x0 $x1]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $rule_reserved_layer} continue
+            lappend blocked [list "the [$net getName] strap at [um [$shape xMin]] um" [$shape xMin] [$shape xMax]]
+        }
+    }
+}
+foreach pin $reserved_layer_pins {
+    lassign $pin name pin_x0 pin_x1
+    foreach entry [lsort -unique $blocked] {
+        lassign $entry what x0 x1
+        if {$pin_x1 + $clearance > $x0 && $pin_x0 - $clearance < $x1} {
+            fail "port $name at [um $pin_x0] um is within the $rule_reserved_layer spacing of $what"
         }
     }
 }

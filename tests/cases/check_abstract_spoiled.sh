@@ -1,6 +1,6 @@
 #!/bin/bash
 # The abstract check must pass the abstract as built, and fail it with a met4 obstruction over a
-# reserved group and with a pin moved off its edge.
+# reserved group, with a pin moved off its edge and with the met4 obstruction over ring_clk's pin.
 set -u
 lef=${1:?usage: check_abstract_spoiled.sh LEF DEF OUT_DIR}
 def=${2:?usage: check_abstract_spoiled.sh LEF DEF OUT_DIR}
@@ -37,5 +37,6 @@ expect_failure() {
 
 expect_failure reserved "^FAIL reserved met4 group .* has an obstruction"
 expect_failure pin "^FAIL pin gram_ack is not on the east edge"
+expect_failure covered "^FAIL pin ring_clk lies under the met4 obstruction"
 
 exit $status

@@ -4,7 +4,7 @@ import sys
 
 import klayout.db as db
 
-USAGE = "usage: spoil_abstract.py reserved|pin LEF SPOILED_LEF"
+USAGE = "usage: spoil_abstract.py reserved|pin|covered LEF SPOILED_LEF"
 
 
 def reserved(text, path):
@@ -42,13 +42,27 @@ def pin(text, path):
     return spoiled
 
 
+def covered(text, path):
+    # the met4 obstruction closes over ring_clk's pin
+    match = re.search(r"PIN ring_clk\n(?:.*\n)*?\s*LAYER met4 ;\n\s*RECT (\S+) (\S+) (\S+) (\S+) ;", text)
+    if not match:
+        sys.exit("no met4 pin ring_clk in %s" % path)
+    rect = "        RECT %s %s %s %s ;\n" % match.group(1, 2, 3, 4)
+    spoiled, count = re.subn(r"^(\s*OBS\n(?:.*\n)*?\s*LAYER met4 ;\n)", lambda found: found.group(1) + rect, text,
+                             count=1, flags=re.M)
+    if count != 1:
+        sys.exit("no met4 obstruction in %s" % path)
+    print("spoiled: met4 obstruction over pin ring_clk at %s %s %s %s" % match.group(1, 2, 3, 4))
+    return spoiled
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("reserved", "pin"):
+    if len(sys.argv) != 4 or sys.argv[1] not in ("reserved", "pin", "covered"):
         sys.exit(USAGE)
     kind, path, spoiled_path = sys.argv[1:]
     with open(path) as handle:
         text = handle.read()
-    spoiled = reserved(text, path) if kind == "reserved" else pin(text, path)
+    spoiled = {"reserved": reserved, "pin": pin, "covered": covered}[kind](text, path)
     with open(spoiled_path, "w") as handle:
         handle.write(spoiled)
 
