@@ -1155,7 +1155,7 @@ estimate_parasitics -placement
 report_corners 9_cts_tree
 
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_utilization 70
 apply_padding
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 # Rebuffering from the Gram macros' read pins stops the resizer here with RSZ-2008 (no wire step
 # options), so this pass sizes and clones only.
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffering
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_utilization 70
 global_route -start_incremental -allow_congestion
 legalize 11_repair
 global_route -end_incremental -allow_congestion

@@ -481,7 +481,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # 0.16 ns worse than it claimed, so it keeps that gap on top.
 set setup_margin [expr {$eco_in eq "11_routed" ? 0.1 : 0.25}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.03 -max_utilization 70
+# Hold repair keeps 0.2 ns of setup slack on the paths it delays. Without it, release 1.2's worst
+# setup path at ss (+0.003 ns) had a 1.176 ns hold buffer of the first round as its slowest stage.
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.2 -max_utilization 70
 
 # Hold repair can leave a few endpoints (RSZ-0064). Each that is within 0.1 ns of a hold miss and
 # has 1 ns of setup slack or more gets a delay cell of its own beside it, at most 50 a corner. The

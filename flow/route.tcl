@@ -27,7 +27,7 @@ report_corners 10_grouted_first
 # minutes without finishing its first pass; the resizer routes the nets it changes itself.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_utilization 70
 global_route -start_incremental -allow_congestion
 apply_padding
 legalize 10_repair

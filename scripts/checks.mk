@@ -61,3 +61,35 @@ check-utilization-spoiled: $(FLOORPLAN_DB)
 		$(CHECKS_OPENROAD) scripts/utilization.tcl > $(CHECKS)/utilization/spoiled.log 2>&1; then \
 		echo "utilization passed a floorplan with a Gram macro removed"; exit 1; fi
 	grep "utilization at the floorplan" $(CHECKS)/utilization/spoiled.log
+
+# setup slack through the hold buffers, on the routed database with its extracted ss parasitics
+HOLD_DB ?= $(ROUTED_DB)
+HOLD_SPEF ?= build/views/burgee_smg_ss_100C_1v60.spef
+HOLD_MARGIN ?= 0.1
+
+.PHONY: check-hold-cells check-hold-cells-spoiled gram-paths route-overflow
+
+check-hold-cells: $(HOLD_DB) $(HOLD_SPEF)
+	mkdir -p $(CHECKS)
+	set -o pipefail; CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(HOLD_SPEF) CHECK_PLATFORM=build/platform/sky130hd \
+		CHECK_MARGIN=$(HOLD_MARGIN) $(CHECKS_OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(CHECKS)/hold_cells.log
+
+# A margin beyond any path's slack must fail every hold buffer on a func path.
+check-hold-cells-spoiled: $(HOLD_DB) $(HOLD_SPEF)
+	mkdir -p $(CHECKS)
+	if CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(HOLD_SPEF) CHECK_PLATFORM=build/platform/sky130hd CHECK_MARGIN=100 \
+		$(CHECKS_OPENROAD) scripts/hold_cells.tcl > $(CHECKS)/hold_cells_spoiled.log 2>&1; then \
+		echo "hold_cells passed a margin of 100 ns"; exit 1; fi
+	grep "CHK-0104" $(CHECKS)/hold_cells_spoiled.log
+
+# records: the Gram write paths and the first global route's overflow
+gram-paths: $(CHECKS_FLOW)/10_grouted.odb
+	mkdir -p $(CHECKS)
+	set -o pipefail; CHECK_DB=$< $(CHECKS_OPENROAD) scripts/gram_paths.tcl 2>&1 | sed -n '/^macro/,$$p' \
+		| tee $(CHECKS)/gram_paths.txt
+	test -s $(CHECKS)/gram_paths.txt
+
+route-overflow: $(CHECKS_FLOW)/10_grouted.odb
+	mkdir -p $(CHECKS)
+	python3 scripts/route_overflow.py $(CHECKS_FLOW)/logs/10_grouted.log $(CHECKS_FLOW)/reports/10_congestion.rpt \
+		$(CHECKS_FLOW)/reports/2_floorplan.rpt | tee $(CHECKS)/route_overflow.txt
