@@ -42,7 +42,8 @@
       "+test=pages",
       "+test=collide",
       "+test=tags",
-      "+test=ring_hold"
+      "+test=ring_hold",
+      "+test=reject_hold"
     ]
   },
   "spec": "doc/specification.rst",

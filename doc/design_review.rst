@@ -684,4 +684,6 @@ Change requests
        after each capture, on the patched RTL and on the ECO's netlist; it
        fails on the frozen RTL, where 32 rejections read 0. In release 1.3's
        release run it passed on both and failed on the frozen RTL at cycle
-       2092 (run record "Metal ECO for change request C1")
+       2092 (run record "Metal ECO for change request C1"). Revision 2.0
+       makes the change in the RTL, and ``reject_hold`` is one of the
+       bench's runs

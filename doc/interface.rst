@@ -406,11 +406,34 @@ is RING1.
    * - STATUS
      - 7:3
      - 0
-     - jobs rejected since the core reset, modulo 32, at the last capture
+     - jobs rejected since the core reset, at the last capture, as the
+       revision table below gives
    * - STATUS
      - 2:0
      - 4
      - the core's copy of CFG after the last capture
+
+The reject count in STATUS depends on the revision of the block, and no
+register gives the revision. Revision 1.3 is revision 1.2 with changes in the
+wiring layers and vias only (li1 via pads, mcon, met1, via, met2, via2 and
+met3). Revision 2.0 makes the same change in the RTL.
+
+.. list-table:: STATUS bits 7:3 by revision
+   :header-rows: 1
+
+   * - revision
+     - reject count
+     - made in
+   * - 1.0 to 1.2
+     - jobs rejected since the core reset, modulo 32, so that 32 rejections
+       read as 0
+     - RTL
+   * - 1.3
+     - jobs rejected since the core reset, held at 31 once 31 is reached
+     - metal revision of 1.2
+   * - 2.0
+     - jobs rejected since the core reset, held at 31 once 31 is reached
+     - RTL
 
 The core captures CFG into its copy within four ``clk`` cycles after the
 ``ring_clk`` edge of each ``ring_upd``, within four cycles after its own reset

@@ -193,8 +193,9 @@ together with the last request, or held until a release step.
    * - ``ring_dout``
      - 0x04 throughout a ring reset; RING1 after every shift, starting from
        RING0 at 0x00 after a ring reset; STATUS from the third ``ring_clk``
-       edge after each capture (the fourth after a core reset); in test mode,
-       RING1 after every shift on ``clk``
+       edge after each capture (the fourth after a core reset), with the
+       ``job_err`` pulses since the core reset counted up to 31 and held
+       there; in test mode, RING1 after every shift on ``clk``
    * - all of the above
      - ``job_ready``, ``est_ready``, ``resp_valid``, ``gram_ack``,
        ``gram_valid``, ``job_err`` and ``resp_last`` low, and ``resp_tag``
@@ -290,8 +291,14 @@ Runs
        0), and ``ring_rst_n`` held with ``ring_upd`` high while one slot
        starts and finishes at shift 4
      - R1
+   * - ``+test=reject_hold``
+     - 40 jobs of N = 0, each rejected and followed by its set, and an update
+       after each one, so that STATUS is read at every count from 1 to 40
+       (32 rejections read as 31, not 0); a slot once the count holds; a core
+       reset, two more rejections and an update, which read 2
+     - C1
 
-All nine runs together take about 3 s of simulation on the RTL.
+All ten runs together take about 3 s of simulation on the RTL.
 
 Slot rate
 ---------
@@ -328,11 +335,12 @@ starts some tens of cycles after the assertion.
 Mutants
 -------
 
-The sign-off command's coverage and mutant checks ran on the RTL with the tag
-outputs and the ring-reset capture, with the nine runs above (``signoff run
---only lock,design,bench,coverage,mutants``). Coverage was 99.6% of lines and
+The sign-off command's coverage and mutant checks ran on the RTL of revision
+1.3 with the ten runs above (``signoff run --only
+lock,design,bench,coverage,mutants``). Coverage was 99.6% of lines and
 99.1% of branches. The mutant check caught 29 of 30 mutants over all modules
-and 19 of 20 in control logic, and two survived.
+and 19 of 20 in control logic, and two survived, the same two as in revision
+1.2.
 
 The first survivor inverts the value that the core's STATUS toggle rests at
 while the core sees a ring reset (1 instead of 0 in ``u_cfg_ring``). The ring

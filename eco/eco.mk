@@ -24,6 +24,16 @@ ECO_KLAYOUT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc
 
 .PHONY: eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views eco-signoff eco-image eco-paths
 
+# Revision 1.3 patches release 1.2's sources and layout, so its targets stop at a commit whose own
+# sources already carry the change, where the patch would not apply.
+ECO_TARGETS := eco-rtl eco-cases eco-bench eco-bench-frozen eco-synth eco-layout eco-gds eco-equiv eco-views \
+	eco-signoff eco-image eco-paths
+ifneq ($(filter $(ECO_TARGETS) $(ECO_BUILD)/%,$(MAKECMDGOALS)),)
+ifneq ($(shell grep -l "def case_reject_hold" model/gen_cases.py),)
+$(error these sources already hold change request C1 (revision 2.0); build revision 1.3 from its own commit, 44b0414)
+endif
+endif
+
 # patched copy of the frozen sources
 # The committed case tests/cases/reject_hold.hex is what sign-off's bench reads, so it must equal
 # the one that the patched model writes.

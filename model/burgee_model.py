@@ -3,6 +3,7 @@ LAG1_CHIPS = 15
 TAPS = 16
 ANTENNAS = 2
 DEFAULT_SHIFT = 4
+REJECT_LIMIT = 31
 
 
 def parity(value):
@@ -270,7 +271,7 @@ class Burgee:
         self.status = self.make_status()
 
     def make_status(self):
-        return ((self.rejects & 31) << 3) | (self.core_cfg & 7)
+        return (min(self.rejects, REJECT_LIMIT) << 3) | (self.core_cfg & 7)
 
     def capture(self):
         self.core_cfg = self.ring_cfg

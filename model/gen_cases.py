@@ -404,12 +404,37 @@ def case_reject():
     case.job(bm.job_frame(14, [(8, 1)], 0x5555))
     case.wait_idle()
 
-    # reject count wraps at 32
+    # reject count holds at 31
     for count in range(20):
         tag = 12 + count
         rejected(tag & 15, [header(tag, 0, 0)])
     case.ring_upd(4)
     valid(0, [(16, 14)])
+    case.wait_idle()
+    return case
+
+
+def case_reject_hold():
+    case = Case("reject_hold", "reject count held at 31, STATUS read after every rejection")
+    rng = random.Random(19)
+
+    def rejected(tag):
+        case.job(raw_job([bm.header_word(tag, 0, 0)]))
+        case.est(bm.estimate_frame(tag, random_taps(rng, 50)))
+
+    for count in range(1, 41):
+        rejected(count & 15)
+        case.ring_upd(count & 7)
+
+    # a slot after the count holds, then the count from a core reset
+    case.job(bm.job_frame(9, [(16, 5)], 0x3C5A))
+    case.est(bm.estimate_frame(9, random_taps(rng, 900)))
+    case.wait_idle()
+    case.core_reset(hold=4)
+    case.wait_cycles(60)
+    for tag in (10, 11):
+        rejected(tag)
+    case.ring_upd(5)
     case.wait_idle()
     return case
 
@@ -650,7 +675,7 @@ def case_collide():
 
 
 CASES = [case_workload, case_sf_mix, case_reject, case_core_reset, case_ring, case_pages, case_collide,
-         case_tags, case_ring_hold]
+         case_tags, case_ring_hold, case_reject_hold]
 
 
 def main():

@@ -225,6 +225,18 @@ def test_config_capture():
     assert model.status == 4
 
 
+def test_reject_count_holds():
+    model = bm.Burgee()
+    for count in range(1, 41):
+        feed_job(model, [(bm.header_word(count & 15, 0, 0), True)])
+        feed_set(model, bm.estimate_frame(count & 15, one_tap((10, 0))))
+        model.ring_update(3)
+        assert model.status == (min(count, 31) << 3) | 3, count
+    model.core_reset()
+    model.ring_update(3)
+    assert model.status == 3
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):

@@ -162,7 +162,7 @@ module job_intake (
     end else begin
       job_ready_q <= ~(job_end | (job_known & ~release_job));
       job_err_q <= reject_now;
-      reject_total <= reject_total + {4'd0, job_err_q};
+      reject_total <= reject_total + {4'd0, job_err_q & ~&reject_total};
       word_check <= code_word;
       end_check <= job_end;
       check_index <= word_index;

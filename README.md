@@ -98,7 +98,7 @@ spoiled input where the check is the project's own.
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
-| `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-signoff` | the reject-count change request: patched sources in `build/eco1`, its bench run, the metal-only ECO on the final database, and the revision's views, sign-off and project checks (`eco/eco.mk`) |
+| `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-signoff` | the reject-count change request: patched sources in `build/eco1`, its bench run, the metal-only ECO on the final database, and the revision's views, sign-off and project checks (`eco/eco.mk`); they build revision 1.3 at 44b0414 and stop with a message at later commits, whose RTL holds the change |
 | `make eco-paths`, `make eco-image` | the ECO's records: slack through its spare gates at ss and ff, and the picture of its window |
 | `make ci` | the CI checks |
 
