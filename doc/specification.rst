@@ -61,6 +61,22 @@ slot they hold.
      - wrappers of the clock gate, ring clock select, synchronizer and reset
        synchronizer
 
+Job check
+---------
+
+The job intake checks a job one word a cycle behind the port. In the cycle
+that a code word is transferred, each of its four codes is decoded from
+``job_data`` into the mask of the tree leaves it takes, a bit that marks it as
+one of the job's N codes, and a bit that marks log2 Q above 4 or k not below
+Q. The word's position is compared with the number of words that N calls for
+at the same time. These results are registered, and the check in the next
+cycle starts from them. It tests the mask of each code that is present
+against the leaves taken by the earlier codes of the job, in byte order, and
+adds the word's faults to those of earlier words. After the job's last word
+this decides the rejection and the pairing, with the timing that the
+interface manual gives for ``job_err`` and ``job_ready``. The code store is
+read only by the column table.
+
 Code generation
 ---------------
 

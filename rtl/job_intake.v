@@ -44,9 +44,11 @@ module job_intake (
   reg job_err_q;
   reg job_open;
   reg [2:0] word_index;
-  reg word_check;
   reg end_check;
-  reg [2:0] check_index;
+  reg [63:0] word_leaves;
+  reg [3:0] word_illegal;
+  reg [3:0] word_present;
+  reg length_fault;
   reg [15:0] leaves_taken;
   reg job_bad;
   reg job_decided;
@@ -99,35 +101,50 @@ module job_intake (
     end
   endgenerate
 
+  // code decode, in the cycle that the word arrives
+  wire [63:0] leaves_next;
+  wire [3:0] illegal_next;
+  wire [3:0] present_next;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : code_decode
+      localparam [1:0] BYTE = slot;
+      wire [6:0] entry = job_data[8*slot +: 7];
+      wire [2:0] log2q = entry[6:4];
+      wire [3:0] index = entry[3:0];
+
+      assign present_next[slot] = code_word & ~word_index[2] & ({1'b0, word_index[1:0], BYTE} < code_count);
+      assign leaves_next[16*slot +: 16] = leaf_span(log2q, index);
+      assign illegal_next[slot] = (log2q > 3'd4) | ((index >> log2q) != 4'd0);
+    end
+  endgenerate
+
+  // Only the job's last word is judged, and that is a code word or a header with job_last. The
+  // header alone is always short, so its count is not needed from the port.
+  wire [2:0] words_wanted = code_count[4:2] + {2'b00, |code_count[1:0]};
+  wire count_fault = (code_count == 5'd0) | (code_count > 5'd16);
+  wire length_next = job_begin | count_fault | (word_index + 3'd1 != words_wanted);
+
   // code checks, one word a cycle behind the port
-  wire [27:0] check_codes = code_store[28*check_index[1:0] +: 28];
   wire [16*5-1:0] taken_chain;
   wire [3:0] code_fault;
 
   assign taken_chain[15:0] = leaves_taken;
 
-  genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : code_check
-      localparam [1:0] BYTE = slot;
-      wire [6:0] entry = check_codes[7*slot +: 7];
-      wire [2:0] log2q = entry[6:4];
-      wire [3:0] index = entry[3:0];
-      wire present = word_check & ~check_index[2] & ({1'b0, check_index[1:0], BYTE} < code_count);
-      wire [15:0] span = present ? leaf_span(log2q, index) : 16'h0000;
+      wire present = word_present[slot];
+      wire [15:0] span = present ? word_leaves[16*slot +: 16] : 16'h0000;
       wire [15:0] earlier = taken_chain[16*slot +: 16];
-      wire illegal = (log2q > 3'd4) | ((index >> log2q) != 4'd0);
 
       assign taken_chain[16*(slot+1) +: 16] = earlier | span;
-      assign code_fault[slot] = present & (illegal | (|(earlier & span)));
+      assign code_fault[slot] = present & (word_illegal[slot] | (|(earlier & span)));
     end
   endgenerate
 
-  wire [2:0] words_seen = word_check ? check_index + 3'd1 : 3'd0;
-  wire [2:0] words_wanted = code_count[4:2] + {2'b00, |code_count[1:0]};
-  wire count_fault = (code_count == 5'd0) | (code_count > 5'd16);
   wire word_fault = |code_fault;
-  wire job_fault = job_bad | word_fault | count_fault | (words_seen != words_wanted);
+  wire job_fault = job_bad | word_fault | length_fault;
 
   // pairing of the finished job with the complete set, in the cycle after either ends
   wire [3:0] tag_gap = job_tag - set_tag;
@@ -150,9 +167,9 @@ module job_intake (
       job_err_q <= 1'b0;
       job_open <= 1'b0;
       word_index <= 3'd0;
-      word_check <= 1'b0;
       end_check <= 1'b0;
-      check_index <= 3'd0;
+      word_present <= 4'd0;
+      length_fault <= 1'b0;
       leaves_taken <= 16'h0000;
       job_bad <= 1'b0;
       job_decided <= 1'b0;
@@ -163,9 +180,9 @@ module job_intake (
       job_ready_q <= ~(job_end | (job_known & ~release_job));
       job_err_q <= reject_now;
       reject_total <= reject_total + {4'd0, job_err_q & ~&reject_total};
-      word_check <= code_word;
       end_check <= job_end;
-      check_index <= word_index;
+      word_present <= present_next;
+      length_fault <= length_next;
       slot_running <= slot_start | (slot_running & ~conv_done);
 
       if (job_fire) begin
@@ -191,6 +208,11 @@ module job_intake (
         job_rejected <= job_fault;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    word_leaves <= leaves_next;
+    word_illegal <= illegal_next;
   end
 
   // column table, filled one column a cycle once the job is accepted
