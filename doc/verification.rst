@@ -335,12 +335,12 @@ starts some tens of cycles after the assertion.
 Mutants
 -------
 
-The sign-off command's coverage and mutant checks ran on the RTL of revision
-1.3 with the ten runs above (``signoff run --only
-lock,design,bench,coverage,mutants``). Coverage was 99.6% of lines and
-99.1% of branches. The mutant check caught 29 of 30 mutants over all modules
-and 19 of 20 in control logic, and two survived, the same two as in revision
-1.2.
+The sign-off command's coverage and mutant checks (``signoff run --only
+lock,design,bench,coverage,mutants``) ran on the RTL of revision 2.0, with
+the reject count held at 31 and the registered job check, and with the ten
+runs above (run "Revision 2.0 RTL checks"). Coverage was 99.6% of lines (475 of 477) and 99.1% of branches (213
+of 215). The mutant check caught 29 of 30 mutants over all modules and 19 of
+20 in control logic, and two survived, the same two as in revision 1.2.
 
 The first survivor inverts the value that the core's STATUS toggle rests at
 while the core sees a ring reset (1 instead of 0 in ``u_cfg_ring``). The ring
