@@ -30,6 +30,8 @@ proc open_corners {name {tree_built 1}} {
         free_test_controls
     }
     source $platform_rc
+    apply_layer_rc ss {-corner ss}
+    apply_layer_rc ff {-corner ff}
     bar_cells
 }
 

@@ -22,7 +22,23 @@ proc read_timing_setup {} {
     read_sdc constraints/func.sdc
     data_limits
     source $platform_rc
+    apply_layer_rc ss
     bar_cells
+}
+
+# The platform's layer parasitics are typical values; sign-off extracts with the kit's rules for
+# each corner, and at those values run J lost 0.31 ns of setup at ss from global route to its
+# first extraction. The estimates take each corner's own values, fitted to that extraction.
+source flow/layer_rc.tcl
+
+proc apply_layer_rc {corner {scope {}}} {
+    global layer_rc
+    dict for {layer values} [dict get $layer_rc $corner] {
+        lassign $values capacitance resistance
+        set_layer_rc {*}$scope -layer $layer -capacitance $capacitance -resistance $resistance
+    }
+    set_wire_rc {*}$scope -signal -layer met1
+    set_wire_rc {*}$scope -clock -layer met3
 }
 
 # Repair holds data nets to 0.8 ns of transition, a sixteenth of the 13.02 ns period, and to

@@ -67,7 +67,7 @@ HOLD_DB ?= $(ROUTED_DB)
 HOLD_SPEF ?= build/views/burgee_smg_ss_100C_1v60.spef
 HOLD_MARGIN ?= 0.1
 
-.PHONY: check-hold-cells check-hold-cells-spoiled gram-paths route-overflow
+.PHONY: check-hold-cells check-hold-cells-spoiled gram-paths route-overflow detours layer-rc
 
 check-hold-cells: $(HOLD_DB) $(HOLD_SPEF)
 	mkdir -p $(CHECKS)
@@ -93,3 +93,22 @@ route-overflow: $(CHECKS_FLOW)/10_grouted.odb
 	mkdir -p $(CHECKS)
 	python3 scripts/route_overflow.py $(CHECKS_FLOW)/logs/10_grouted.log $(CHECKS_FLOW)/reports/10_congestion.rpt \
 		$(CHECKS_FLOW)/reports/2_floorplan.rpt | tee $(CHECKS)/route_overflow.txt
+
+# nets of the 100 worst setup paths before the first ECO round: guided against routed length
+detours: $(CHECKS_FLOW)/12_eco.odb
+	mkdir -p $(CHECKS)
+	set -o pipefail; CHECK_DB=$(CHECKS_FLOW)/11_routed.odb CHECK_SPEF=$(CHECKS_FLOW)/12_eco_before_ss.spef \
+		$(CHECKS_OPENROAD) scripts/detour_report.tcl 2>&1 | grep -v "^\[WARNING" | sed -n '/ paths, /,$$p' \
+		| tee $(CHECKS)/detours.txt
+	test -s $(CHECKS)/detours.txt
+
+# The flow's layer parasitics, fitted to the first ECO round's extraction of a routed build
+# (RC_BUILD, release 1.2's release run for the committed file).
+RC_BUILD ?= $(CHECKS_FLOW)
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_SOURCE ?= the routed database in $(RC_BUILD) before its first ECO round, as that round extracted it
+layer-rc: $(RC_BUILD)/11_routed.odb $(RC_BUILD)/12_eco_before_ss.spef $(RC_BUILD)/12_eco_before_ff.spef
+	openroad -python -no_init -no_splash scripts/rc_correlate.py "$(RC_SOURCE)" $(RC_BUILD)/11_routed.odb \
+		ss $(RC_BUILD)/12_eco_before_ss.spef $(RC_RULES).max.calibre ff $(RC_BUILD)/12_eco_before_ff.spef \
+		$(RC_RULES).min.calibre > flow/layer_rc.tcl.new
+	mv flow/layer_rc.tcl.new flow/layer_rc.tcl
