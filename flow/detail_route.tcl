@@ -11,7 +11,8 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/11_congestion.rpt -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/11_congestion.rpt -allow_congestion \
+    -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 # Rebuffering from the Gram macros' read pins stops the resizer here with RSZ-2008 (no wire step

@@ -89,10 +89,13 @@ gram-paths: $(CHECKS_FLOW)/10_grouted.odb
 		| tee $(CHECKS)/gram_paths.txt
 	test -s $(CHECKS)/gram_paths.txt
 
-route-overflow: $(CHECKS_FLOW)/10_grouted.odb
+route-overflow: $(CHECKS_FLOW)/11_trunks.odb
 	mkdir -p $(CHECKS)
-	python3 scripts/route_overflow.py $(CHECKS_FLOW)/logs/10_grouted.log $(CHECKS_FLOW)/reports/10_congestion.rpt \
-		$(CHECKS_FLOW)/reports/2_floorplan.rpt | tee $(CHECKS)/route_overflow.txt
+	set -o pipefail; for stage in 10_grouted:10_congestion 11_trunks:11_congestion; do \
+		echo "stage $${stage%%:*}"; \
+		python3 scripts/route_overflow.py $(CHECKS_FLOW)/logs/$${stage%%:*}.log \
+			$(CHECKS_FLOW)/reports/$${stage##*:}.rpt $(CHECKS_FLOW)/reports/2_floorplan.rpt; \
+	done | tee $(CHECKS)/route_overflow.txt
 
 # nets of the 100 worst setup paths before the first ECO round: guided against routed length
 detours: $(CHECKS_FLOW)/12_eco.odb

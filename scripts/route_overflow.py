@@ -7,6 +7,7 @@ The layer table is the first final congestion report in the stage's log, which i
 before any repair. Regions come from the macro places in the floorplan report, and each
 congested routing cell that the router's report lists is counted in the region of its centre.
 """
+import os
 import re
 import sys
 
@@ -106,11 +107,16 @@ def main():
     if len(sys.argv) != 4:
         fail("usage: route_overflow.py STAGE_LOG CONGESTION_REPORT FLOORPLAN_REPORT")
     table = layer_table(sys.argv[1])
-    print("first global route, overflow by layer")
+    print("global route before repair, overflow by layer")
     print("%-6s %10s %10s %8s %9s" % ("layer", "resource", "demand", "usage", "overflow"))
     for name, resource, demand, usage, overflow in table:
         print("%-6s %10d %10d %7.2f%% %9d" % (name, resource, demand, usage, overflow))
-    counts = congested(sys.argv[2], regions(macros(sys.argv[3])))
+    total = table[-1][4]
+    if total == 0 and not os.path.exists(sys.argv[2]):
+        # the router writes no congestion report for a route without overflow
+        counts = {}
+    else:
+        counts = congested(sys.argv[2], regions(macros(sys.argv[3])))
     print("congested routing cells listed by the router, by region")
     if not counts:
         print("  none")
