@@ -31,10 +31,16 @@ proc read_timing_setup {} {
 # first extraction. The estimates take each corner's own values, fitted to that extraction.
 source flow/layer_rc.tcl
 
+# The estimate counts more wire than the router lays: on run M's routed database the extraction
+# gave 0.857 of the estimate's wire capacitance over 3,869 sampled nets, so capacitance is scaled
+# by that ratio.
+set estimate_capacitance_scale 0.857
+
 proc apply_layer_rc {corner {scope {}}} {
-    global layer_rc
+    global layer_rc estimate_capacitance_scale
     dict for {layer values} [dict get $layer_rc $corner] {
         lassign $values capacitance resistance
+        set capacitance [expr {$capacitance * $estimate_capacitance_scale}]
         set_layer_rc {*}$scope -layer $layer -capacitance $capacitance -resistance $resistance
     }
     set_wire_rc {*}$scope -signal -layer met1
