@@ -67,7 +67,7 @@ HOLD_DB ?= $(ROUTED_DB)
 HOLD_SPEF ?= build/views/burgee_smg_ss_100C_1v60.spef
 HOLD_MARGIN ?= 0.1
 
-.PHONY: check-hold-cells check-hold-cells-spoiled gram-paths route-overflow detours layer-rc
+.PHONY: check-hold-cells check-hold-cells-spoiled gram-paths route-overflow detours layer-rc estimate-check
 
 check-hold-cells: $(HOLD_DB) $(HOLD_SPEF)
 	mkdir -p $(CHECKS)
@@ -115,3 +115,11 @@ layer-rc: $(RC_BUILD)/11_routed.odb $(RC_BUILD)/12_eco_before_ss.spef $(RC_BUILD
 		ss $(RC_BUILD)/12_eco_before_ss.spef $(RC_RULES).max.calibre ff $(RC_BUILD)/12_eco_before_ff.spef \
 		$(RC_RULES).min.calibre > flow/layer_rc.tcl.new
 	mv flow/layer_rc.tcl.new flow/layer_rc.tcl
+
+# the flow's estimate against the first ECO round's extraction, on the routed database
+estimate-check: $(CHECKS_FLOW)/12_eco.odb
+	mkdir -p $(CHECKS)
+	set -o pipefail; CHECK_DB=$(CHECKS_FLOW)/11_routed.odb CHECK_SPEF=$(CHECKS_FLOW)/12_eco_before_ss.spef \
+		$(CHECKS_OPENROAD) scripts/estimate_check.tcl 2>&1 | grep -E "GRT-0014|extracted|ratio" \
+		| tee $(CHECKS)/estimate.txt
+	grep -q "^wire cap sample" $(CHECKS)/estimate.txt

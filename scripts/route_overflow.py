@@ -7,7 +7,6 @@ The layer table is the first final congestion report in the stage's log, which i
 before any repair. Regions come from the macro places in the floorplan report, and each
 congested routing cell that the router's report lists is counted in the region of its centre.
 """
-import os
 import re
 import sys
 
@@ -111,9 +110,9 @@ def main():
     print("%-6s %10s %10s %8s %9s" % ("layer", "resource", "demand", "usage", "overflow"))
     for name, resource, demand, usage, overflow in table:
         print("%-6s %10d %10d %7.2f%% %9d" % (name, resource, demand, usage, overflow))
-    total = table[-1][4]
-    if total == 0 and not os.path.exists(sys.argv[2]):
-        # the router writes no congestion report for a route without overflow
+    # The router writes no congestion report for a route without overflow, so a report beside
+    # such a route is an earlier run's.
+    if table[-1][4] == 0:
         counts = {}
     else:
         counts = congested(sys.argv[2], regions(macros(sys.argv[3])))
