@@ -31,9 +31,10 @@ proc read_timing_setup {} {
 # first extraction. The estimates take each corner's own values, fitted to that extraction.
 source flow/layer_rc.tcl
 
-# The estimate counts more wire than the router lays: on run M's routed database the extraction
-# gave 0.857 of the estimate's wire capacitance over 3,869 sampled nets, so capacitance is scaled
-# by that ratio.
+# On run M's routed database the extraction gave 0.857 of the estimator's wire capacitance over
+# 3,869 sampled nets (scripts/estimate_check.tcl), so the fitted capacitance is scaled by that
+# ratio. With the fit alone, setup at ss read 0.38 ns better at the first extraction than at the
+# routing stage's global route; with the scale (run N) 0.04 ns worse.
 set estimate_capacitance_scale 0.857
 
 proc apply_layer_rc {corner {scope {}}} {
