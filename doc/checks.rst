@@ -39,6 +39,10 @@ Outputs go to ``build/checks``. The OpenROAD runs use four threads.
      - ``scripts/check_abstract.py`` (KLayout)
      - the LEF abstract and the final DEF
      - ``VIEWS_DIR``, ``VIEWS_DEF``
+   * - ``check-hold-cells``
+     - ``scripts/hold_cells.tcl``
+     - routed database and its ss SPEF
+     - ``HOLD_DB``, ``HOLD_SPEF``, ``HOLD_MARGIN`` (0.1 ns)
 
 The database defaults are ``build/flow/4_scan.odb`` for the floorplan,
 ``build/flow/8_cts.odb`` for the clock tree and ``build/flow/9_routed.odb``
@@ -219,10 +223,26 @@ stopped at the macro edges. With the lanes taken into the halos, the same
 abstract fails with 17 markers, one for each full strap inside a halo, which
 is design review R28 as the check now reads it.
 
+Hold buffers
+------------
+
+Hold repair must not spend a path's setup. The hold-buffer check reads the
+final database with the ss view of the sign-off libraries and the extracted
+ss parasitics, finds every buffer that hold repair inserted by its name
+(``holdN`` from the tree and route stages, ``eco_<stage>_hold_N`` from the
+ECO rounds) and reports the worst setup slack in ``func`` through each. It
+fails when one has less than ``HOLD_MARGIN`` or when no hold buffer is
+found. Buffers that only the scan path runs through have no setup path in
+``func`` and are listed as such. On release 1.2's final database it lists
+357 buffers and fails on ``eco_12_eco_hold_486967``, at +0.002 ns on the
+worst setup path of that release. ``make check-hold-cells-spoiled`` runs it
+with a 100 ns margin and passes only if it fails every buffer on a ``func``
+path.
+
 Reports
 -------
 
-Three scripts report figures without judging them. ``scripts/cell_count.tcl``
+Several scripts report figures without judging them. ``scripts/cell_count.tcl``
 splits a database's cells by origin against the scan database (synthesis,
 clock tree, port, repair and hold buffers, diodes, lockup latches, spares and
 taps). ``scripts/bus_report.tcl`` gives the length, load and fanout of the
@@ -235,3 +255,16 @@ launch and capture clock latencies, the data path's delay, the part of it in
 buffers that the flow inserted, and its slowest stage. A missing report, or
 one in which no path can be read, stops it with an error; it was seen to stop
 on a report holding one line of text.
+
+For revision 2.0, ``scripts/gram_paths.tcl`` (``make gram-paths``) gives each
+Gram macro's worst write-data path at ss on the global route's parasitics and
+the distance of each bank's add and write-back registers from the write pins;
+``scripts/route_overflow.py`` (``make route-overflow``) gives the overflow of
+the first global route after the tree and of the routing stage's own route by
+layer, and the congested routing cells by floorplan region;
+``scripts/detour_report.tcl`` (``make detours``) compares the guide and routed
+length of every net on the 100 worst setup paths before the first ECO round;
+and ``scripts/rc_correlate.py`` (``make layer-rc``) fits the layer
+capacitances to an extraction. Each stops with an error when an input is
+missing or unreadable, and ``rc_correlate.py`` was seen to stop on an empty
+SPEF.

@@ -25,6 +25,8 @@ between the macros:
 * centre and north taps climb from the hub's row and turn toward the tap,
 * Gram and SRAM taps climb just west of the west Gram column's halo and turn
   east along their row channel,
+* taps in the channel between the Gram columns climb there too, turn east
+  along the nearest row channel and then run along the middle channel,
 * west and response taps are fed by an inverter after the root's first, at
   the port, and climb the west strip, then turn east through the channel
   between the response memories where their tap lies there,
@@ -266,8 +268,18 @@ repair in the global-route session stopped with ``EST-0104``, which is why
 the repair for the diodes' load waits for the routing stage's own session.
 
 met3 and met4 keep their full capacity because the buses between the Gram
-columns and the crossbar and the read port have only the row channels and
-the 20 um gap between the Gram columns.
+macros and the banks' logic, the crossbar and the read port have only the
+row channels and the channel between the Gram columns.
+
+The estimates of every stage from placement on take each layer's
+capacitance and resistance from ``flow/layer_rc.tcl``, one set for ss and one
+for ff. The resistances are the kit's extraction rules at minimum width, and
+the capacitances are fitted by ``scripts/rc_correlate.py`` to the first ECO
+round's extraction of release 1.2's routed database (25,252 nets). The
+platform's typical values, which the flow used until release 1.2, put met1
+and met2 at 0.89 ohm/um against 1.66 ohm/um in the ss rules, and met1 to met4
+at 5% to 31% under the fitted capacitance, so setup at ss read 0.31 ns worse
+at the first extraction than at global route in run J.
 
 Final database and GDS
 ----------------------

@@ -76,7 +76,7 @@ track grid in y.
      - MX
      - west column, above the channel
    * - Gram bank n, real
-     - R0
+     - MY
      - west Gram column, row n from the south
    * - Gram bank n, imaginary
      - R0
@@ -90,40 +90,54 @@ um that holds the job intake, the tap store, the code generator and the
 convolver.
 
 The Gram banks are four rows of two macros. The real and imaginary macros of
-a bank share their read address, which the floorplan uses to pair them, and
-stand 20 um apart: two halos and no rows, as a pure routing channel. Row
-fragments between them would be shorter than one power period, and could not
-reach both supplies. The bank number is the order of the pairs in the
-netlist. A 120 um strip along the east edge keeps the east Gram column off the
-port pins and holds rows for the Gram read port (see below).
+a bank share their read address, which the floorplan uses to pair them. The
+bank number is the order of the pairs in the netlist. A 120 um strip along
+the east edge keeps the east Gram column off the port pins and holds rows for
+the Gram read port (see below).
+
+The two columns stand 160 um apart, and the channel between them keeps its
+rows beside the banks for the banks' read-modify-write logic (add stage,
+write-back registers and the adders). The real macro is mirrored (MY), so
+that the write pins (``din0``, 107 to 288 um along the bottom edge) and the
+read pins (``dout1``, 140 to 335 um along the top edge) of both macros of a
+bank lie on the side of the channel. In releases 1.0 to 1.2 the columns stood
+20 um apart, with no rows between them, and that logic stood west of the
+columns: the imaginary macro's write data ran some 500 um further through the
+row channels, beside the next bank's buses. Release 1.2's second-worst path at
+ss, ``bank[2].u_add`` to ``gram_sram[5]``, took 12.27 ns in 33 stages, 5.5 ns
+of it in inserted buffers. In revision 2.0 the worst write-data path at global
+route has 24 stages and 3.2 ns in buffers (run record "Revision 2.0").
 
 The Gram column needs 4 x 397.50 + 3 x 60 = 1,770 um for the macros and the
 minimum channels between rows, and 1,810 um once the channels at the core
-edges are at least two halos (20 um) deep, against a core height of 1,963.84
-um. The 153.84 um left
-over is shared between the five channels, so the channels between rows are
-71.70 to 78.50 um and those at the core edges 75.48 and 76.46 um.
+edges are at least two halos (20 um) deep, against a core height of 1,961.12
+um. The rest is shared between the five channels, so the channels between
+rows are 71.70 to 78.50 um and those at the core edges 75.48 and 73.74 um. A
+candidate with 40 um edge bands and about 97 um channels (candidate B of
+revision 2.0) routed without overflow too, with no gain in the write paths.
 
-The channels carry no logic. Beside the banks, the rows end 30 um west of the
-west halo of the Gram columns and start again east of the east column's halo.
-The channels themselves, and the bands south of the bottom bank row and north
-of the top one, keep their rows across the whole column region, from the west
-rows to the east strip, under a soft placement blockage (see below). The
-crossbar's
-read-modify-write pipelines stand west of the banks. The Gram read port's
+The row channels carry no logic. Beside the banks, the rows end 30 um west of
+the west halo of the Gram columns, start again in the middle channel between
+the halos, and again east of the east column's halo. The channels themselves,
+and the bands south of the bottom bank row and north of the top one, keep
+their rows across the whole column region, from the west rows to the east
+strip, under a soft placement blockage (see below). The Gram read port's
 multiplexer and output registers are placed in the east strip, between the
 banks' read data and the ``gram_*`` pins; west of the columns, as in run B of
 run record "Routed design and the first whole sign-off", each read bit
 crossed the column region twice. Every bus between a bank and the rest of the
 block must pass through the channels on met1 to met4, because the macros block
-those layers and met5 carries only power. A bank's write data leaves its
-south edge and its read data its north edge, so each channel carries the write
-bus of the bank above and the read bus of the bank below. With cells in the
-channels, global routing overflowed there by about 12,000 (run record "Gram
-channels kept for routing"), and with the channels kept for routing by 787.
+those layers and met5 carries only power. A bank's write data enters its
+south edge and its read data leaves its north edge, so each row channel
+carries the write bus of the bank above and the read bus of the bank below.
+With cells in the row channels, global routing overflowed there by about
+12,000 (run record "Gram channels kept for routing"); opening the row channels
+under each bank to placement again (candidate C of revision 2.0) overflowed by
+3,893.
 
 The global placer does not read the rows, so a placement blockage covers the
-Gram columns from the end of the rows to the start of the east strip. Without it the placer
+Gram columns from the end of the rows to the start of the east strip, apart
+from the middle channel beside the banks. Without it the placer
 spread cells over the columns, and legalization piled them in a wall against
 the ends of the rows, where the overflow of 787 lay. With the blockage, global
 routing of the placed design had no overflow (run record "Placement blockage

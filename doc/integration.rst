@@ -117,6 +117,41 @@ source from the sign-off tool's SDC procedures (``/opt/signoff/sdc.tcl``).
 A top level that reads them needs that file or its own version of the
 procedure.
 
+Changes from release 1.2
+------------------------
+
+Revision 2.0 is a new mask set with the outline, the ports and their order,
+the supplies, the reserved met4 groups' period and the timing budgets of
+release 1.2. What changes for the integrator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 and revision 1.3
+     - revision 2.0
+   * - ``ring_clk`` pin
+     - met2 at (1429.45, 1982.38)
+     - met4 at (1431.98, 1982.38), 2.53 um east (section Outline and pins)
+   * - other pins
+     - as listed
+     - unchanged
+   * - LEF abstract
+     - release 1.2's
+     - new: the ``ring_clk`` pin on met4, and the open reserved groups and
+       met5 lanes of the moved west Gram column (section Reserved tracks and
+       macros)
+   * - STATUS bits 7:3
+     - 1.2 counts rejections modulo 32; 1.3 holds the count at 31
+     - holds the count at 31, in the RTL (interface manual, section STATUS)
+   * - timing views
+     - release 1.2's, and revision 1.3's Liberty views in ``views/eco1``
+     - new Liberty views and SDCs from revision 2.0's final database, one
+       corner a session, with the budgets and modes of 1.2
+   * - spare cells
+     - 45 clusters, cluster 33 partly used in 1.3
+     - 45 clusters, all free (section Spare cells)
+
 Outline and pins
 ----------------
 
@@ -137,7 +172,8 @@ ports table (section Ports), bus bits from 0 up. West and east edges run from so
 north and south edges from west to east. ``clk`` and ``rst_n`` start at the
 southwest corner, and each other edge group is centred on its edge. West and
 east pins are met3 shapes of 1.00 x 0.30 um, north and south pins met2 shapes
-of 0.30 x 1.00 um, each reaching 1.00 um in from the die edge. Pins are 12
+of 0.30 x 1.00 um (``ring_clk`` on met4 from revision 2.0), each reaching
+1.00 um in from the die edge. Pins are 12
 tracks apart (8.16 um on met3, 5.52 um on met2), each rounded to the nearest
 track, so a step of 11 or 13 tracks appears now and then. The table gives the
 centre of the first and last bit of each port. The LEF abstract holds the
@@ -305,8 +341,8 @@ position of every bit.
      -
    * - ``ring_clk``
      - north
-     - met2
-     - 1429.45, 1982.38
+     - met4
+     - 1431.98, 1982.38
      -
      -
    * - ``ring_rst_n``
@@ -451,11 +487,18 @@ obstruction.
    * - 246.87 to 923.99
      - 24
      - 10.88 to 525.16, 961.70 to 1022.92, 1459.46 to 1972.00
-   * - 953.43 to 1807.19
-     - 30
+   * - 953.43 to 1689.43
+     - 26
      - 10.88 to 1972.00
-   * - 1836.63 to 2837.59
-     - 35
+   * - 1718.87 to 2189.91
+     - 17
+     - 10.88 to 76.36, 493.86 to 552.36, 969.86 to 1021.56,
+       1439.06 to 1490.76, 1908.26 to 1972.00
+   * - 2219.35 to 2307.67
+     - 4
+     - 10.88 to 1972.00
+   * - 2337.11 to 2837.59
+     - 18
      - 10.88 to 76.36, 493.86 to 552.36, 969.86 to 1021.56,
        1439.06 to 1490.76, 1908.26 to 1972.00
    * - 2867.03 to 2925.91
@@ -489,9 +532,9 @@ if a met4 shape of the block lies in a corridor.
      - 1016.48
      - 1465.28
    * - ``gram_sram[0].u_gram/u_macro``
-     - R0
-     - (1852.42, 86.36) to (2332.20, 483.86)
-     - 1858.92 to 2325.70
+     - MY
+     - (1712.58, 86.36) to (2192.36, 483.86)
+     - 1719.08 to 2185.86
      - 64.48
      - 499.68
    * - ``gram_sram[1].u_gram/u_macro``
@@ -501,9 +544,9 @@ if a met4 shape of the block lies in a corridor.
      - 64.48
      - 499.68
    * - ``gram_sram[2].u_gram/u_macro``
-     - R0
-     - (1852.42, 562.36) to (2332.20, 959.86)
-     - 1858.92 to 2325.70
+     - MY
+     - (1712.58, 562.36) to (2192.36, 959.86)
+     - 1719.08 to 2185.86
      - 540.48
      - 975.68
    * - ``gram_sram[3].u_gram/u_macro``
@@ -513,9 +556,9 @@ if a met4 shape of the block lies in a corridor.
      - 540.48
      - 975.68
    * - ``gram_sram[4].u_gram/u_macro``
-     - R0
-     - (1852.42, 1031.56) to (2332.20, 1429.06)
-     - 1858.92 to 2325.70
+     - MY
+     - (1712.58, 1031.56) to (2192.36, 1429.06)
+     - 1719.08 to 2185.86
      - 1016.48
      - 1451.68
    * - ``gram_sram[5].u_gram/u_macro``
@@ -525,9 +568,9 @@ if a met4 shape of the block lies in a corridor.
      - 1016.48
      - 1451.68
    * - ``gram_sram[6].u_gram/u_macro``
-     - R0
-     - (1852.42, 1500.76) to (2332.20, 1898.26)
-     - 1858.92 to 2325.70
+     - MY
+     - (1712.58, 1500.76) to (2192.36, 1898.26)
+     - 1719.08 to 2185.86
      - 1478.88
      - 1914.08
    * - ``gram_sram[7].u_gram/u_macro``
@@ -541,7 +584,8 @@ The strap columns give the lower edge of the nearest strap that runs past the
 macro uncut. Each strap is 1.60 um wide.
 
 A modem net can run north to south on any reserved group for the full core
-height in the 41 groups outside the macro columns. In the other 59 it can use
+height in the 41 groups outside the macro columns, four of them in the channel
+between the Gram columns. In the other 59 it can use
 the group between the core edge and a halo and in the channels between the
 macros. Over an SRAM it has no met4, since the macro blocks met1 to met4, and
 the met5 lane over the macro is free of straps. The lane takes in the halos
@@ -552,7 +596,8 @@ rise to met5 inside the halo, cross the macro in the lane and drop back to
 the group in the halo on the far side. In run C the straps were cut over the
 macro's own height only, and a full strap inside a halo closed every lane
 (design review R28). The table's figures come from the power-grid stage of
-run D.
+run D, with the west Gram column's from the floorplan of revision 2.0 (run L
+of run record "Revision 2.0").
 
 Clocks
 ------
@@ -573,7 +618,9 @@ tt and 1.366 ns at ff, and the Liberty views carry the latency of each
 corner in their arcs. Sign-off's port-skew check passes at every corner, and
 its clock slew check at tt (85.3 ps at worst).
 
-``ring_clk`` enters on the north edge at (1429.45, 1982.38). It is
+``ring_clk`` enters on the north edge on met4 at (1431.98, 1982.38), the
+nearest met4 track outside the reserved groups to its place in the order of
+the north pins, so that its first via lies on a clock-trunk layer. It is
 asynchronous to ``clk``, so it is not balanced with it, and reaches the 33
 ring registers through the ring clock multiplexer.
 

@@ -1,0 +1,221 @@
+Revision 2.0
+============
+
+Revision 2.0 is an all-layer respin of release 1.2. It moves ``ring_clk`` to
+met4, takes change request C1 and a shorter job check into the RTL (run
+record "RTL freeze for revision 2.0"), places the Gram banks' logic between
+the two Gram columns, fits the flow's layer parasitics to sign-off's
+extraction and keeps setup margin in hold repair. The outline and the
+targets are release 1.2's.
+
+Gram arrangement at global route
+--------------------------------
+
+Three arrangements were run from synthesis to the first global route after
+the tree, each in a clone of its own, with release 1.2's RTL and the
+platform's layer parasitics, and compared with run J (release 1.2) at the
+same stage. ``scripts/gram_paths.tcl`` gives the worst setup path at ss in
+``func`` to each Gram macro's write data on the global route's parasitics,
+and the distance of each bank's add and write-back registers (133 flops) from
+the nearest write pin of each of its macros. ``scripts/route_overflow.py``
+gives the overflow of the route before repair by layer.
+
+* A: the Gram columns 160 um apart, with rows between them beside the banks,
+  and the real macro mirrored (MY), so that both macros' write and read pins
+  face that channel.
+* B: as A, with 40 um bands at the core edges and the rest shared by the
+  three row channels (about 97 um each, against 72 to 79 um).
+* C: as A, with the row channel under each bank open to the global placer
+  within 190 um of the middle channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run J
+     - A
+     - B
+     - C
+   * - overflow, first route after the tree
+     - 404 (met4 368, met2 20, met3 16)
+     - 0
+     - 0
+     - 3,893 (met2 1,858, met1 1,258, met4 545)
+   * - wire length, first route
+     - 4,552,840 um
+     - 4,268,836 um
+     - 4,264,137 um
+     - 4,521,073 um
+   * - worst write-data slack at ss (macro)
+     - -0.248 ns (``gram_sram[5]``)
+     - +0.859 ns (``gram_sram[1]``)
+     - +0.764 ns (``gram_sram[1]``)
+     - not measured
+   * - stages and buffer delay on that path
+     - 31, 5.641 ns
+     - 24, 3.194 ns
+     - 25, 3.477 ns
+     -
+   * - largest buffer delay on a write-data path
+     - 6.154 ns
+     - 3.194 ns
+     - 3.477 ns
+     -
+   * - registers to the write pins, median by macro
+     - 320 to 1,161 um
+     - 308 to 551 um
+     - 316 to 563 um
+     -
+   * - setup at ss after repair at global route
+     - -0.248 ns
+     - -0.278 ns
+     - -0.235 ns
+     -
+
+C put cells under the banks' write pins and overflowed where the plan's
+first floorplan had (run record "Gram channels kept for routing"), most of
+it at the macro pins, so the row channels stay closed. A and B routed
+without overflow; A's write paths were a little shorter and it keeps the
+row channels of release 1.2, so A is in the flow. The worst paths of A and B
+after repair at global route were the job check's (``est_ready_q``,
+``job_decided``, ``job_ready_q``, -0.21 to -0.28 ns) and the elements'
+multipliers, no longer the Gram write data.
+
+The registers do not come within about 150 um of their write pins. The
+write pins lie 107 to 288 um along each macro's bottom edge from the middle
+channel's side, so the nearest row of the middle channel is 117 um from the
+nearest pin across and up to a macro's height from it along; placing cells
+closer means cells in the row channels, which is candidate C. Rotating the
+macros so that their write pins face the middle channel would make each
+column 4 x 479.78 um tall, which with halos does not fit the 1,961.12 um
+core.
+
+Timing lost in detailed routing
+-------------------------------
+
+Run J's setup at ss went from +0.002 ns at the routing stage's global route
+(``11_before_route``) to -0.310 ns at the first ECO round's extraction of the
+routed database (``12_eco_before``). ``scripts/detour_report.tcl`` takes the
+nets on the 100 worst setup paths at ss on that extraction and compares the
+length of each net's global-route guides with its routed length:
+
+::
+
+   run J: 100 paths, 578 nets: guides 66364 um, routed 67266 um (+1.4%)
+   run L: 100 paths, 97 nets: guides 19051 um, routed 19184 um (+0.7%)
+
+The router does not detour these nets, so the finding's cause was wrong.
+The loss comes from the parasitics that the flow estimates with. The flow
+read the platform's typical layer values, while sign-off and the ECO rounds
+extract with the kit's rules for each corner. ``scripts/rc_correlate.py``
+fits each layer's capacitance per um to the extraction over every routed
+signal net with wire on met1 to met4 only, and takes the resistance from the
+extraction rules:
+
+.. list-table:: Layer parasitics at ss
+   :header-rows: 1
+
+   * - layer
+     - platform C (pF/um)
+     - fitted C, run J
+     - fitted C, run L
+     - platform R (kohm/um)
+     - rules R
+   * - met1
+     - 1.724e-04
+     - 1.938e-04
+     - 1.887e-04
+     - 8.93e-04
+     - 1.665e-03
+   * - met2
+     - 1.362e-04
+     - 1.634e-04
+     - 1.622e-04
+     - 8.93e-04
+     - 1.665e-03
+   * - met3
+     - 2.150e-04
+     - 2.252e-04
+     - 2.161e-04
+     - 1.57e-04
+     - 2.322e-04
+   * - met4
+     - 1.481e-04
+     - 1.934e-04
+     - 2.029e-04
+     - 1.57e-04
+     - 2.322e-04
+
+The fit holds within 5% on a second layout (run L). ``flow/layer_rc.tcl``
+holds run J's fit for ss and ff, and every stage from the floorplan on
+estimates with it.
+
+Runs L, M and N
+---------------
+
+Each run took the whole flow on 8 threads in a clone of its own, from the
+revision's RTL (run record "RTL freeze for revision 2.0"), candidate A's
+floorplan, ``ring_clk`` on met4 and hold repair with 0.2 ns of setup margin.
+They differ in the layer parasitics that the estimates use: run L the
+platform's (at 0844509), run M the fitted values alone (at 48f8111), run N
+the fitted capacitance scaled by 0.857 (9e4bb78, whose flow the release run
+repeats). The scale is the ratio of extracted to estimated wire capacitance
+that ``scripts/estimate_check.tcl`` measured on run M's routed database
+(3,869 sampled nets, 56.44 against 65.86 pF); on run N's it reads 1.001.
+
+.. list-table:: Setup at ss in ``func`` through the flow (ns)
+   :header-rows: 1
+
+   * - stage
+     - run J
+     - run L
+     - run M
+     - run N
+   * - after the tree and its repair
+     - -0.067
+     - -0.039
+     - -0.108
+     - +0.006
+   * - first global route, before repair
+     - -0.939
+     - -0.680
+     - -0.839
+     - -0.699
+   * - routing stage's global route, after repair (a)
+     - +0.002
+     - +0.002
+     - -0.111
+     - +0.004
+   * - first extraction of the routed database (b)
+     - -0.310
+     - -0.186
+     - +0.265
+     - -0.038
+   * - (b) - (a)
+     - -0.312
+     - -0.188
+     - +0.376
+     - -0.042
+   * - first ECO round, claimed
+     - -0.029
+     - +0.121
+     - +0.431
+     - +0.107
+
+Run L's worst path at the first extraction ran from ``u_gram_port/u_request``
+through the crossbar to ``bank[1].u_queue`` in the middle channel, and its
+last net carried 0.345 pF with 1.113 ns of transition at the register. Run
+M's estimate erred by more than run L's, the other way. Run N's is within
+the 0.10 ns target.
+
+The first global route after the tree had no overflow in runs L, M and N
+(wire length 4,216,100, 4,243,010 and 4,211,214 um). The routing stage's
+own global route had none in run L (no congestion report and no
+``GRT-0115``; that run's flow did not yet log the table) and run N (table
+logged, 0 on every layer); in run M it ended with 4 routing cells over at
+the top edges of ``gram_sram[2]``, ``[3]`` and ``[5]``, where the macros'
+read pins stand about 6.1 um apart in 6.9 um routing cells, and the
+detailed router took them.
+
+Runs L and M were stopped after the first and second ECO rounds, once run N
+had shown the better estimate; their later stages were not run.

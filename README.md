@@ -100,6 +100,9 @@ spoiled input where the check is the project's own.
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
 | `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-signoff` | the reject-count change request: patched sources in `build/eco1`, its bench run, the metal-only ECO on the final database, and the revision's views, sign-off and project checks (`eco/eco.mk`); they build revision 1.3 at 44b0414 and stop with a message at later commits, whose RTL holds the change |
 | `make eco-paths`, `make eco-image` | the ECO's records: slack through its spare gates at ss and ff, and the picture of its window |
+| `make check-hold-cells` | setup slack at ss through every hold buffer of the final database, extracted; fails under 0.1 ns (`check-hold-cells-spoiled` shows it failing) |
+| `make gram-paths`, `make route-overflow`, `make detours` | records: the Gram write-data paths and register distances at global route, the overflow of both global routes by layer and region, and guided against routed length of the nets on the 100 worst paths before the first ECO round |
+| `make layer-rc RC_BUILD=...` | `flow/layer_rc.tcl`, the layer parasitics for ss and ff fitted to the first ECO round's extraction of a routed build |
 | `make ci` | the CI checks |
 
 `build/` holds every generated file and can be removed at any time. Stages
