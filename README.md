@@ -98,8 +98,6 @@ spoiled input where the check is the project's own.
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
-| `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-signoff` | the reject-count change request: patched sources in `build/eco1`, its bench run, the metal-only ECO on the final database, and the revision's views, sign-off and project checks (`eco/eco.mk`); they build revision 1.3 at 44b0414 and stop with a message at later commits, whose RTL holds the change |
-| `make eco-paths`, `make eco-image` | the ECO's records: slack through its spare gates at ss and ff, and the picture of its window |
 | `make check-hold-cells` | setup slack at ss through every hold buffer of the final database, extracted; fails under 0.1 ns (`check-hold-cells-spoiled` shows it failing) |
 | `make gram-paths`, `make route-overflow`, `make detours` | records: the Gram write-data paths and register distances at global route, the overflow of both global routes by layer and region, and guided against routed length of the nets on the 100 worst paths before the first ECO round |
 | `make layer-rc RC_BUILD=...` | `flow/layer_rc.tcl`, the layer parasitics for ss and ff fitted to the first ECO round's extraction of a routed build |
@@ -120,6 +118,25 @@ run by hand before it, and its rebuilt check found the views built by hand
 equal to its own.
 
 ## Releases
+
+Every release is rebuilt from its own commit, in a clean checkout with the
+lock beside it, by one make command that runs the whole flow and then
+sign-off:
+
+| release | commit | command |
+| --- | --- | --- |
+| 2.0 | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS="--release --record"` |
+| 1.3 | 44b0414 | `make eco-signoff SIGNOFF_ARGS=--record` |
+| 1.2 | f6ab344 | `make signoff SIGNOFF_ARGS=--record` |
+| 1.1 | 4021666 | `make signoff SIGNOFF_ARGS=--record` |
+| 1.0 | cad75d3 | `make signoff SIGNOFF_ARGS=--record` |
+
+The metal-ECO targets of revision 1.3 (`eco/eco.mk`: `make eco-rtl`,
+`eco-bench`, `eco-layout`, `eco-views`, `eco-signoff`, and the records
+`eco-paths` and `eco-image`) build that revision at 44b0414. At later
+commits, whose RTL holds change request C1, they stop with a message; the
+ECO scripts and the frozen configuration stay for a next metal revision,
+which brings its own patch and spare-gate choice.
 
 Release 1.3 is commit 44b0414, an open metal revision of release 1.2, for
 change request C1 of the design review: STATUS bits 7:3 count the jobs
