@@ -390,6 +390,13 @@ and ring controls in ``func``, and the buffering and design repair commands
 pass over held nets, so the repair stage releases them for those two steps
 and holds them again for timing repair.
 
+Every stage estimates wire parasitics with the layer values of
+``flow/layer_rc.tcl``, one set for ss and one for ff: the extraction rules'
+resistance and a capacitance fitted to sign-off's extraction, scaled by the
+estimator's measured excess (clock and route manual, section Routing, and run
+record "Revision 2.0"). Hold repair in the tree, route and ECO stages keeps
+0.2 ns of setup slack on the paths that it delays.
+
 Global placement is wirelength driven at a target density of 0.45. The cells
 fill 12% of the core that the macros leave free, and in the routability mode
 the placer kept inflating cells and reverting to earlier snapshots.
