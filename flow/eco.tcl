@@ -523,6 +523,14 @@ utl::info FLW 98 "$left_hold hold endpoints given a delay cell after hold repair
 # The cells that stay as they were are locked, so that legalization moves only new, resized and
 # moved cells around them. A resized cell keeps its place and is legalized with the new ones:
 # left locked, resized cells of run D's first ECO overlapped their neighbours 18 times.
+# The router leaves its cells FIRM, which legalization passes over, so they are made PLACED
+# first: in run N a buffer that the second round resized in place stayed FIRM over a tap cell,
+# and the final stage's placement check failed.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
