@@ -659,6 +659,121 @@ not been made.
        pass on it
 
 
+Findings from releases 1.2 and 1.3
+----------------------------------
+
+The rows below were filed for revision 2.0 from a reading of release 1.2's
+and revision 1.3's records, worst paths and layout picture. Each was
+answered by a run of run record "Revision 2.0": candidates A, B and C at
+global route, and runs L, M and N, each of the whole flow in a clone of its
+own on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - answered by
+   * - R53
+     - The rule check's one miss in release 1.2 and revision 1.3 is the via
+       onto ``ring_clk``'s met2 pin, a clock-trunk shape below met3. Run K's
+       met4 pin cleared the port but was not traced further.
+     - serious
+     - ``ring_clk`` is a met4 pin on the nearest met4 track outside the
+       reserved groups, 2.53 um east of its met2 place; ``clk`` stays a met3
+       pin. The floorplan and abstract checks know the clock pin's layer.
+     - run N's final database: no shape at either clock port, and 6
+       met2 shapes on one tap net, ``clk_tap_west_1``, which the trunk
+       stage had left on met3 and met4 and the antenna stage routed again
+       from met1 after giving it diodes. The rule check still fails there,
+       and the pending list carries it with that cause
+   * - R54
+     - Setup at ss fell from +0.002 ns at the routing stage's global route
+       to -0.310 ns at the first extraction in run J (run K: -0.022 to
+       -1.316 ns), and the ECO rounds had to buy it back. The finding put
+       it down to the router's detours.
+     - serious
+     - The router does not detour: the 578 nets of run J's 100 worst paths
+       routed 1.4% longer than their guides (run L: 0.7%). The flow
+       estimated with the platform's typical layer values, which put met1
+       and met2 at 0.89 ohm/um against the kit's 1.66 at ss. Every stage
+       now estimates with per-corner values (``flow/layer_rc.tcl``): the
+       rules' resistance and a capacitance fitted to run J's extraction,
+       scaled by the estimator's measured excess (0.857, run M).
+     - run L (platform values): +0.002 to -0.186 ns; run M (fit alone):
+       -0.111 to +0.265 ns; run N (fit and scale): +0.004 to -0.038 ns,
+       within 0.10 ns. Global routing had no overflow at the first route
+       after the tree in runs L, M and N, nor at the routing stage's route
+       in runs L and N (run M: 4 routing cells at Gram macro top edges)
+   * - R55
+     - The Gram banks' read-modify-write logic stood west of the columns, so
+       each bank's imaginary macro was written across the real one through
+       72 to 79 um row channels that also carried the next bank's buses.
+       Release 1.2's second-worst path, ``bank[2].u_add`` to
+       ``gram_sram[5]``, took 12.27 ns in 33 stages, 5.5 ns of it in
+       inserted buffers.
+     - serious
+     - The columns stand 160 um apart with rows between them for the banks'
+       logic, and the real macro is mirrored so that both macros' pins face
+       that channel (candidate A). Candidate B widened the row channels to
+       about 97 um as well, and C opened the row channels under the banks
+       to the placer.
+     - at global route against run J: overflow 0 (A, B) and 3,893 (C)
+       against 404; worst write-data slack +0.859 ns (A), +0.764 ns (B)
+       against -0.248 ns; largest buffer delay on a write path 3.19 ns (A)
+       against 6.15 ns. The registers stand a median 308 to 551 um from
+       their write pins (run J: 320 to 1,161 um), not the 150 um asked: the
+       write pins lie 107 to 288 um along the macro's far edge from the
+       channel, and cells nearer them are cells in the row channels
+       (candidate C)
+   * - R56
+     - Release 1.2's worst setup path at ss (+0.003 ns) ran from
+       ``check_index[1]`` to ``job_bad`` in 25 stages, and its slowest stage
+       was a 1.176 ns hold buffer of the first ECO round.
+     - moderate
+     - Hold repair keeps 0.2 ns of setup slack in every stage
+       (``-setup_margin``), and the project's hold-buffer check fails where
+       a hold buffer of the final database has under 0.1 ns of setup slack
+       at ss. The job check starts from registers decoded a word earlier
+       (run record "RTL freeze for revision 2.0").
+     - run N's final database, extracted at ss: 311 hold buffers, 290 on
+       ``func`` paths, the least setup slack through one +0.857 ns
+       (``hold4457``), against one at +0.002 ns of 357 in release 1.2
+   * - R57
+     - Change request C1 was a patch beside the frozen RTL.
+     - minor
+     - The RTL holds the count at 31 (run record "RTL freeze for revision
+       2.0"); ``reject_hold`` is one of the bench's ten runs, and the
+       interface manual's STATUS table covers 1.0 to 1.2, 1.3 and 2.0.
+     - run "Revision 2.0 RTL checks": ten runs, coverage and mutant bars as
+       release 1.2's (99.6% lines, 99.1% branches, 29 of 30 mutants)
+   * - R58
+     - The patched interface manual said that revision 1.3 changes "the
+       metal layers only", while its wiring changed on li1 via pads and
+       mcon too.
+     - minor
+     - The manual says that 1.3 changed only wiring layers and vias, and
+       lists them as the README does.
+     - the interface manual, section STATUS
+   * - R59
+     - In run N the ECO's second round resized ``chain[2].u_pe/_4556_``
+       (``buf_2`` to ``clkbuf_4``) in place. The router had left the cell
+       FIRM, legalization passed over it, and it overlapped a tap cell, so
+       the final stage's placement check stopped the flow (``DPL-0033``).
+     - serious
+     - Each ECO round makes the router's FIRM cells PLACED before it locks
+       the unchanged ones, so that a resized cell is legalized. The first
+       round's input holds no FIRM cell (run N: 0, against 197 after that
+       round), so the first round is unchanged.
+     - run N, taken on from its first round's database with the fix: the
+       final stage's placement check passes, and the final database reads
+       +0.067 ns of setup at ss and +0.078 ns of hold at ff in the flow's
+       extraction
+
+
 Change requests
 ---------------
 

@@ -19,9 +19,11 @@ ones into ``views/`` and the others into ``build/views``. With
 so in a fresh checkout it runs the whole flow first. Each text view begins
 with a line that names its source and the script that wrote it.
 
-The committed views in ``views/`` are release 1.2's, from the final database
-of run J in run record "Closure run J"; that release run built them again and
-its sign-off found them equal to the committed ones. The
+The committed views in ``views/`` are revision 2.0's, built by ``make
+signoff`` from run N's final database (run record "Revision 2.0"), whose
+flow the release run repeats; the release run built them again and its
+sign-off compared them with the committed ones. Release 1.2's views are at
+its commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
 checkout. ``make signoff`` builds every view again into ``build/views``, and
@@ -822,13 +824,11 @@ the cluster low, the flip-flop's clock and scan pins included.
      - ``sky130_fd_sc_hd__conb_1``
      - yes, with its net ``spare_NN_tie_lo``
 
-Every cluster is free in revision 1.2. The reject-count ECO of change
-request C1 (implementation manual, section Metal-only ECO), in revision 1.3,
-uses five gates of cluster 33: ``nand2``, ``nor2``, ``inv``, ``a21oi`` and
-``o21ai``, with their inputs taken off ``spare_33_tie_lo`` except the
-``o21ai``'s A1. Free in revision 1.3: clusters 00 to 32 and 34 to 44 whole
-(44 clusters), and cluster 33's flip-flop, buffer and multiplexer, whose
-inputs stay on its tie net.
+Every cluster is free in revision 2.0, whose RTL holds change request C1. In
+revision 1.3 the reject-count ECO used five gates of cluster 33 (``nand2``,
+``nor2``, ``inv``, ``a21oi`` and ``o21ai``) of release 1.2's layout; the places
+below are revision 2.0's, from run N's final database, and differ from
+release 1.2's.
 
 The flip-flops are not dont_touch, because a dont_touch flip-flop stops the
 clock tree builder. They are on no scan chain. The cells of a cluster stand
@@ -842,137 +842,137 @@ the table gives.
      - x
      - y
    * - 00
-     - 1573.20
-     - 380.80
+     - 1223.14
+     - 617.44
    * - 01
-     - 1272.82
-     - 473.28
+     - 1331.24
+     - 775.20
    * - 02
-     - 1569.52
-     - 924.80
+     - 1168.40
+     - 424.32
    * - 03
-     - 1625.18
-     - 1417.12
-   * - 04
-     - 1374.94
-     - 979.20
-   * - 05
-     - 1471.08
-     - 571.20
-   * - 06
-     - 1121.48
-     - 1028.16
-   * - 07
-     - 1470.16
-     - 1224.00
-   * - 08
-     - 1230.04
-     - 826.88
-   * - 09
-     - 1725.00
-     - 1281.12
-   * - 10
-     - 219.88
-     - 1623.84
-   * - 11
-     - 975.20
-     - 867.68
-   * - 12
-     - 1273.28
-     - 1270.24
-   * - 13
      - 1169.32
+     - 1126.08
+   * - 04
+     - 1378.62
+     - 1177.76
+   * - 05
+     - 1578.72
+     - 1278.40
+   * - 06
+     - 1020.28
+     - 723.52
+   * - 07
+     - 1568.60
+     - 873.12
+   * - 08
+     - 2225.94
+     - 1229.44
+   * - 09
+     - 1167.94
+     - 924.80
+   * - 10
+     - 1468.78
      - 1425.28
+   * - 11
+     - 1520.30
+     - 372.64
+   * - 12
+     - 923.22
+     - 470.56
+   * - 13
+     - 1371.26
+     - 976.48
    * - 14
-     - 170.66
-     - 826.88
+     - 125.12
+     - 1368.16
    * - 15
-     - 1118.26
-     - 375.36
+     - 2233.30
+     - 1574.88
    * - 16
-     - 1720.86
-     - 772.48
+     - 221.26
+     - 1621.12
    * - 17
-     - 123.28
-     - 1120.64
+     - 1024.88
+     - 1030.88
    * - 18
-     - 1775.14
-     - 1014.56
+     - 969.68
+     - 1324.64
    * - 19
-     - 171.58
-     - 1379.04
+     - 1174.84
+     - 1381.76
    * - 20
-     - 979.80
-     - 1221.28
+     - 128.80
+     - 1028.16
    * - 21
-     - 1368.50
-     - 1422.56
+     - 1473.38
+     - 568.48
    * - 22
-     - 869.40
-     - 476.00
+     - 2271.02
+     - 720.80
    * - 23
-     - 1769.62
-     - 427.04
+     - 2269.64
+     - 418.88
    * - 24
-     - 1775.14
-     - 1531.36
+     - 2280.22
+     - 231.20
    * - 25
-     - 371.68
-     - 1520.48
+     - 768.20
+     - 375.36
    * - 26
-     - 1022.12
-     - 680.00
+     - 2315.18
+     - 1071.68
    * - 27
-     - 1372.18
-     - 326.40
+     - 123.28
+     - 769.76
    * - 28
-     - 1620.58
-     - 1123.36
+     - 232.76
+     - 1177.76
    * - 29
-     - 17.02
+     - 319.70
      - 1474.24
    * - 30
-     - 1475.22
-     - 1917.60
+     - 425.96
+     - 1629.28
    * - 31
-     - 819.72
-     - 971.04
+     - 1026.26
+     - 329.12
    * - 32
-     - 1479.82
-     - 772.48
+     - 720.36
+     - 981.92
    * - 33
-     - 620.08
-     - 973.76
+     - 2327.60
+     - 1370.88
    * - 34
-     - 23.00
-     - 1270.24
-   * - 35
-     - 271.40
-     - 968.32
-   * - 36
-     - 1328.48
-     - 677.28
-   * - 37
-     - 30.82
-     - 971.04
-   * - 38
-     - 2902.14
-     - 476.00
-   * - 39
-     - 2868.10
-     - 1134.24
-   * - 40
-     - 2885.12
-     - 927.52
-   * - 41
-     - 1680.38
-     - 576.64
-   * - 42
-     - 2868.10
-     - 1517.76
-   * - 43
-     - 975.20
-     - 1417.12
-   * - 44
      - 25.76
-     - 734.40
+     - 1534.08
+   * - 35
+     - 1521.68
+     - 1079.84
+   * - 36
+     - 12.42
+     - 1172.32
+   * - 37
+     - 1267.30
+     - 1525.92
+   * - 38
+     - 1470.62
+     - 1928.48
+   * - 39
+     - 316.02
+     - 973.76
+   * - 40
+     - 1628.86
+     - 677.28
+   * - 41
+     - 2217.66
+     - 911.20
+   * - 42
+     - 524.86
+     - 979.20
+   * - 43
+     - 1322.96
+     - 318.24
+   * - 44
+     - 2874.54
+     - 886.72

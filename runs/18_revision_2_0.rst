@@ -219,3 +219,32 @@ detailed router took them.
 
 Runs L and M were stopped after the first and second ECO rounds, once run N
 had shown the better estimate; their later stages were not run.
+
+Run N's first pass through the final stage stopped: the second ECO round had
+resized ``chain[2].u_pe/_4556_`` from ``buf_2`` to ``clkbuf_4`` in place, the
+router had left that cell FIRM, legalization passed over it, and the final
+stage's placement check found it over a tap cell (``DPL-0033``). Each ECO
+round now makes the router's FIRM cells PLACED before it locks the unchanged
+ones (f6a3a95). Run N's routed database before the first round holds no
+FIRM cell and its first round's output holds 197, so only the second round
+changes; run N was taken on from its first round's database with the fix.
+
+Gram write data at global route in run N (``make gram-paths``):
+
+::
+
+   macro                     slack     data stages   buffers   wire_um
+   gram_sram[0]              1.219   11.239     24     3.223      3719
+   gram_sram[1]              0.840   11.617     24     3.343      3850
+   gram_sram[2]              1.828   10.509     20     1.923      2084
+   gram_sram[3]              2.109   10.228     21     1.887      2146
+   gram_sram[4]              0.215   12.231     22     3.784      6224
+   gram_sram[5]              1.164   11.282     22     2.225      4506
+   gram_sram[6]              1.445   10.886     24     3.149      3422
+   gram_sram[7]              1.697   10.633     22     2.347      2988
+
+Nets of the 100 worst paths before the first ECO round (``make detours``):
+
+::
+
+   100 paths, 104 nets: guides 21155 um, routed 21239 um (+0.4%)

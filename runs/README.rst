@@ -291,3 +291,50 @@ blank where the run did not reach the stage that measures them.
      - not measured (12 nets routed alone)
      - 0 router, 0 deck
      - 586,017
+   * - Revision 2.0, candidate A
+     - Gram columns 160 um apart with rows between them, real macro MY;
+       release 1.2's RTL and layer values (clone, 8 threads)
+     - global route after the tree
+     - -0.278
+     - -0.996
+     - +0.000 (ff, flow)
+     - 0 (first route)
+     -
+     - 611,334
+   * - Revision 2.0, candidate B
+     - as A, with 40 um edge bands and about 97 um row channels
+     - global route after the tree
+     - -0.235
+     - -0.937
+     - +0.039 (ff, flow)
+     - 0 (first route)
+     -
+     - 612,721
+   * - Revision 2.0, candidate C
+     - as A, with the row channels under the banks open to the placer
+     - first global route after the tree (stopped in its repair)
+     -
+     -
+     -
+     - 3,893 (first route)
+     -
+     -
+   * - Revision 2.0, run L
+     - revision 2.0's RTL, candidate A, ``ring_clk`` on met4, hold repair
+       with setup margin; platform layer values (0844509)
+     - first ECO round (stopped)
+     - +0.121 (claimed)
+     - 0.000
+     - +0.066 (ff, claimed)
+     - 0 (both routes)
+     - 0 (routing stage)
+     - 618,720
+   * - Revision 2.0, run M
+     - as run L, with the fitted layer values (48f8111)
+     - second ECO round (stopped)
+     - +0.415 (claimed)
+     - 0.000
+     - +0.053 (ff, claimed)
+     - 0 (first route), 4 (routing stage's route)
+     - 0 (routing stage)
+     - 630,080

@@ -125,7 +125,7 @@ sign-off:
 
 | release | commit | command |
 | --- | --- | --- |
-| 2.0 | RELEASE_COMMIT | `make signoff SIGNOFF_ARGS="--release --record"` |
+| 2.0 | not yet released (revision 2.0 is in progress on main) | `make signoff SIGNOFF_ARGS=--record` |
 | 1.3 | 44b0414 | `make eco-signoff SIGNOFF_ARGS=--record` |
 | 1.2 | f6ab344 | `make signoff SIGNOFF_ARGS=--record` |
 | 1.1 | 4021666 | `make signoff SIGNOFF_ARGS=--record` |
