@@ -411,8 +411,12 @@ the core with its halo free of cells, the macro arrangement and orientations
 of the table above, every port on its edge in order, signal layers of met1 to
 met4, the reserved bands where the rule puts them with no strap on them,
 every flip-flop a scan flip-flop on ``scan_en``, and one free site beside
-every padded cell. ``make check-floorplan-spoiled`` moves ``gram_ack`` to
-the west edge of a copy and expects the check to fail.
+every padded cell. An enable counts as on ``scan_en`` through up to 32
+buffers or pairs of inverters; revision 2.0's placed database (run O) has
+flops 10 buffers from the port. ``make check-floorplan-spoiled`` makes three
+copies and expects the check to fail on each: ``gram_ack`` moved to the west
+edge, one flop's scan enable tied to its own data net, and ``ring_clk``
+within the met4 spacing of a reserved group.
 
 Metal-only ECO
 --------------

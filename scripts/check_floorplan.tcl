@@ -322,7 +322,10 @@ foreach pin $reserved_layer_pins {
 }
 
 # padding and scan flops
-# A scan enable may pass buffers and pairs of inverters on its way from scan_en.
+# A scan enable may pass buffers and pairs of inverters on its way from scan_en. The walk stops
+# at 32 cells, a bound against loops: with a bound of 10, revision 2.0's placed database (run O)
+# failed 408 flops whose enable passes 10 buffers from the port, six of them placement repair's
+# on the wire from the north edge to a branch buffer of the scan-enable tree.
 set enable_nets [dict create]
 proc from_scan_enable {net} {
     global scan_enable enable_nets
@@ -332,7 +335,7 @@ proc from_scan_enable {net} {
     }
     set inverted 0
     set found 0
-    for {set level 0} {$level < 10} {incr level} {
+    for {set level 0} {$level < 32} {incr level} {
         if {$net eq $scan_enable} {
             set found [expr {!$inverted}]
             break
