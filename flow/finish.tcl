@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners 14_antennas
+open_corners 15_nets
 
 rename_driver_nets
 

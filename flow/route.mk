@@ -92,27 +92,45 @@ $(BUILD)/14_routed.odb: $(BUILD)/trunk_repair_rest.sum
 
 # antenna repair on the trunk stage's result, one round a session, up to three rounds; the last
 # round's database is the stage's
-$(BUILD)/trunk_antennas.sum: FORCE flow/trunk_antennas.tcl flow/antennas.tcl flow/trunk.tcl $(STAGE_CORNERS) \
-		$(STAGE_COMMON) $(BUILD)/14_routed.odb
+# A round whose repair took up a trunk net's wires leaves that net unrouted, and two more sessions
+# route it from met3 and then the nets over its cells around it, as the trunk stage does.
+$(BUILD)/trunk_antennas.sum: FORCE flow/trunk_antennas.tcl flow/antenna_trunks.tcl flow/antenna_trunks_rest.tcl \
+		flow/antennas.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_routed.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/14_antennas.odb: $(BUILD)/trunk_antennas.sum
 	mkdir -p $(BUILD)/logs
-	rm -f $(BUILD)/14_antennas_*.odb $(BUILD)/reports/14_antennas_*.left
+	rm -f $(BUILD)/14_antennas_*.odb $(BUILD)/reports/14_antennas_*.left $(BUILD)/reports/14_antennas_*.trunks
+	set -o pipefail; \
 	last=14_routed; \
 	for round in 1 2 3; do \
 		ANTENNA_IN=$$last ANTENNA_ROUND=$$round /usr/bin/time -f "14_antennas_$$round: %e s elapsed, %M KB peak" \
-			$(OPENROAD) flow/trunk_antennas.tcl 2>&1 | tee $(BUILD)/logs/14_antennas_$$round.log; \
+			$(OPENROAD) flow/trunk_antennas.tcl 2>&1 | tee $(BUILD)/logs/14_antennas_$$round.log || exit 1; \
 		last=14_antennas_$$round; \
+		if [ -s $(BUILD)/reports/$$last.trunks ]; then \
+			ANTENNA_IN=$$last /usr/bin/time -f "$${last}_trunks: %e s elapsed, %M KB peak" \
+				$(OPENROAD) flow/antenna_trunks.tcl 2>&1 | tee $(BUILD)/logs/$${last}_trunks.log || exit 1; \
+			ANTENNA_IN=$$last /usr/bin/time -f "$${last}_rest: %e s elapsed, %M KB peak" \
+				$(OPENROAD) flow/antenna_trunks_rest.tcl 2>&1 | tee $(BUILD)/logs/$${last}_rest.log || exit 1; \
+			last=$${last}_rest; \
+		fi; \
 		if [ "$$(cat $(BUILD)/reports/$$last.left)" = 0 ]; then break; fi; \
 	done; \
 	cp $(BUILD)/$$last.odb $@.partial
 	mv $@.partial $@
 
+# SRAM read nets that the router took round a reserved band, with their buffer moved beside it
+$(BUILD)/net_repair.sum: FORCE flow/net_repair.tcl flow/wire_length.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) \
+		$(BUILD)/14_antennas.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/15_nets.odb: $(BUILD)/net_repair.sum
+	$(call openroad_stage,flow/net_repair.tcl,15_nets)
+
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb
 
-$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/14_antennas.odb
+$(BUILD)/finish.sum: FORCE flow/finish.tcl $(ECO_RULES) $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/15_nets.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/final.odb: $(BUILD)/finish.sum
