@@ -258,7 +258,19 @@ of their own.
    * - antenna stage after the trunk stage
      - up to three rounds of diodes on the routed wires, each round in a
        session of its own, with the nets of moved diodes routed again around
-       the held trunks; trunk nets get no diode
+       the trunk nets held from before the repair. A trunk net that takes a
+       diode loses its wires and stays unrouted in the round; the next
+       session routes it and the trunk nets beside its cells alone from met3
+       with the signal nets over their cells taken up, and a third session
+       routes those signal nets around the held trunks (from revision 2.0;
+       until then such a net was routed with the rest from met1, which left
+       6 trunk shapes below met3 in run N)
+   * - read-net stage after the antenna stage
+     - an SRAM output net with more than three times the way to its farthest
+       load plus 30 um of wire has its buffer moved 1 um clear of the met4
+       band it stands under, and is routed again on guides from the pin's
+       gcell along met3 and up met2 to the buffer (stage 15_nets, from
+       revision 2.0)
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -311,8 +323,9 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
      - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``,
        ``14_antennas.odb``
    * - ``final``
-     - fill, final database, netlist, extraction
-     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - the read-net stage; fill, final database, netlist, extraction
+     - ``15_nets.odb``, ``final.odb``, ``final.def``, ``final.v``,
+       ``final.spef``
    * - ``gds``
      - streamed layout
      - ``final.gds``

@@ -665,8 +665,8 @@ Findings from releases 1.2 and 1.3
 The rows below were filed for revision 2.0 from a reading of release 1.2's
 and revision 1.3's records, worst paths and layout picture. Each was
 answered by a run of run record "Revision 2.0": candidates A, B and C at
-global route, and runs L, M and N, each of the whole flow in a clone of its
-own on 8 threads.
+global route, and runs L, M, N, O and P, each of the whole flow in a clone of
+its own on 8 threads (run P from run O's database after its trunk stage).
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +688,11 @@ own on 8 threads.
      - run N's final database: no shape at either clock port, and 6
        met2 shapes on one tap net, ``clk_tap_west_1``, which the trunk
        stage had left on met3 and met4 and the antenna stage routed again
-       from met1 after giving it diodes. The rule check still fails there,
-       and the pending list carries it with that cause
+       from met1 after giving it diodes. Run P (the same routing, with the
+       antenna rounds of fbb7d32): such a net stays unrouted in its round
+       and is routed again from met3 with the 12 trunk nets beside its
+       cells; the rule check passes on the final database with 0 trunk
+       shapes below met3
    * - R54
      - Setup at ss fell from +0.002 ns at the routing stage's global route
        to -0.310 ns at the first extraction in run J (run K: -0.022 to
@@ -772,6 +775,38 @@ own on 8 threads.
        final stage's placement check passes, and the final database reads
        +0.067 ns of setup at ss and +0.078 ns of hold at ff in the flow's
        extraction
+   * - R60
+     - The project's floorplan check failed 408 flops of revision 2.0's
+       placed database (run O, the flow of 9f9b69f, as the release attempt
+       at that flow had) with "has its enable off scan_en": their enable
+       passes 10 buffers from the port, six of them placement repair's, and
+       the check followed at most 10.
+     - moderate
+     - The check follows an enable through up to 32 buffers or pairs of
+       inverters, a bound against loops only, and its spoiled target adds a
+       copy with one flop's enable tied to its own data net.
+     - run O's placed database: the check passes; the spoiled copy fails
+       with that flop named (b353490)
+   * - R61
+     - Run N's final database held one sign-off capacitance miss:
+       ``gram_sram[2]``'s read pin ``dout1[20]`` drove 111.5 fF at ss
+       against 27.56 fF. The second ECO round's buffer on that net stands
+       20 um above the pin, but pin and buffer lie under a met4 band of the
+       reserved-track rule, which starts 10 um above the macro's edge, and
+       the round's global route, counting the channel above the macro as
+       full on met2 to met4, took met1 round the macro's west corner (523
+       um of wire in run O). The round's other 66 read-pin buffers took at
+       most 31 um.
+     - serious
+     - Stage 15_nets, after the antenna rounds, finds each SRAM output net
+       with more than three times the way to its farthest load plus 30 um
+       of wire, moves its buffer 1 um clear of the band it stands under,
+       and routes the net on guides from the pin's gcell along met3 and up
+       met2 to the buffer, around the held trunks. The stage stops if a
+       net keeps its detour, a violation or an antenna miss remains.
+     - run P: one net found and moved (x = 1,926.48 to 1,921.19 um), 32 um
+       of wire after the stage; sign-off's electrical check passes every
+       item on the final database
 
 
 Change requests

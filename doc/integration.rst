@@ -20,9 +20,11 @@ so in a fresh checkout it runs the whole flow first. Each text view begins
 with a line that names its source and the script that wrote it.
 
 The committed views in ``views/`` are revision 2.0's, built by ``make
-signoff`` from run N's final database (run record "Revision 2.0"), whose
-flow the release run repeats; the release run built them again and its
-sign-off compared them with the committed ones. Release 1.2's views are at
+signoff`` from run P's final database (run record "Revision 2.0"): the
+LEF abstract is the same as run N's, and the three Liberty views differ from
+run N's by the moved read buffer of stage 15_nets. The release run repeats
+run P's flow, builds the views again and compares them with the committed
+ones. Release 1.2's views are at
 its commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
@@ -827,7 +829,8 @@ the cluster low, the flip-flop's clock and scan pins included.
 Every cluster is free in revision 2.0, whose RTL holds change request C1. In
 revision 1.3 the reject-count ECO used five gates of cluster 33 (``nand2``,
 ``nor2``, ``inv``, ``a21oi`` and ``o21ai``) of release 1.2's layout; the places
-below are revision 2.0's, from run N's final database, and differ from
+below are revision 2.0's, from run N's final database (runs O and P place
+the clusters alike: their ECO rounds are run N's), and differ from
 release 1.2's.
 
 The flip-flops are not dont_touch, because a dont_touch flip-flop stops the

@@ -248,3 +248,73 @@ Nets of the 100 worst paths before the first ECO round (``make detours``):
 ::
 
    100 paths, 104 nets: guides 21155 um, routed 21239 um (+0.4%)
+
+Runs O and P
+------------
+
+The session's machine held none of run N's databases, so run O took the
+whole flow of 9f9b69f (run N's flow with the FIRM fix) on 8 threads in a
+clean clone, through ``make signoff``. It repeated run N's figures stage by
+stage: +0.004 ns of setup at ss at the routing stage's global route, -0.038
+ns at the first extraction, the same 67 read-pin buffers of the ECO rounds,
+and on the final database setup +0.069 ns at ss and hold +0.076 ns at ff in
+sign-off. Its sign-off failed on ``record`` only (figures against release
+1.2's record) with the capacitance miss open, as run N's had. Three findings
+came from its databases:
+
+- The project's floorplan check failed 408 flops of its placed database
+  ("has its enable off scan_en"), as the first release attempt of this
+  revision had. Their enable passes 10 buffers from ``scan_en``, six of
+  them placement repair's, and the check followed at most 10 (design review
+  R60). It now follows up to 32 (b353490).
+- In the first antenna round ``clk_tap_west_1`` took diodes, the repair took
+  up its wires, and the round's route laid it from met1 with the other
+  nets: the 6 trunk shapes of run N. The rounds now hold the trunk nets
+  from before the repair, so such a net stays unrouted, and two more
+  sessions route it from met3 (``flow/antenna_trunks.tcl``) and the nets
+  over its cells around it (``flow/antenna_trunks_rest.tcl``). A first
+  version followed trunk neighbours to the end, as the trunk stage after
+  the ECO does: it took up all 1,450 trunk nets and 8,727 signal nets for
+  the one net, the route of those nets broke the antenna rule on 16 of
+  them, and the next round's diodes took another trunk net's wires, so it
+  was stopped. Followed one step, the session took 13 trunk nets and 168
+  signal nets and left 0 trunk shapes below met3.
+- ``gram_sram[2]``'s read pin ``dout1[20]`` had 523 um of wire to the second
+  round's buffer, which stands 20 um above the pin. Both lie under a met4
+  band of the reserved-track rule (1,924.95 to 1,931.69 um, from 10 um
+  above the macro's edge), so the buffer cannot be reached from above on
+  met4, and the round's global route took met1 round the macro's west
+  corner (design review R61). Moving the buffer beside the band was not
+  enough in a trial on run O's database: the incremental global route
+  again went round the corner (430 um). Stage 15_nets (``flow/net_repair.tcl``)
+  moves the buffer and routes the net on guides from the pin's gcell along
+  met3 and up met2; on run O's database the net then took 32 um.
+
+Run P took run O's database after the trunk stage (``14_routed.odb``) on
+with the flow of fbb7d32, then ``make signoff`` at that flow with release
+1.2's record and run N's views still in its checkout. The antenna rounds
+ended at 0 nets over the rule in the third round (2 after the first, 2
+after its trunk sessions, 1 after the second); the read-net stage moved the
+one buffer 0.23 um in legalization and routed the net with 32 um and no
+violation.
+
+.. image:: ../doc/images/routed_run_p.png
+   :width: 100%
+
+Run P's sign-off passed every check but three: ``rebuilt`` (its checkout held
+run N's Liberty views), ``record`` (release 1.2's figures) and ``electrical``,
+whose items all passed and which asked for the pending capacitance row to
+go. Setup at ss +0.069 ns in ``func`` and ``ring``, hold at ff +0.076 ns, IR
+drop 0.04%, power 132.6 mW in the sign-off workload (an estimate), 36,966
+cells from synthesis and scan. The project's checks all passed: rule check
+with 0 trunk shapes below met3; clock insertion 3.827 ns and skew 0.669 ns
+extracted; 8 scan chains; floorplan; utilization 44.21% at the floorplan and
+47.07% at the end; the abstract (223 pins, 100 reserved groups, 10 macros);
+311 hold buffers, none with under 0.1 ns of setup slack at ss. Both global
+routes after the tree had no overflow on any layer (``make route-overflow``:
+met4 11.18% and 10.85% used). ``runs/18_worst_paths_run_p.txt`` lists the
+three worst paths of each mode at ss and ff: the worst setup path now runs
+inside ``chain[2].u_pe`` from the broadcast register to the multiplier's
+output register (19 stages, 0.344 ns in inserted buffers), no longer
+through the job check; the worst hold at ff is ``u_job_intake/expand_code[0]``
+into a code register. The views committed at 4556bef are run P's.

@@ -94,7 +94,7 @@ spoiled input where the check is the project's own.
 | `make place` | global and detailed placement with repair, `build/flow/7_placed.odb` |
 | `make stitch` | eight scan chains, `build/flow/8_stitched.odb` |
 | `make cts` | clock tree with setup and hold repair, `build/flow/9_cts.odb` |
-| `make route`, `make eco`, `make final`, `make gds` | routing (clock trunks first, from met3), two ECO rounds on the routed database, the trunk stage and the antenna rounds, final database and GDS |
+| `make route`, `make eco`, `make final`, `make gds` | routing (clock trunks first, from met3), two ECO rounds on the routed database, the trunk stage and the antenna rounds, the read-net stage (SRAM output nets routed round a reserved band), final database and GDS |
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make check-abstract` | the KLayout check of the LEF abstract (`check-abstract-spoiled` shows it failing) |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
