@@ -318,3 +318,22 @@ inside ``chain[2].u_pe`` from the broadcast register to the multiplier's
 output register (19 stages, 0.344 ns in inserted buffers), no longer
 through the job check; the worst hold at ff is ``u_job_intake/expand_code[0]``
 into a code register. The views committed at 4556bef are run P's.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran once in a clean clone of 4556bef
+with the lock beside it and a fresh build folder, on 8 threads, beside run
+P's sign-off. The flow repeated run P's figures, the views it built equal
+the committed ones (``rebuilt`` passed), and sign-off ended in SIGNOFF PASS:
+30 checks passed, with ``frozen``, ``levels``, ``faults`` and ``record`` not
+applicable. Setup +0.069 ns at ss and hold +0.076 ns at ff; electrical 37 of
+37 items. Every project check passed: rules (0 trunk shapes below met3),
+clock (3.827 ns insertion, 0.669 ns skew), utilization (44.21% at the
+floorplan, 47.07% at the end), scan, floorplan, abstract, four-state, and
+hold buffers (311, none under 0.1 ns of setup slack at ss). The run's
+``runs/signoff.csv`` is committed. ``signoff run signoff/burgee_smg.toml
+--release`` was not run on this clone. An earlier release attempt at the
+flow of 9f9b69f had combined ``--release`` with ``--record``, which the
+command refuses, and its floorplan check had failed (R60); it is not a
+release.

@@ -10,6 +10,19 @@ elements.
 
 ![Final layout (run J): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_j.png)
 
+Release 2.0 is commit 4556bef, an all-layer respin of release 1.2:
+`ring_clk` on met4, change request C1 and a job check from registers in the
+RTL, the Gram columns 160 um apart with the banks' logic between them, layer
+parasitics fitted to sign-off's extraction, hold repair with setup margin,
+trunk nets that take antenna diodes routed again from met3, and a stage for
+SRAM read nets routed round a reserved band. Its `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit, with a fresh
+build folder, ended in SIGNOFF PASS with 30 checks passed, and every one of
+the project's checks passed, the rule check with 0 clock-trunk shapes below
+met3 (run record "Revision 2.0", release run). `signoff run
+signoff/burgee_smg.toml --release` was not run on it. `runs/signoff.csv`
+holds that run's rows.
+
 Release 1.3 is commit 44b0414, an open metal revision of release 1.2 for
 change request C1: the reject count of STATUS holds at 31. Its `make
 eco-signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit
@@ -42,6 +55,11 @@ release 1.2's, are in the last row.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
+| release 2.0: setup at ss, hold at ff, every mode | WNS >= 0 | +0.069 ns setup, +0.076 ns hold | Revision 2.0, release run |
+| release 2.0: clock insertion, skew, extracted | 4.0 ns, 0.7 ns | 3.827 ns, 0.669 ns | Revision 2.0, release run |
+| release 2.0: manufacturability rules (project check) | as below | pass, 0 clock-trunk shapes below met3 | Revision 2.0, release run |
+| release 2.0: global route overflow | none | 0 at the first route after the tree and at the routing stage's route | Revision 2.0, run P (same stages as the release run) |
+| release 2.0: utilization, cells, IR drop | 44%, at most 72,000, 3% | 44.21% at the floorplan, 36,966 from synthesis and scan (48,983 placed), 0.04% | Revision 2.0, release run |
 | core clock at ss_100C_1v60, func and ring | 13.02 ns, WNS >= 0 | +0.003 ns in every mode (run G: -0.026 ns on 2 endpoints) | Closure run J |
 | hold, every mode, ss, tt and ff | WNS >= 0 | met in every mode at every corner (+0.045 ns worst) | Closure run J |
 | slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | sign-off bench |
@@ -125,7 +143,7 @@ sign-off:
 
 | release | commit | command |
 | --- | --- | --- |
-| 2.0 | not yet released (revision 2.0 is in progress on main) | `make signoff SIGNOFF_ARGS=--record` |
+| 2.0 | 4556bef | `make signoff SIGNOFF_ARGS=--record` |
 | 1.3 | 44b0414 | `make eco-signoff SIGNOFF_ARGS=--record` |
 | 1.2 | f6ab344 | `make signoff SIGNOFF_ARGS=--record` |
 | 1.1 | 4021666 | `make signoff SIGNOFF_ARGS=--record` |
