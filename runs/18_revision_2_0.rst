@@ -332,8 +332,50 @@ applicable. Setup +0.069 ns at ss and hold +0.076 ns at ff; electrical 37 of
 clock (3.827 ns insertion, 0.669 ns skew), utilization (44.21% at the
 floorplan, 47.07% at the end), scan, floorplan, abstract, four-state, and
 hold buffers (311, none under 0.1 ns of setup slack at ss). The run's
-``runs/signoff.csv`` is committed. ``signoff run signoff/burgee_smg.toml
---release`` was not run on this clone. An earlier release attempt at the
+``runs/signoff.csv`` is committed at 8bf9ba7. ``signoff run
+signoff/burgee_smg.toml --release`` was not run on this clone. An earlier release attempt at the
 flow of 9f9b69f had combined ``--release`` with ``--record``, which the
 command refuses, and its floorplan check had failed (R60); it is not a
 release.
+
+Release bars
+------------
+
+Sign-off's ``record`` check compares a run's figures with
+``runs/signoff.csv`` of the same commit, and a ``--release`` run cannot also
+write that file, so at 4556bef, whose file still holds release 1.2's
+``burgee_smg`` rows, the release bars cannot pass. Three runs with ``--release`` were made:
+
+* In a clean clone of 4556bef, ``make signoff SIGNOFF_ARGS=--release``
+  (flow on 8 threads, views, sign-off and the project's checks, 2 h 21 min
+  in all): the flow and the views repeated the record run's figures, and
+  sign-off ended in SIGNOFF FAIL on ``record`` alone, 30 checks passed. Its
+  three failed items are the old rows: cell area 562,117 um2 against 586,017
+  recorded, power 132.59 mW against 137.85, wire 3,340,120 um against
+  3,599,960 (release 1.2's record run). Every project check passed, with the
+  figures of the record run.
+* The same clone checked out at 8bf9ba7, whose design files equal 4556bef's
+  (``git diff --stat 4556bef 8bf9ba7``: README, the documents, this record,
+  the layout picture, the worst paths and ``runs/signoff.csv``), and
+  ``signoff run signoff/burgee_smg.toml --release`` on that build: SIGNOFF
+  PASS, 31 checks passed, ``record`` 19 of 19 items, ``frozen``, ``levels``
+  and ``faults`` not applicable.
+* A clean clone of 8bf9ba7 with the lock beside it and a fresh build folder,
+  ``make signoff SIGNOFF_ARGS=--release`` on 8 threads (started 21:52 UTC):
+  the flow repeated the record run's figures (setup +0.068692 ns at ss, hold
+  +0.076202 ns at ff, 36,966 cells from synthesis, wire 3.3401e6 um) and
+  sign-off ended in SIGNOFF PASS, 31 checks passed, ``record`` 19 of 19
+  items, ``frozen``, ``levels`` and ``faults`` not applicable.
+
+Release 2.0 is therefore declared at 8bf9ba7, the design of 4556bef with its
+record.
+
+Read in the first of these runs' logs and not answered in this revision:
+the second ECO round's incremental global route (``13_eco``) ends with
+``GRT-0115``, congestion, and its detailed route leaves 52 violations that
+the antenna rounds' routes clear; the same round's legalization moves one
+buffer (``wire5262``) by 110 um. The targets of this revision cover the
+first global route after the tree and the routing stage's own route, which
+had no overflow (``10_grouted``: 0 on every layer, met4 11.18%;
+``11_trunks``: 0, met4 10.85%). The read-net detour of design review R61
+came from this round's route.

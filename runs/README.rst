@@ -338,3 +338,51 @@ blank where the run did not reach the stage that measures them.
      - 0 (first route), 4 (routing stage's route)
      - 0 (routing stage)
      - 630,080
+   * - Revision 2.0, run N
+     - as run M, layer capacitance scaled by 0.857 (9e4bb78, with the
+       FIRM fix from its first ECO round on)
+     - final stage; sign-off
+     - +0.069 (sign-off)
+     - 0.000
+     - +0.076 (ff)
+     - 0 (both routes)
+     - 0 router
+     -
+   * - Revision 2.0, run O
+     - whole flow of 9f9b69f in a clean clone
+     - final stage; sign-off
+     - +0.069 (sign-off)
+     - 0.000
+     - +0.076 (ff)
+     - 0 (both routes)
+     - 0 router
+     -
+   * - Revision 2.0, run P
+     - run O's routed database on with the flow of fbb7d32 (antenna
+       trunk sessions, read-net stage)
+     - final stage; sign-off
+     - +0.069 (sign-off)
+     - 0.000
+     - +0.076 (ff)
+     - 0 (both routes, run O's)
+     - 0 router, 0 deck
+     -
+   * - Revision 2.0, release run
+     - clean clone of 4556bef
+     - ``make signoff``, recorded in ``runs/signoff.csv``
+     - +0.069 (signed off)
+     - 0.000
+     - +0.076 (ff)
+     - 0 (both routes)
+     - 0 router, 0 deck
+     - 562,117
+   * - Revision 2.0, release bars
+     - clean clone of 4556bef with ``--release``; the same build at
+       8bf9ba7; clean clone of 8bf9ba7
+     - ``make signoff``, ``signoff run --release``
+     - +0.069 (signed off)
+     - 0.000
+     - +0.076 (ff)
+     - 0 (both routes)
+     - 0 router, 0 deck
+     - 562,117

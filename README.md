@@ -8,20 +8,24 @@ that the joint detector's Cholesky unit factors. It is one flat block,
 at 76.8 MHz at ss, 1.60 V, 100 C, with five systolic multiply-accumulate
 elements.
 
-![Final layout (run J): response SRAMs in the west, the element chain in the centre, Gram banks in the east with their buses' buffers in the rows along the channels, the Gram read port in the east strip](doc/images/routed_run_j.png)
+![Final layout of release 2.0 (run P): response SRAMs in the west, the element chain in the centre, the Gram banks in two columns 160 um apart in the east with the banks' logic in the channel between them](doc/images/routed_run_p.png)
 
-Release 2.0 is commit 4556bef, an all-layer respin of release 1.2:
+Release 2.0 is commit 8bf9ba7, an all-layer respin of release 1.2:
 `ring_clk` on met4, change request C1 and a job check from registers in the
 RTL, the Gram columns 160 um apart with the banks' logic between them, layer
 parasitics fitted to sign-off's extraction, hold repair with setup margin,
 trunk nets that take antenna diodes routed again from met3, and a stage for
-SRAM read nets routed round a reserved band. Its `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit, with a fresh
-build folder, ended in SIGNOFF PASS with 30 checks passed, and every one of
-the project's checks passed, the rule check with 0 clock-trunk shapes below
-met3 (run record "Revision 2.0", release run). `signoff run
-signoff/burgee_smg.toml --release` was not run on it. `runs/signoff.csv`
-holds that run's rows.
+SRAM read nets routed round a reserved band. Its design files are those of
+4556bef; 8bf9ba7 adds that commit's sign-off record (`runs/signoff.csv`) and
+documents only. The record comes from `make signoff SIGNOFF_ARGS=--record` in
+a clean checkout of 4556bef with a fresh build folder: SIGNOFF PASS with 30
+checks passed, and every one of the project's checks passed, the rule check
+with 0 clock-trunk shapes below met3 (run record "Revision 2.0", release
+run). The release bars need the record in the commit, so they are judged at
+8bf9ba7: `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+8bf9ba7, with a fresh build folder, ended in SIGNOFF PASS with 31 checks
+passed (run record "Revision 2.0", release bars). `runs/signoff.csv` holds
+the record run's rows.
 
 Release 1.3 is commit 44b0414, an open metal revision of release 1.2 for
 change request C1: the reject count of STATUS holds at 31. Its `make
@@ -143,7 +147,7 @@ sign-off:
 
 | release | commit | command |
 | --- | --- | --- |
-| 2.0 | 4556bef | `make signoff SIGNOFF_ARGS=--record` |
+| 2.0 | 8bf9ba7 | `make signoff SIGNOFF_ARGS=--release` (the record run was `make signoff SIGNOFF_ARGS=--record` at 4556bef, the same design files) |
 | 1.3 | 44b0414 | `make eco-signoff SIGNOFF_ARGS=--record` |
 | 1.2 | f6ab344 | `make signoff SIGNOFF_ARGS=--record` |
 | 1.1 | 4021666 | `make signoff SIGNOFF_ARGS=--record` |
