@@ -365,7 +365,12 @@ write that file, so at 4556bef, whose file still holds release 1.2's
   the flow repeated the record run's figures (setup +0.068692 ns at ss, hold
   +0.076202 ns at ff, 36,966 cells from synthesis, wire 3.3401e6 um) and
   sign-off ended in SIGNOFF PASS, 31 checks passed, ``record`` 19 of 19
-  items, ``frozen``, ``levels`` and ``faults`` not applicable.
+  items, ``frozen``, ``levels`` and ``faults`` not applicable. Every
+  project check then passed (2 h 23 min in all): rule check with 0 trunk
+  shapes below met3, clock 3.827 ns insertion and 0.669 ns skew, utilization
+  44.21% at the floorplan and 47.07% at the end, scan 8 chains, floorplan,
+  abstract, four-state, and 311 hold buffers with none under 0.1 ns of
+  setup slack at ss.
 
 Release 2.0 is therefore declared at 8bf9ba7, the design of 4556bef with its
 record.

@@ -24,7 +24,8 @@ with 0 clock-trunk shapes below met3 (run record "Revision 2.0", release
 run). The release bars need the record in the commit, so they are judged at
 8bf9ba7: `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
 8bf9ba7, with a fresh build folder, ended in SIGNOFF PASS with 31 checks
-passed (run record "Revision 2.0", release bars). `runs/signoff.csv` holds
+passed, and every project check passed on its database (run record
+"Revision 2.0", release bars). `runs/signoff.csv` holds
 the record run's rows.
 
 Release 1.3 is commit 44b0414, an open metal revision of release 1.2 for
