@@ -43,7 +43,8 @@
       "+test=collide",
       "+test=tags",
       "+test=ring_hold",
-      "+test=reject_hold"
+      "+test=reject_hold",
+      "+test=timeslot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,6 +46,9 @@ BUSY_SLOT = 2
 
 NO_HOLD = 0xFFFF
 
+# idle cycles after the slot's page is released, so that the run ends 51,840 cycles after the job's first word
+TIMESLOT_WAIT = 47340
+
 
 def op(code, low=0):
     return (code << 56) | low
@@ -674,8 +677,19 @@ def case_collide():
     return case
 
 
+def case_timeslot():
+    case = Case("timeslot", "one slot of sixteen SF 16 codes in a 51,840-cycle timeslot, then idle")
+    rng = random.Random(675)
+    codes = sf16_codes(rng, 16)
+    case.job(bm.job_frame(1, codes, rng.randint(0, 0xFFFF)))
+    case.est(bm.estimate_frame(1, random_taps(rng, 1000)))
+    case.wait_idle()
+    case.wait_cycles(TIMESLOT_WAIT)
+    return case
+
+
 CASES = [case_workload, case_sf_mix, case_reject, case_core_reset, case_ring, case_pages, case_collide,
-         case_tags, case_ring_hold, case_reject_hold]
+         case_tags, case_ring_hold, case_reject_hold, case_timeslot]
 
 
 def main():

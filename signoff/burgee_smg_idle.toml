@@ -1,0 +1,8 @@
+include = "signoff/burgee_smg.toml"
+name = "burgee_smg-idle"
+
+# the same run from the edge that takes the page's release to the end of the timeslot
+[power]
+workload = "test=timeslot"
+from_ns = 59546.97
+to_ns = 675575.25
