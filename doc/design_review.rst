@@ -809,6 +809,116 @@ its own on 8 threads (run P from run O's database after its trunk stage).
        item on the final database
 
 
+Revision 2.1
+------------
+
+The plan's section on the power revision was read against the requirements
+by one reviewer who had no part in it, with nothing run. The reviewer worked
+cases through the whole design for faults that the power change would bring,
+in ordinary operation, at limits and at mode changes, and against the clock
+budgets. The plan carries each fix below. The last column names the run that
+must cover each row; a row is answered when that run has passed on revision
+2.1's design, and none has yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate enabled only by its own unit's busy state never opens again.
+       After reset the convolver is idle and the slot start finds its
+       registers unclocked, so no chip is made. The page control misses the
+       end of the last write, ``gram_valid`` never rises and the third slot
+       waits for ever.
+     - serious
+     - A gate's enable is "not idle, or a request from the upstream unit's
+       register" (slot start, partial-sum valid, end of the last write), so
+       the receiving register captures on the same edge as in release 2.0
+       and no cycle is added.
+     - every run of the bench; the ``timeslot`` run (the first job after a
+       long idle); ``slot_cycles`` unchanged at 4,079
+   * - P2
+     - The crossbar's read-modify-write reads a Gram bank through the same
+       read port as the Gram port. Gated by the Gram port's idle state (no
+       page offered, the usual case in the handset), every later partial
+       sum adds stale read data, and the page depends on when the previous
+       one was released.
+     - serious
+     - Each SRAM clock pin has its own gate, enabled by that port's chip
+       select, whichever unit drives it. No unit's idle state gates a
+       macro clock.
+     - the ``timeslot`` run (page released long before the next job), the
+       ``workload`` and ``collide`` runs, each checked against the model
+   * - P3
+     - A Gram read in the first cycle after a core reset, or a read of the
+       page being written while no page is offered, is never acknowledged
+       if the port's request capture is gated.
+     - serious
+     - The Gram port's request capture stays clocked, and the macro's gate
+       opens on its chip select.
+     - the ``core_reset`` and ``pages`` runs, which read in the first cycle
+       after each reset
+   * - P4
+     - A 0.15 ns gate on the far Gram banks' clock path keeps insertion
+       under 4.0 ns (3.98 ns), but a pin without it at 3.16 ns then gives
+       0.82 ns of skew. The real room there is about 0.03 ns.
+     - serious
+     - A cell is added on a clock path only within the smaller of the room
+       under the insertion cap and the room under the skew limit. On the
+       far banks it replaces a buffer stage of equal delay.
+     - the extracted clock check (insertion and skew) after the tree stage
+       and on the final database
+   * - P5
+     - The clock enters at the southwest corner, so registers near the root
+       arrive about 1.8 ns before the far taps. Leaf sizing and tap
+       placement alone cannot close that to 0.7 ns, and removing the 950 or
+       so balance cells breaks skew.
+     - serious
+     - The early side keeps its delay, as a few stages on each early tap's
+       net instead of a cell for each leaf, and the clock budget states the
+       amount.
+     - the clock check; the power table by cell class, balance cells before
+       and after
+   * - P6
+     - The sustained workload runs slots back to back, so the idle saving,
+       the main one in the handset, does not show in its power figure.
+     - moderate
+     - A ``timeslot`` case (one job in 51,840 cycles) is added to the
+       unchanged bench and measured by sign-off's power check over its
+       window.
+     - the power record: workload, timeslot and idle figures before and
+       after (run record "Power of release 2.0" for before)
+   * - P7
+     - Gated units run in bursts (the convolver for about 13 us a slot), so
+       static IR drop at the workload's mean power understates the current
+       under them.
+     - moderate
+     - IR drop is also taken over the first pass of a slot, when every unit
+       runs. Release 2.0's 0.04% against 3% leaves a wide margin.
+     - the IR-drop figure of the first-pass window in the power record
+   * - P8
+     - Recovery run in ``func`` mode sees large setup slack on hold buffers
+       (the scan-in hold buffers are untimed there) and removes them, so
+       shift or functional hold fails at ff.
+     - moderate
+     - Recovery checks hold at ff in every mode and keeps the hold-repair
+       cells.
+     - sign-off hold in every mode at ff; the hold-buffer check
+
+The reviewer also worked these cases and found them sound: job and estimate
+transfers in the first cycle after idle, asynchronous reset assertion with
+the gates closed, a ring update or a reset of either domain alone while the
+core is idle, ``gram_release`` and the ``gram_valid`` gap, back-pressure on
+``resp_ready``, scan shift with the new gates, an SRAM read within the
+enabled clock pulse, enable timing from registered sources, the trunk and
+padding rules for the gate cells, the outline, pins and cell count, and the
+53 us, 675 us and 92% figures.
+
 Change requests
 ---------------
 
