@@ -759,7 +759,7 @@ its own on 8 threads (run P from run O's database after its trunk stage).
        mcon too.
      - minor
      - The manual says that 1.3 changed only wiring layers and vias, and
-       lists them as the README does.
+       lists them as the release notes do (section Release 1.3).
      - the interface manual, section STATUS
    * - R59
      - In run N the ECO's second round resized ``chain[2].u_pe/_4556_``

@@ -1,0 +1,221 @@
+Release notes
+=============
+
+Every release of ``burgee_smg`` is a commit of this repository. A release is
+rebuilt from its own commit, in a clean checkout with the lock beside it and
+an empty build folder, by one make command that runs the whole flow, the
+views, the sign-off command and the project's checks. Release 2.0 is signed
+off. Releases 1.0 to 1.3 are open releases, each with the misses listed in
+its pending list.
+
+Rebuilding a release
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - release
+     - commit
+     - rebuild command
+     - testbench against today's lock
+   * - 2.0
+     - 8bf9ba7
+     - ``make signoff SIGNOFF_ARGS=--release`` (the record run was ``make
+       signoff SIGNOFF_ARGS=--record`` at 4556bef, the same design files)
+     - equal
+   * - 1.3
+     - 44b0414
+     - ``make eco-signoff SIGNOFF_ARGS=--record``
+     - differs, so the lock check fails
+   * - 1.2
+     - f6ab344
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - differs, so the lock check fails
+   * - 1.1
+     - 4021666
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - differs, so the lock check fails
+   * - 1.0
+     - cad75d3
+     - ``make signoff SIGNOFF_ARGS=--record``
+     - differs, so the lock check fails
+
+The lock holds files that the project may not change, and the sign-off
+command's lock check (``signoff lock``, and the lock item of ``signoff run``)
+requires an equal copy of each in the checkout. Releases 1.0 to 2.0 were
+signed off against a lock that held only the limits file,
+``signoff/burgee_smg.limits.toml``, with the specification's targets. The
+lock now also holds the testbench (``tb/burgee_smg_tb.sv`` and the SRAM
+models ``tb/models/*.v``) and the ten bench cases (``tests/cases/*.hex``) at
+release 2.0's content.
+
+The commits of releases 1.0 to 1.3 hold an older testbench. At 1.2 and 1.3
+the bench still counts rejected jobs modulo 32, since change request C1
+reached the bench only with revision 2.0, and 1.0 and 1.1 also lack the bench
+case ``reject_hold.hex``. With today's lock the rebuild of any of these four
+releases therefore fails the lock check. Their limits file equals the
+lock's, so their sign-off is repeated with a lock that holds the limits file
+alone, as it did when they were signed off. Release 2.0's testbench, models
+and bench cases equal the lock's.
+
+Releases 1.0 to 1.3 were declared at commits that do not hold their own
+sign-off record. Their rebuild command therefore writes the record with
+``--record`` rather than applying the release bars, whose record check
+compares a run's figures with the record of the same commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer respin of release 1.2. It puts ``ring_clk`` on
+met4, takes change request C1 and a job check from registers into the RTL,
+places the Gram columns 160 um apart with the banks' logic between them,
+fits the flow's layer parasitics to sign-off's extraction, and keeps setup
+margin in hold repair. Trunk nets that take antenna diodes are routed again
+from met3, and a new stage routes SRAM read nets round a reserved band. The
+outline, the ports and their order, the supplies and the targets are
+release 1.2's.
+
+Its design files are those of 4556bef. Commit 8bf9ba7 adds the record run's
+``runs/signoff.csv``, the documents, the run record, the layout picture and
+the worst paths, because the release bars compare a run's figures with the
+record of the same commit.
+
+.. list-table:: Release 2.0 runs (run record "Revision 2.0")
+   :header-rows: 1
+   :widths: 38 62
+
+   * - run
+     - result
+   * - record run, ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout
+       of 4556bef
+     - SIGNOFF PASS, 30 checks passed (frozen, levels, faults and record not
+       applicable), every project check passed
+   * - ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of 4556bef
+     - SIGNOFF FAIL on the record check alone, against release 1.2's rows,
+       every project check passed
+   * - release run, ``make signoff SIGNOFF_ARGS=--release`` in a clean
+       checkout of 8bf9ba7
+     - SIGNOFF PASS, 31 checks passed (record 19 of 19 items; frozen, levels
+       and faults not applicable), every project check passed, 2 hours 23
+       minutes on 8 threads
+
+The pending list is empty. Three findings of the release runs' logs are not
+answered in this release. The second ECO round's incremental global route
+ends with ``GRT-0115`` (congestion), and its detailed route leaves 52
+violations that the antenna rounds' routes clear. The same round's
+legalization moves one buffer (``wire5262``) by 110 um, and the read-net
+detour that stage 15_nets now repairs came from this round's route. The
+banks' add and write-back registers stand a median 308 to 551 um from their
+macros' write pins, not the 150 um aimed for (design review R55).
+
+Users get the LEF abstract, the Liberty views at ss, tt and ff and the SDC
+of each mode in ``views/``, from run P's final database. ``make views``
+builds the GDS, the netlist and the SPEFs. The Burgee-SMG integration
+manual, sections Hand-off and Changes from release 1.2, describes them, and
+every spare cell is free.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 44b0414, an open metal revision of release 1.2 for
+change request C1. STATUS bits 7:3 count the jobs rejected since the core
+reset and hold at 31, where release 1.2 wrapped at 32 and read 0. The frozen
+design's RTL and scripts are unchanged, so ``make`` still builds release
+1.2's final database. The RTL, model, bench and manual changes are the patch
+``eco/reject_saturate.patch``, which ``make eco-rtl`` applies to a copy. The
+ECO (``eco/metal_eco.tcl``) joins five spare gates of cluster 33 on release
+1.2's final database and routes 12 nets again, with no cell added, removed,
+resized or moved.
+
+``make eco-signoff SIGNOFF_ARGS=--record`` ran once, in a clean clone of
+44b0414 with an empty build folder and the lock beside it (1 hour 56
+minutes, the flow on 8 threads, whose final DEF and netlist equal release
+1.2's release run's). The sign-off command, with the revision's own
+configuration ``signoff/burgee_smg_eco1.toml``, ended in SIGNOFF PASS with 31
+checks passed (levels, faults and record not applicable). The frozen check
+found release 1.2's base layers, pins, pin order and outline unchanged, and
+the goals 0 cells added, removed, resized or moved and 12 nets routed again.
+The rebuilt LEF abstract and SDCs equal release 1.2's, and the Liberty views
+equal ``views/eco1``. The project's checks passed on the ECO's database
+except the rule check, which finds release 1.2's one trunk shape at
+``ring_clk``'s pin (run record "Metal ECO for change request C1"). The
+revision adds no miss. The wiring of 12 nets changed on li1 (via pads only),
+mcon, met1, via, met2, via2 and met3, and every cell and fill cell stands as
+in 1.2.
+
+Users get release 1.2's LEF abstract and SDCs, the revision's Liberty views
+in ``views/eco1``, the interface manual's table of STATUS by revision in the
+patched manual (``make eco-rtl`` writes it to
+``build/eco1/tree/doc/interface.rst``), and the spare cells still free.
+
+The metal-ECO targets (``eco/eco.mk``: ``make eco-rtl``, ``eco-bench``,
+``eco-layout``, ``eco-views``, ``eco-signoff``, and the records ``eco-paths``
+and ``eco-image``) build this revision at 44b0414. At later commits, whose
+RTL holds change request C1, they stop with a message. The ECO scripts and
+the frozen configuration stay for a next metal revision, which brings its
+own patch and spare-gate choice.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit f6ab344, an open release. Its flow answers run G's
+findings (design review rows R44 to R52). The clock trunks are routed first
+from met3 and held, leaf balance takes delay cells and goes ahead of clock
+gates, repair holds data nets to 0.8 ns, the ECO keeps a margin taken from
+its measured gap, and antenna rounds follow the trunk stage. The RTL and the
+outline are frozen (run record "RTL freeze and outline").
+
+``make signoff SIGNOFF_ARGS=--record`` ran once, in a clean clone of f6ab344
+with an empty build folder and the lock beside it, on 8 threads (run record
+"Closure run J", section Release run). The sign-off command ended in SIGNOFF
+PASS with 30 checks passed (frozen, levels, faults and record not
+applicable). Every project check passed but the rule check, so ``make
+signoff`` ended with ``failed: check-rules``.
+
+The one miss, listed in the pending list at that commit, is the clock-trunk
+layer rule of the project's rule check. One shape lies below met3, the via
+onto ``ring_clk``'s met2 pin (run G: 4,421 shapes). A met4 pin for
+``ring_clk`` (run K of run record "Closure run J") left no shape at the port,
+but its layout missed setup by 0.169 ns, kept one net over the antenna rule
+and had 17 trunk shapes on two other nets, so it was not taken into 1.2.
+
+Users get the LEF abstract, the Liberty views at ss, tt and ff and the SDC of
+each mode in ``views/`` at that commit, from the release run's final
+database. The commits after f6ab344 add the record, the documents, the view
+headers without the database's path, the ECO's sign-off target and the met4
+attempt in the pending row.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4021666, an open release of run G (run record
+"Closure run G"). ``make signoff SIGNOFF_ARGS=--record`` at that commit ended
+in SIGNOFF OPEN with 28 checks passed, slack open, and lock, frozen, levels,
+faults and record not applicable. Its clone was made at d2be909 and brought
+to eac8b65 before the ECO stage and to 4021666 before sign-off, and make
+redid only the stages whose inputs changed. The lock check was not applicable
+because no lock stood beside the clone, and ``signoff lock`` in the same
+clone with a copy of the lock beside it passed. A second clean clone, built
+at eac8b65 and brought to f0c9065, gave SIGNOFF OPEN with 29 checks passed,
+the lock and the committed views included, and the same record.
+
+Two misses were listed in the pending list, and ``--release`` cannot pass
+while either is open:
+
+- setup at ss, -0.026 ns on 2 endpoints (attempts in runs C, D, E, F and G),
+- the clock-trunk layer rule of the project's rule check, 4,421 shapes below
+  met3 (attempts in runs F and G and trial H).
+
+Users get the LEF abstract, the Liberty views and the SDCs in ``views/`` at
+that commit, from run G's final database, and the plan's five risks with run
+G's figures in the implementation manual, section Known risks.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cad75d3, an open release of run F (run record "Closure
+run F"). Its sign-off ended in SIGNOFF OPEN with 29 checks passed. Setup at ss
+was 0.286 ns short on 6 endpoints, the project's clock check missed its
+limits (4.364 ns of insertion delay and 0.705 ns of skew), and the trunk rule
+failed on 4,845 shapes.
