@@ -22,9 +22,9 @@ with a line that names its source and the script that wrote it.
 The committed views in ``views/`` are revision 2.0's, built by ``make
 signoff`` from run P's final database (run record "Revision 2.0"): the
 LEF abstract is the same as run N's, and the three Liberty views differ from
-run N's by the moved read buffer of stage 15_nets. The release run repeats
-run P's flow, builds the views again and compares them with the committed
-ones. Release 1.2's views are at
+run N's by the moved read buffer of stage 15_nets. The record run of 4556bef
+and the release run of 8bf9ba7 repeated run P's flow, built the views again
+and found them equal to the committed ones. Release 1.2's views are at
 its commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
@@ -93,8 +93,8 @@ the ``func`` constraints with the tree built and clocks propagated, so its
 arcs include the clock tree. Each corner's view is written in a session of
 its own, with only that corner's cell library and parasitics loaded, so the
 fast view carries the fast corner's clock-to-output delays: in the committed
-views, ``est_ready`` rises 1.65 ns after ``clk`` at ff and 4.30 ns after it
-at ss, at the smallest load of the table. The SRAMs have a typical view only, which serves
+views (run P's), ``est_ready`` rises 1.62 ns after ``clk`` at ff and 4.21 ns
+after it at ss, at the smallest load of the table. The SRAMs have a typical view only, which serves
 every corner. The SPEF date line is left blank, so that a view built again
 from the same layout is the same file.
 
@@ -150,8 +150,8 @@ release 1.2. What changes for the integrator:
      - holds the count at 31, in the RTL (interface manual, section STATUS)
    * - timing views
      - release 1.2's, and revision 1.3's Liberty views in ``views/eco1``
-     - new Liberty views and SDCs from revision 2.0's final database, one
-       corner a session, with the budgets and modes of 1.2
+     - new Liberty views from revision 2.0's final database (run P), one
+       corner a session, and release 1.2's SDCs with its budgets and modes
    * - spare cells
      - 45 clusters, cluster 33 partly used in 1.3
      - 45 clusters, all free (section Spare cells)
@@ -439,17 +439,20 @@ because the power grid stage made them before the cut, so the abstract takes
 its supply pins from the cut straps.
 
 The static drop limit of 3% a rail is shared with the top level, whose grid
-drop adds to the block's. The IR-drop figure and the workload power below come
-from the final sign-off run.
+drop adds to the block's. The IR-drop figure and the workload power below are
+release 2.0's.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In run G of run record "Closure run G", the block draws 135.7 mW in the
-sign-off workload. With that activity and ideal supplies on the 72 strap
-pins of each net, the worst static drop is 0.737 mV (0.04%), well within the
-block's share of the 3% limit. The macros' power is only what their Liberty
-views state, so the figure is an estimate.
+In the record run of 4556bef (run record "Revision 2.0", section Release
+run), the block draws 132.6 mW in the sign-off workload. ``runs/signoff.csv``
+holds that figure, and the release run of 8bf9ba7 repeated it within its
+record check. With
+that activity and ideal supplies on the 72 strap pins of each net, the worst
+static drop in run P's sign-off is 0.04%, well within the block's share of
+the 3% limit. The macros' power is only what their Liberty views state, so
+the figure is an estimate.
 
 Reserved tracks and macros
 --------------------------
@@ -612,15 +615,12 @@ block's insertion delay must be balanced with the data detector next to it.
 The limit is 4.0 ns of insertion delay and 0.7 ns of skew at ss. The Liberty
 views carry the measured latency in their arcs.
 
-In run G of run record "Closure run G", the project's clock check on the
-final layout, extracted with the kit's maximum rules, gives an insertion
-delay of 3.919 ns at ss (the write clock of ``gram_sram[5]``, the latest
-clock pin) and a skew of 0.621 ns, within the limits. That check runs at ss
-only. Sign-off's figure for the mean arrival of ``clk`` at the registers in
-``func``, as it reports it for each corner, is 3.474 ns at ss, 1.981 ns at
-tt and 1.366 ns at ff, and the Liberty views carry the latency of each
-corner in their arcs. Sign-off's port-skew check passes at every corner, and
-its clock slew check at tt (85.3 ps at worst).
+In the release run of 8bf9ba7 (run record "Revision 2.0", section Release
+bars), the project's clock check on the final layout, extracted with the
+kit's maximum rules, gives an insertion delay of 3.827 ns at ss and a skew of
+0.669 ns, within the limits, as in the record run of 4556bef and in run P.
+That check runs at ss only. Sign-off's clocks check, with the port skew at
+every corner and the clock slew at tt, passes in the release run.
 
 ``ring_clk`` enters on the north edge on met4 at (1431.98, 1982.38), the
 nearest met4 track outside the reserved groups to its place in the order of
