@@ -6,87 +6,136 @@ sky130hd with ten SRAM macros and closed at 76.8 MHz. This manual gives what
 chip integration needs beyond the Burgee-SMG interface manual. Coordinates
 are in um from the die's southwest corner, in the block's R0 orientation.
 
-Views
------
+Hand-off
+--------
 
-The LEF abstract, the Liberty views and the SDCs are committed in
-``views/``. The GDS, the netlist and the three SPEFs are not committed.
-``make views`` builds every view from the final database
-(``build/flow/final.odb``) and the files of the final stage, the committed
-ones into ``views/`` and the others into ``build/views``. With
-``VIEWS_DIR=build/views`` it writes all of them to ``build/views`` and leaves
-``views/`` as it is. The target needs the final database, netlist and GDS,
-so in a fresh checkout it runs the whole flow first. Each text view begins
-with a line that names its source and the script that wrote it.
+The block is handed over to chip integration as these items:
+
+- the GDS,
+- the LEF abstract, with the reserved met4 tracks left open and the pins in
+  the order of the Burgee-SMG interface manual, section Ports,
+- the timing models, Liberty views at ss, tt and ff,
+- the rule script ``scripts/check_rules.tcl``,
+- the netlist, the SPEF of each corner and the SDC of each mode.
+
+The LEF abstract, the Liberty views and the SDCs are committed in ``views/``,
+and the rule script in ``scripts/``. The GDS, the netlist and the three SPEFs
+are built and not committed. ``make views`` (``flow/views.mk``) builds every
+view from the final database (``build/flow/final.odb``) and the files of the
+final stage, the committed ones into ``views/`` and the others into
+``build/views``. With ``VIEWS_DIR=build/views`` it writes all of them to
+``build/views`` and leaves ``views/`` as it is, which is how ``make signoff``
+builds them. The target needs the final database, netlist and GDS, so in a
+fresh checkout it runs the whole flow first. Each text view begins with a
+line that names its source and the script that wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 40
+
+   * - item
+     - file
+     - folder
+     - built by
+   * - GDS
+     - ``burgee_smg.gds``
+     - ``build/views/``, built
+     - ``make views``, a copy of ``build/flow/final.gds``, which ``make gds``
+       (``flow/route.mk``) streams by KLayout from the final DEF with the
+       cell GDS of the kit and the GDS of both SRAMs merged in
+   * - LEF abstract
+     - ``burgee_smg.lef``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_lef.tcl``
+   * - Liberty, ss_100C_1v60
+     - ``burgee_smg_ss_100C_1v60.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - Liberty, tt_025C_1v80
+     - ``burgee_smg_tt_025C_1v80.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - Liberty, ff_n40C_1v95
+     - ``burgee_smg_ff_n40C_1v95.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - rule script
+     - ``check_rules.tcl``
+     - ``scripts/``, committed
+     - not built, run by ``make check-rules`` (``scripts/checks.mk``)
+   * - netlist
+     - ``burgee_smg.v``
+     - ``build/views/``, built
+     - ``make views``, a copy of ``build/flow/final.v``, which ``make final``
+       writes without fill and tap cells
+   * - SPEF, ss_100C_1v60
+     - ``burgee_smg_ss_100C_1v60.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.max.calibre``
+   * - SPEF, tt_025C_1v80
+     - ``burgee_smg_tt_025C_1v80.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.nom.calibre``
+   * - SPEF, ff_n40C_1v95
+     - ``burgee_smg_ff_n40C_1v95.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.min.calibre``
+   * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
+     - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
+       ``burgee_smg_shift.sdc``, ``burgee_smg_capture.sdc``
+     - ``views/``, committed
+     - ``make views``, copies of the mode constraints in ``constraints/``
+
+Rule script
+~~~~~~~~~~~
+
+The rule script checks a database of the block against the manufacturability
+rules: no wire on a reserved met4 track, no clock-trunk shape below met3
+apart from pin access, padding kept beside every padded cell, no signal or
+clock wire on met5, and open met5 lanes over the macros. The Burgee-SMG
+project checks manual, section Manufacturability rules, gives each check.
+The script reads the floorplan settings (``flow/settings.tcl``), the clocks
+of ``constraints/func.sdc`` and the run-time platform rules, so it runs in a
+checkout of this repository with the kit under ``$PDK_ROOT``. An integrator
+checks an OpenROAD database of the block with:
+
+::
+
+   make platform
+   make check-rules RULES_DB=path/to/burgee_smg.odb
+
+``make platform`` writes the platform rules to
+``build/platform/sky130hd/rules.tcl``. ``make check-rules`` then runs
+``CHECK_DB=path/to/burgee_smg.odb RULES_MODE=full openroad -no_init -threads
+4 -exit scripts/check_rules.tcl`` and writes its report to
+``build/checks/rules.log``. The report ends with ``rule checks passed on``
+and the database's path, or with error ``CHK-0010``, which fails the make
+target. ``RULES_MODE=placement`` judges a placed database without wires on
+padding and macro lanes only. Without ``RULES_DB`` the target checks
+``build/flow/final.odb``.
+
+Views
+~~~~~
 
 The committed views in ``views/`` are revision 2.0's, built by ``make
 signoff`` from run P's final database (run record "Revision 2.0"): the
 LEF abstract is the same as run N's, and the three Liberty views differ from
 run N's by the moved read buffer of stage 15_nets. The record run of 4556bef
 and the release run of 8bf9ba7 repeated run P's flow, built the views again
-and found them equal to the committed ones. Release 1.2's views are at
-its commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
+and found them equal to the committed ones. Release 1.2's views are at its
+commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
 checkout. ``make signoff`` builds every view again into ``build/views``, and
 the sign-off command compares each committed view with the one just built.
 The GDS carries the time at which it was streamed, so two builds of it never
 match byte for byte.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 14 38
-
-   * - view
-     - file
-     - folder
-     - made by
-   * - LEF abstract
-     - ``burgee_smg.lef``
-     - ``views/``
-     - ``flow/views_lef.tcl``
-   * - Liberty, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - Liberty, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - Liberty, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
-     - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
-       ``burgee_smg_shift.sdc``, ``burgee_smg_capture.sdc``
-     - ``views/``
-     - copies of the mode constraints in ``constraints/``
-   * - GDS
-     - ``burgee_smg.gds``
-     - ``build/views/``
-     - a copy of ``build/flow/final.gds``, streamed by KLayout from the
-       final DEF with the cell GDS of the kit and the GDS of both SRAMs
-       merged in
-   * - netlist
-     - ``burgee_smg.v``
-     - ``build/views/``
-     - ``build/flow/final.v``, without fill and tap cells
-   * - SPEF, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.max.calibre``
-   * - SPEF, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.nom.calibre``
-   * - SPEF, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.min.calibre``
 
 Each Liberty view is a timing model written by OpenROAD at its corner from
 the ``func`` constraints with the tree built and clocks propagated, so its
