@@ -337,25 +337,72 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
 Results
 -------
 
-The figures come from release 1.2's release run (run J of the run record
-"Closure run J"), whose stages through the second ECO round repeat run I's.
-On the placement estimate at ss the tree has an insertion delay of 3.955 ns
-and a skew of 0.272 ns over 6,441 clock pins, 20 of them on SRAMs, with 31
-taps, 942 leaf buffers and 950 leaf-balance cells. Setup and hold repair
-after the tree left ss setup at -0.067 ns (flow constraints, test controls
-free), ss hold at +0.373 ns and ff hold at +0.050 ns.
+The figures are release 2.0's, from run P and the runs that repeated it (run
+record "Revision 2.0"). Run P took run O's routed database, after the trunk
+stage, on through the antenna rounds and the read-net stage of fbb7d32, and
+run O had repeated run N's figures stage by stage. The record run of 4556bef and
+the release run of 8bf9ba7 ran the whole flow in clean checkouts and
+repeated run P's figures.
 
-The first global route after the tree overflowed by 404, 368 of it on met4
-at the row channels between the Gram rows, which the routing stage's own
-global route brought to 61 routing cells. The detailed router took them and
-ended with no violation, as did the ECO's first round, the trunk stage and
-the antenna rounds; the ECO's second round left 10, which the trunk stage
-took up. The antenna rounds found 24 nets over the rule after the trunk
-stage, 3 after the first round and none after the second. On the final
-layout, extracted with the kit's maximum rules, the project's clock check
-gives 3.964 ns of insertion delay and 0.630 ns of skew, within the 4.0 ns
-and 0.7 ns of the specification. The rule check finds no wire on a reserved
-track, no padding lost and nothing on met5 or in the macro lanes, and one
-shape of a clock trunk net below met3, the via onto ``ring_clk``'s met2
-pin, which the pending list carries. Sign-off's routing, antenna and rule
-deck checks pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - figure
+     - value
+     - run
+   * - setup at ss after the tree and its repair
+     - +0.006 ns
+     - run N
+   * - overflow, first global route after the tree
+     - 0 (met4 11.18% used)
+     - run P, release runs
+   * - overflow, the routing stage's own global route
+     - 0 (met4 10.85% used)
+     - run P, release runs
+   * - setup at ss, routing stage's global route after repair
+     - +0.004 ns
+     - run N, repeated by run O
+   * - setup at ss, first extraction of the routed database
+     - -0.038 ns
+     - run N, repeated by run O
+   * - antenna nets after rounds 1, 2 and 3
+     - 2 (2 after the trunk sessions), 1, 0
+     - run P
+   * - trunk nets and signal nets routed again by the antenna trunk sessions
+     - 13 and 168
+     - run P
+   * - trunk shapes below met3 on the final database
+     - 0
+     - run P, release run
+   * - SRAM read nets moved by the read-net stage
+     - 1, routed with 32 um of wire and no violation
+     - run P
+   * - clock insertion delay and skew at ss, extracted
+     - 3.827 ns and 0.669 ns
+     - run P, release run
+
+The release runs are the record run of 4556bef and the first run of the
+record's section Release bars, whose logs give the overflow of both routes.
+Run J, of release 1.2, overflowed by 404 at the first route and lost 0.312 ns
+of setup from the routing stage's global route to the first extraction.
+
+In the first antenna round ``clk_tap_west_1`` took diodes. It stayed
+unrouted in that round and was routed again from met3 with the 12 trunk nets
+beside its cells, and the rounds ended with no net over the rule in the
+third and last round. The read-net stage moved the buffer on
+``gram_sram[2]``'s ``dout1[20]`` from x = 1,926.48 to 1,921.19 um, clear of
+the met4 band from x = 1,924.95 to 1,931.69 um. On the final layout, extracted with the kit's
+maximum rules, the project's clock check is within the 4.0 ns and 0.7 ns of
+the specification. The rule check finds no wire on a reserved track, no
+padding lost, nothing on met5 or in the macro lanes and no trunk shape below
+met3. Sign-off's routing, antenna and rule deck checks pass in the release
+run, with no marker from the rule deck.
+
+The second ECO round's incremental global route ends with ``GRT-0115``
+(congestion), and its detailed route leaves 52 violations, which the antenna
+rounds' routes clear. Its legalization moves one buffer (``wire5262``) by
+110 um. These were read in the logs of the first release-bar run and are not
+answered in release 2.0. The tree's insertion delay and skew on the
+placement estimate, and its counts of leaf buffers and balance cells, were
+not recorded for release 2.0.
