@@ -46,7 +46,8 @@ BUSY_SLOT = 2
 
 NO_HOLD = 0xFFFF
 
-# idle cycles after the slot's page is released, so that the run ends 51,840 cycles after the job's first word
+# idle cycles after the first slot's page is released, so that the second job starts 51,840 cycles or
+# more after the first job's first word
 TIMESLOT_WAIT = 47340
 
 
@@ -678,13 +679,15 @@ def case_collide():
 
 
 def case_timeslot():
-    case = Case("timeslot", "one slot of sixteen SF 16 codes in a 51,840-cycle timeslot, then idle")
+    case = Case("timeslot", "one slot of sixteen SF 16 codes in a 51,840-cycle timeslot, idle, and the next timeslot's slot")
     rng = random.Random(675)
-    codes = sf16_codes(rng, 16)
-    case.job(bm.job_frame(1, codes, rng.randint(0, 0xFFFF)))
-    case.est(bm.estimate_frame(1, random_taps(rng, 1000)))
-    case.wait_idle()
-    case.wait_cycles(TIMESLOT_WAIT)
+    for tag in (1, 2):
+        codes = sf16_codes(rng, 16)
+        case.job(bm.job_frame(tag, codes, rng.randint(0, 0xFFFF)))
+        case.est(bm.estimate_frame(tag, random_taps(rng, 1000)))
+        case.wait_idle()
+        if tag == 1:
+            case.wait_cycles(TIMESLOT_WAIT)
     return case
 
 
