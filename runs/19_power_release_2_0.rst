@@ -32,7 +32,9 @@ estimate set, reads the slot's Gram page over the Gram port as the workload
 does and releases it, and then waits with both clocks running. A timeslot is
 864 chips of 60 cycles, 51,840 cycles or 674.96 us at 13.02 ns, and the run
 lasts 676.9 us. The window times were read from a simulation of the RTL
-with the same case, which the final netlist follows cycle for cycle.
+with the same case, which the final netlist follows cycle for cycle. The
+case has since gained the next timeslot's job, which starts after the
+windows end, so the runs above are those of the case without it.
 
 .. list-table::
    :header-rows: 1
