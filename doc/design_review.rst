@@ -919,6 +919,102 @@ enabled clock pulse, enable timing from registered sources, the trunk and
 padding rules for the gate cells, the outline, pins and cell count, and the
 53 us, 675 us and 92% figures.
 
+Revision 2.1 design
+-------------------
+
+The design of revision 2.1 (the specification's section Power, the clock
+tree's changes in the clock and route manual) was read before its RTL was
+written by one reviewer who had no part in it, with nothing run. The
+reviewer worked cases through the RTL of release 2.0, the flow scripts and
+the kit's Liberty. The last column names the run that must cover each row;
+none has yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The tree stage finds SRAM clock pins among the loads of the port's
+       net. Behind gates of their own they are not there, so the Gram write
+       clocks get no branch and no error is raised, and each SRAM gate is
+       grouped as a register under a leaf: one stage more than in release
+       2.0 on the far banks, about 4.2 ns of insertion against 4.0 ns.
+     - serious
+     - The tree stage finds each gate that drives an SRAM clock pin, places
+       it beside its pin, hangs the Gram write gates on their bank's write
+       branch and the others on their region's tap behind a leaf, and stops
+       unless it finds 20 gates, 8 of them on write clocks.
+     - the tree stage's counts; the clock check on the tree stage and on the
+       extracted final database; the Gram write-data slack against release
+       2.0
+   * - Q2
+     - The ECO rounds' write-clock repair takes the driver of each write
+       clock pin for a leaf buffer. Behind a gate that driver has no output
+       ``X``, so the repair finds no pin and skips every bank without an
+       error.
+     - moderate
+     - The repair walks from the pin through its gate to the cell ahead of
+       the gate, and stops unless it finds 8 write clock pins behind gates.
+     - the first ECO round's log (write clock lines for every bank it
+       examines)
+   * - Q3
+     - A gate on a tap net breaks the rule that gates stay behind a leaf
+       buffer, which keeps the nets ahead of gates on the trunk layers. A
+       gate is also 0.05 to 0.1 ns slower than a ``clkbuf_16`` leaf, against
+       about 0.03 ns of room on the far banks.
+     - moderate
+     - Every SRAM gate stays behind a leaf buffer. The Gram write branch gives
+       up a pair of inverters for the gate's stage, and the clock check
+       judges the result.
+     - the rule check's trunk item on the routed database; the clock check,
+       extracted
+   * - Q4
+     - Leaf bands of 40 and 80 fF put a ``clkbuf_8`` at 0.148 ns of its own
+       slew at tt against 150 ps, and a ``clkbuf_4`` moves 3.3 ps for each fF
+       of extraction error against 1.45 ps for a ``clkbuf_16``, so the
+       placement estimate of skew (0.280 ns in the tree-stage trial) is not a
+       safe guide.
+     - moderate
+     - Bands of 35 fF for ``clkbuf_4`` and 65 fF for ``clkbuf_8``. The tree is
+       routed and extracted before it is taken.
+     - sign-off's clock slew at tt; the clock check on the extracted final
+       database of a routed trial
+   * - Q5
+     - Delay on a tap's net moves the ungated and the gated registers behind
+       it together, so it cannot replace the balance cells that bring the
+       ungated registers (about 0.9 ns early) up to the gated ones.
+     - moderate
+     - The plan's fix is replaced. Balance cells stay one a leaf where they
+       are needed and are sized to their load, and the idle gates of
+       revision 2.1 put most ungated registers behind gates. A split of each
+       tap into a gated and an ungated net with one delay chain is the next
+       step if the count stays high.
+     - the power table by cell class, balance cells before and after
+   * - Q6
+     - A core reset, or ``test_mode`` rising, in the cycle after a Gram write
+       closes the write port's gate before the macro sees the deselect, so
+       the macro model keeps the write and a later read of that word returns
+       unknown data.
+     - minor
+     - The gate of a write port passes the clock with its chip select high
+       while the reset is asserted, as the macro's clock ran in release 2.0.
+     - the RTL freeze record for revision 2.1
+   * - Q7
+     - The ``timeslot`` run had its only job right after reset, so no run
+       opened a gate after a long idle. The saving was based on 32.3 mW,
+       while the Liberty clock pins give 2.946 and 4.242 mW a macro, 32.05
+       mW in all.
+     - minor
+     - The ``timeslot`` case sends the next timeslot's job after 51,874 idle
+       cycles, after the power windows end. The saving is based on the
+       clock pins' share.
+     - the ``timeslot`` run
+
 Change requests
 ---------------
 
