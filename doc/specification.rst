@@ -353,6 +353,230 @@ restores the ring's registers, and the core takes the default configuration
 from its assertion, so slots that start during the ring reset or after it,
 before the next update, use a shift of 4.
 
+Power
+-----
+
+Revision 2.1 cuts the power of the macros' clocks and of an idle block. Every
+change is a clock gate (``clock_gate``) or its enable, and no port, cycle
+count or behaviour in any mode changes.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each of the 20 macro clock pins stands behind its own ``clock_gate`` in its
+wrapper, enabled by that port's chip select whichever unit drives it. The
+crossbar and the Gram port therefore share a Gram bank's read port as before,
+and so do the convolver's writes and the lag-1 read-ahead on a response
+macro's read-write port. No unit's idle state gates a macro clock.
+``sram_resp`` gains ``rst_n`` for the flip-flop of its trailing edge.
+
+.. list-table:: Macro clock gates
+   :header-rows: 1
+
+   * - pin
+     - gate enable (low in test mode)
+   * - ``clk0`` (write or read-write port)
+     - ``write`` (``sram_gram``) or ``rw_select`` (``sram_resp``), in this
+       cycle or the previous one
+   * - ``clk1`` (read port)
+     - ``read`` (``sram_gram``) or ``r_select`` (``sram_resp``)
+
+The macro model registers a port's inputs at the rising edge of its clock,
+drives read data 3 ns after the falling edge, and makes the output unknown
+1 ns after the next rising edge of the same pin. The gate passes a whole clock
+pulse, so the read is made as before. The wrapper's read data register stays
+on the ungated clock and takes the data at the next rising edge, before the
+output changes, and when that edge is gated at the macro the output holds.
+
+The extra edge on the read-write port is needed because the model compares a
+read on ``clk1`` with the read-write port's select, write flag and address as
+they were registered at that port's last edge, and gives unknown data when
+they name the same word. With ``clk0`` enabled by its chip select alone, the
+last write stays registered, and a later read of that word returns unknown
+data, although no write is in progress. The trailing edge registers the
+deselected port, so the model holds exactly the state it held in release 2.0
+whenever the gate is closed. In a trial copy of the wrappers with ``clk0``
+gated by its chip select alone, every run of the testbench failed with wrong
+Gram entries, for both kinds of macro. With the trailing edge on both kinds,
+all eleven runs passed.
+
+Idle gating
+~~~~~~~~~~~
+
+Each unit below has a new gate for the flip-flops that had none. Its enable is
+the unit's own activity, or a request that comes from another unit's register
+in the cycle before the receiving register first has to change, so the
+register captures at the same edge as in release 2.0. Registers already behind
+a data gate stay on the ungated clock with their own gate, because every such
+enable implies the unit's activity and a gate in front of it would add a
+second cell to the clock path for nothing.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - unit
+     - active (own registers)
+     - request (other unit's register)
+     - registers behind the new gate
+   * - ``convolver``
+     - ``busy``, ``done_q``, ``out_valid``, ``skid_valid``
+     - ``slot_start`` (sequencer)
+     - slot state, positions, progress, stage valids, response port flags
+       (50)
+   * - ``gram_seq``
+     - state not idle, ``slot_start``, ``finishing``, ``slot_done``,
+       ``conv_seen``, ``write_pending``
+     - the start condition (paired job from the intake, free page from the
+       Gram port) and ``busy`` (convolver)
+     - pass and page state, completion, convolver progress copy, write flags
+       (62)
+   * - ``resp_fetch`` (each)
+     - ``addr_valid``, ``macro_valid``, ``out_valid``
+     - ``issue`` (sequencer)
+     - the three valid flags
+   * - ``gram_pe`` (each)
+     - ``out_valid``, ``ahead_out_valid``, ``mul_valid``, ``sum_valid``
+     - ``in_valid``, ``ahead_in_valid`` (previous element or fetch)
+     - the four valid flags
+   * - ``acc_xbar``
+     - any skid entry occupied, any bank stage valid, ``hold``,
+       ``page_busy``
+     - ``sum_valid`` of any element
+     - occupancy, pointers, bank stage valids, ``hold``, ``page_busy`` (58)
+   * - ``gram_port``, data side
+     - ``fetch_valid``, ``data_valid``, ``gram_ack``
+     - ``read_valid`` (request capture)
+     - ``fetch_valid``, ``data_valid``, ``gram_ack``
+   * - ``gram_port``, pages
+     - ``gram_valid``, a page finished
+     - ``slot_start``, ``slot_done`` (sequencer)
+     - ``gram_valid``, ``gram_page``, ``gram_tag``, page states and tags (18)
+   * - ``job_intake``, column table
+     - ``expanding``
+     - ``job_begin`` (header transfer)
+     - expansion counters and ``expanded`` (14)
+
+``code_gen`` holds no register and is quiet while its inputs, the
+convolver's stage 1 register and the job header, hold.
+
+The page side stays open while ``gram_valid`` is high, because a release can
+come at any edge. The intake's check registers (``word_leaves`` and
+``word_illegal``, 68 flip-flops clocked every cycle in release 2.0) take a
+data gate enabled by the code word transfer, like the code store, since they
+are read only where ``word_present`` marks that transfer.
+
+The following stay on the ungated clock: the job and estimate port logic of
+the intake (handshakes, framing, check state, pairing, reject count, set tag),
+the Gram port's request capture (``read_valid`` and ``u_request``), the
+wrappers' ``read_taken`` and trailing select flip-flops, ``cfg_ring`` with its
+synchronizers in both domains, and both reset synchronizers. A job word, an
+estimate word or a Gram request is therefore taken in the first cycle after a
+reset or after any idle time, as before.
+
+A core reset is asserted asynchronously at every flip-flop, whether its gate
+is open or closed. After release every enable is low, because its sources are
+reset flip-flops, and no gate opens until a slot starts, a word arrives or a
+Gram request is taken. The enables were checked against release 2.0 in every
+run of the testbench (for the elements, the first and the last), and no
+register in the last column of the table changed at an edge where its
+unit's enable was low.
+
+Datapath
+~~~~~~~~
+
+The operands of an element's multipliers are its broadcast register
+(``u_bcast``) and its row registers, which load only when the broadcast
+carries a word (``in_valid``) or a row chip. The convolver's stage 2 and
+stage 3 registers load only with valid words, and the tap store that feeds its
+adder tree changes only while an estimate set arrives (32 cycles a slot). Both
+datapaths therefore hold between passes and between slots, as in release 2.0,
+and these registers are kept. An element that passes a word on without a sum
+for it (a column left of its row at lag 0, or an element beyond the last row
+of a group) still switches its multipliers. Holding them would take a second
+25-bit operand register in each element for about a fifth of the multipliers'
+switching within a slot, and it is not made. No gating cell is placed in a
+data path.
+
+Every clock gate, new ones included, has ``scan_en`` on its ``test_en`` pin,
+so every gate is open in shift. In capture the gates follow their functional
+enables, and ``test_mode`` deselects every macro and closes its gates.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The macros' Liberty internal power (32.3 mW, 2.95 mW for each Gram macro and
+4.27 mW for each response macro) is charged on every clock edge of a pin. The
+saving below assumes that it is split equally between a macro's two pins.
+Counted from the chip selects of release 2.0 in the testbench, the gates stay
+open at 69.8% and 48.2% of edges for a Gram macro's ``clk0`` (with its
+trailing edge) and ``clk1`` in the workload run, 35.3% and 48.3% for a
+response macro's, and at 5.6%, 3.9%, 2.8% and 3.9% in the timeslot run.
+
+.. list-table:: Saving by change
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - change
+     - measured share addressed
+     - workload
+     - timeslot mean
+   * - macro clock gates
+     - macros' Liberty internal power, 32.3 mW
+     - about 15 mW
+     - about 31 mW
+   * - unit gates and intake check gate
+     - sequential 11.8 mW, the part of about 300 flip-flops clocked in idle
+     - under 0.5 mW
+     - about 1.2 mW
+   * - datapath
+     - combinational 33.9 mW
+     - none beyond release 2.0
+     - none beyond release 2.0
+
+The unit gates save about 4.5 uW a flip-flop while closed (the scan flop's
+clock pin energy at tt and its pin load at 76.8 MHz), which is only about
+1.3 mW over the whole block. The rest of the idle power is out of reach of
+this revision: the fixed 32 mW estimate that sign-off adds for the macros, the
+clock trunk (7.84 mW), the leaf buffers (8.05 mW) and the leaf-balance cells
+(5.87 mW) ahead of the gates, which are the layout flow's part, and the clock
+pins of the 162 gates of release 2.0, which still see every edge. The block
+has 196 gates in revision 2.1.
+
+Verification of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - enable
+     - runs
+   * - macro clock gates
+     - every run (each reads words written earlier, the last word of a slot
+       included); collide for Gram reads that meet the read-modify-write
+   * - ``convolver``, ``resp_fetch``, ``gram_pe``, ``acc_xbar``
+     - every run for the first slot after a reset; workload, sf_mix, pages
+       and collide for slots that start after the units went idle
+   * - ``gram_seq``
+     - every run for the first slot; sf_mix, pages and reject for later slots
+       (the workload keeps it open between slots)
+   * - ``gram_port`` data side
+     - every run; core_reset for Gram reads across core resets
+   * - ``gram_port`` pages
+     - pages for offers and releases; every run for ``slot_done``
+   * - column table, intake check gate
+     - every run; reject and reject_hold for rejected jobs
+   * - asynchronous reset with gates closed
+     - core_reset
+
+No run starts a slot after an idle time as long as a timeslot. The timeslot
+run has its only job right after the reset and its long idle at the end, and
+the longest idle that any run ends by opening a unit gate is about 2,600 to
+4,900 cycles. A closed gate holds its registers for any length of time, so
+these runs reach the same opening edges. The intake check gate cannot be told apart from release 2.0 at
+the ports, since its registers are read only with ``word_present``.
+
 Design review
 -------------
 
