@@ -6,26 +6,130 @@ sky130hd with ten SRAM macros and closed at 76.8 MHz. This manual gives what
 chip integration needs beyond the Burgee-SMG interface manual. Coordinates
 are in um from the die's southwest corner, in the block's R0 orientation.
 
-Views
------
+Hand-off
+--------
 
-The LEF abstract, the Liberty views and the SDCs are committed in
-``views/``. The GDS, the netlist and the three SPEFs are not committed.
-``make views`` builds every view from the final database
-(``build/flow/final.odb``) and the files of the final stage, the committed
-ones into ``views/`` and the others into ``build/views``. With
-``VIEWS_DIR=build/views`` it writes all of them to ``build/views`` and leaves
-``views/`` as it is. The target needs the final database, netlist and GDS,
-so in a fresh checkout it runs the whole flow first. Each text view begins
-with a line that names its source and the script that wrote it.
+The block is handed over to chip integration as these items:
+
+- the GDS,
+- the LEF abstract, with the reserved met4 tracks left open and the pins in
+  the order of the Burgee-SMG interface manual, section Ports,
+- the timing models, Liberty views at ss, tt and ff,
+- the rule script ``scripts/check_rules.tcl``,
+- the netlist, the SPEF of each corner and the SDC of each mode.
+
+The LEF abstract, the Liberty views and the SDCs are committed in ``views/``,
+and the rule script in ``scripts/``. The GDS, the netlist and the three SPEFs
+are built and not committed. ``make views`` (``flow/views.mk``) builds every
+view from the final database (``build/flow/final.odb``) and the files of the
+final stage, the committed ones into ``views/`` and the others into
+``build/views``. With ``VIEWS_DIR=build/views`` it writes all of them to
+``build/views`` and leaves ``views/`` as it is, which is how ``make signoff``
+builds them. The target needs the final database, netlist and GDS, so in a
+fresh checkout it runs the whole flow first. Each text view begins with a
+line that names its source and the script that wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 16 40
+
+   * - item
+     - file
+     - folder
+     - built by
+   * - GDS
+     - ``burgee_smg.gds``
+     - ``build/views/``, built
+     - ``make views``, a copy of ``build/flow/final.gds``, which ``make gds``
+       (``flow/route.mk``) streams by KLayout from the final DEF with the
+       cell GDS of the kit and the GDS of both SRAMs merged in
+   * - LEF abstract
+     - ``burgee_smg.lef``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_lef.tcl``
+   * - Liberty, ss_100C_1v60
+     - ``burgee_smg_ss_100C_1v60.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - Liberty, tt_025C_1v80
+     - ``burgee_smg_tt_025C_1v80.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - Liberty, ff_n40C_1v95
+     - ``burgee_smg_ff_n40C_1v95.lib``
+     - ``views/``, committed
+     - ``make views``, ``flow/views_liberty.tcl`` with the SPEF of the same
+       corner
+   * - rule script
+     - ``check_rules.tcl``
+     - ``scripts/``, committed
+     - not built, run by ``make check-rules`` (``scripts/checks.mk``)
+   * - netlist
+     - ``burgee_smg.v``
+     - ``build/views/``, built
+     - ``make views``, a copy of ``build/flow/final.v``, which ``make final``
+       writes without fill and tap cells
+   * - SPEF, ss_100C_1v60
+     - ``burgee_smg_ss_100C_1v60.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.max.calibre``
+   * - SPEF, tt_025C_1v80
+     - ``burgee_smg_tt_025C_1v80.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.nom.calibre``
+   * - SPEF, ff_n40C_1v95
+     - ``burgee_smg_ff_n40C_1v95.spef``
+     - ``build/views/``, built
+     - ``make views``, ``flow/views_spef.tcl``, OpenRCX with the kit's
+       ``rules.openrcx.sky130A.min.calibre``
+   * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
+     - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
+       ``burgee_smg_shift.sdc``, ``burgee_smg_capture.sdc``
+     - ``views/``, committed
+     - ``make views``, copies of the mode constraints in ``constraints/``
+
+Rule script
+~~~~~~~~~~~
+
+The rule script checks a database of the block against the manufacturability
+rules: no wire on a reserved met4 track, no clock-trunk shape below met3
+apart from pin access, padding kept beside every padded cell, no signal or
+clock wire on met5, and open met5 lanes over the macros. The Burgee-SMG
+project checks manual, section Manufacturability rules, gives each check.
+The script reads the floorplan settings (``flow/settings.tcl``), the clocks
+of ``constraints/func.sdc`` and the run-time platform rules, so it runs in a
+checkout of this repository with the kit under ``$PDK_ROOT``. An integrator
+checks an OpenROAD database of the block with:
+
+::
+
+   make platform
+   make check-rules RULES_DB=path/to/burgee_smg.odb
+
+``make platform`` writes the platform rules to
+``build/platform/sky130hd/rules.tcl``. ``make check-rules`` then runs
+``CHECK_DB=path/to/burgee_smg.odb RULES_MODE=full openroad -no_init -threads
+4 -exit scripts/check_rules.tcl`` and writes its report to
+``build/checks/rules.log``. The report ends with ``rule checks passed on``
+and the database's path, or with error ``CHK-0010``, which fails the make
+target. ``RULES_MODE=placement`` judges a placed database without wires on
+padding and macro lanes only. Without ``RULES_DB`` the target checks
+``build/flow/final.odb``.
+
+Views
+~~~~~
 
 The committed views in ``views/`` are revision 2.0's, built by ``make
 signoff`` from run P's final database (run record "Revision 2.0"): the
 LEF abstract is the same as run N's, and the three Liberty views differ from
-run N's by the moved read buffer of stage 15_nets. The release run repeats
-run P's flow, builds the views again and compares them with the committed
-ones. Release 1.2's views are at
-its commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
+run N's by the moved read buffer of stage 15_nets. The record run of 4556bef
+and the release run of 8bf9ba7 repeated run P's flow, built the views again
+and found them equal to the committed ones. Release 1.2's views are at its
+commit, and revision 1.3's Liberty views stay in ``views/eco1``. The
 final stage takes the checkout's folder out of the 24 net names that
 synthesis took from the RTL file's path, so the views are the same from any
 checkout. ``make signoff`` builds every view again into ``build/views``, and
@@ -33,68 +137,13 @@ the sign-off command compares each committed view with the one just built.
 The GDS carries the time at which it was streamed, so two builds of it never
 match byte for byte.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 14 38
-
-   * - view
-     - file
-     - folder
-     - made by
-   * - LEF abstract
-     - ``burgee_smg.lef``
-     - ``views/``
-     - ``flow/views_lef.tcl``
-   * - Liberty, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - Liberty, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - Liberty, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.lib``
-     - ``views/``
-     - ``flow/views_liberty.tcl``, with the SPEF of the same corner
-   * - SDC, modes ``func``, ``ring``, ``shift`` and ``capture``
-     - ``burgee_smg_func.sdc``, ``burgee_smg_ring.sdc``,
-       ``burgee_smg_shift.sdc``, ``burgee_smg_capture.sdc``
-     - ``views/``
-     - copies of the mode constraints in ``constraints/``
-   * - GDS
-     - ``burgee_smg.gds``
-     - ``build/views/``
-     - a copy of ``build/flow/final.gds``, streamed by KLayout from the
-       final DEF with the cell GDS of the kit and the GDS of both SRAMs
-       merged in
-   * - netlist
-     - ``burgee_smg.v``
-     - ``build/views/``
-     - ``build/flow/final.v``, without fill and tap cells
-   * - SPEF, ss_100C_1v60
-     - ``burgee_smg_ss_100C_1v60.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.max.calibre``
-   * - SPEF, tt_025C_1v80
-     - ``burgee_smg_tt_025C_1v80.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.nom.calibre``
-   * - SPEF, ff_n40C_1v95
-     - ``burgee_smg_ff_n40C_1v95.spef``
-     - ``build/views/``
-     - ``flow/views_spef.tcl``, OpenRCX with the kit's
-       ``rules.openrcx.sky130A.min.calibre``
-
 Each Liberty view is a timing model written by OpenROAD at its corner from
 the ``func`` constraints with the tree built and clocks propagated, so its
 arcs include the clock tree. Each corner's view is written in a session of
 its own, with only that corner's cell library and parasitics loaded, so the
 fast view carries the fast corner's clock-to-output delays: in the committed
-views, ``est_ready`` rises 1.65 ns after ``clk`` at ff and 4.30 ns after it
-at ss, at the smallest load of the table. The SRAMs have a typical view only, which serves
+views (run P's), ``est_ready`` rises 1.62 ns after ``clk`` at ff and 4.21 ns
+after it at ss, at the smallest load of the table. The SRAMs have a typical view only, which serves
 every corner. The SPEF date line is left blank, so that a view built again
 from the same layout is the same file.
 
@@ -150,8 +199,8 @@ release 1.2. What changes for the integrator:
      - holds the count at 31, in the RTL (interface manual, section STATUS)
    * - timing views
      - release 1.2's, and revision 1.3's Liberty views in ``views/eco1``
-     - new Liberty views and SDCs from revision 2.0's final database, one
-       corner a session, with the budgets and modes of 1.2
+     - new Liberty views from revision 2.0's final database (run P), one
+       corner a session, and release 1.2's SDCs with its budgets and modes
    * - spare cells
      - 45 clusters, cluster 33 partly used in 1.3
      - 45 clusters, all free (section Spare cells)
@@ -439,17 +488,20 @@ because the power grid stage made them before the cut, so the abstract takes
 its supply pins from the cut straps.
 
 The static drop limit of 3% a rail is shared with the top level, whose grid
-drop adds to the block's. The IR-drop figure and the workload power below come
-from the final sign-off run.
+drop adds to the block's. The IR-drop figure and the workload power below are
+release 2.0's.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-In run G of run record "Closure run G", the block draws 135.7 mW in the
-sign-off workload. With that activity and ideal supplies on the 72 strap
-pins of each net, the worst static drop is 0.737 mV (0.04%), well within the
-block's share of the 3% limit. The macros' power is only what their Liberty
-views state, so the figure is an estimate.
+In the record run of 4556bef (run record "Revision 2.0", section Release
+run), the block draws 132.6 mW in the sign-off workload. ``runs/signoff.csv``
+holds that figure, and the release run of 8bf9ba7 repeated it within its
+record check. With
+that activity and ideal supplies on the 72 strap pins of each net, the worst
+static drop in run P's sign-off is 0.04%, well within the block's share of
+the 3% limit. The macros' power is only what their Liberty views state, so
+the figure is an estimate.
 
 Reserved tracks and macros
 --------------------------
@@ -612,15 +664,12 @@ block's insertion delay must be balanced with the data detector next to it.
 The limit is 4.0 ns of insertion delay and 0.7 ns of skew at ss. The Liberty
 views carry the measured latency in their arcs.
 
-In run G of run record "Closure run G", the project's clock check on the
-final layout, extracted with the kit's maximum rules, gives an insertion
-delay of 3.919 ns at ss (the write clock of ``gram_sram[5]``, the latest
-clock pin) and a skew of 0.621 ns, within the limits. That check runs at ss
-only. Sign-off's figure for the mean arrival of ``clk`` at the registers in
-``func``, as it reports it for each corner, is 3.474 ns at ss, 1.981 ns at
-tt and 1.366 ns at ff, and the Liberty views carry the latency of each
-corner in their arcs. Sign-off's port-skew check passes at every corner, and
-its clock slew check at tt (85.3 ps at worst).
+In the release run of 8bf9ba7 (run record "Revision 2.0", section Release
+bars), the project's clock check on the final layout, extracted with the
+kit's maximum rules, gives an insertion delay of 3.827 ns at ss and a skew of
+0.669 ns, within the limits, as in the record run of 4556bef and in run P.
+That check runs at ss only. Sign-off's clocks check, with the port skew at
+every corner and the clock slew at tt, passes in the release run.
 
 ``ring_clk`` enters on the north edge on met4 at (1431.98, 1982.38), the
 nearest met4 track outside the reserved groups to its place in the order of
