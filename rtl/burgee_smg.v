@@ -152,6 +152,7 @@ module burgee_smg #(
     for (a = 0; a < 2; a = a + 1) begin : resp
       sram_resp u_resp (
         .clk(clk),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .test_mode(test_mode),
         .rw_select(resp_rw_select[a]),

@@ -13,17 +13,51 @@ module sram_gram (
 
   wire [31:0] dout;
 
-  // the read-write port only writes, and test mode deselects both ports
+  // chip selects, and test mode deselects both ports
+  wire write_select = write & !test_mode;
+  wire read_select = read & !test_mode;
+
+  // The write clock runs one edge past each write, so that the macro registers the deselect. A
+  // read of the written word would otherwise meet the stored write and return unknown data. The
+  // flop is set in reset to keep that clock running through a reset, as it was before gating.
+  reg write_trailing;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_trailing <= 1'b1;
+    end else begin
+      write_trailing <= write_select;
+    end
+  end
+
+  wire write_clock;
+  wire read_clock;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_select | write_trailing),
+    .test_en(scan_en),
+    .gclk(write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_select),
+    .test_en(scan_en),
+    .gclk(read_clock)
+  );
+
+  // the read-write port only writes
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0(clk),
-    .csb0(!write | test_mode),
+    .clk0(write_clock),
+    .csb0(!write_select),
     .web0(1'b0),
     .wmask0(4'b1111),
     .addr0(write_addr),
     .din0(write_data),
     .dout0(),
-    .clk1(clk),
-    .csb1(!read | test_mode),
+    .clk1(read_clock),
+    .csb1(!read_select),
     .addr1(read_addr),
     .dout1(dout)
   );
@@ -35,7 +69,7 @@ module sram_gram (
     if (!rst_n) begin
       read_taken <= 1'b0;
     end else begin
-      read_taken <= read & !test_mode;
+      read_taken <= read_select;
     end
   end
 

@@ -1,5 +1,6 @@
 module sram_resp (
   input clk,
+  input rst_n,
   input scan_en,
   input test_mode,
   input rw_select,
@@ -17,17 +18,50 @@ module sram_resp (
   wire [31:0] rw_dout;
   wire [31:0] r_dout;
 
-  // every macro is deselected in test mode
+  // chip selects, and every macro is deselected in test mode
+  wire rw_active = rw_select & !test_mode;
+  wire r_active = r_select & !test_mode;
+
+  // The read-write clock runs one edge past each selected cycle, so that the macro registers the
+  // deselect. A read of a word just written would otherwise return unknown data. The flop is set
+  // in reset to keep that clock running through a reset, as it was before gating.
+  reg rw_trailing;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rw_trailing <= 1'b1;
+    end else begin
+      rw_trailing <= rw_active;
+    end
+  end
+
+  wire rw_clock;
+  wire r_clock;
+
+  clock_gate u_rw_gate (
+    .clk(clk),
+    .enable(rw_active | rw_trailing),
+    .test_en(scan_en),
+    .gclk(rw_clock)
+  );
+
+  clock_gate u_r_gate (
+    .clk(clk),
+    .enable(r_active),
+    .test_en(scan_en),
+    .gclk(r_clock)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0(clk),
-    .csb0(!rw_select | test_mode),
+    .clk0(rw_clock),
+    .csb0(!rw_active),
     .web0(!rw_write),
     .wmask0(4'b1111),
     .addr0(rw_addr),
     .din0({8'd0, rw_wdata}),
     .dout0(rw_dout),
-    .clk1(clk),
-    .csb1(!r_select | test_mode),
+    .clk1(r_clock),
+    .csb1(!r_active),
     .addr1(r_addr),
     .dout1(r_dout)
   );

@@ -15,7 +15,7 @@ CLOCK_DB ?= $(CTS_DB)
 CLOCK_SPEF ?=
 UTILIZATION_DB ?= $(ROUTED_DB)
 
-.PHONY: check-fourstate check-fourstate-spoiled check-rules check-rules-spoiled \
+.PHONY: check-fourstate check-fourstate-spoiled check-gram-reset check-rules check-rules-spoiled \
 	check-clock check-clock-spoiled check-utilization check-utilization-spoiled
 
 # four-state simulation
@@ -28,6 +28,17 @@ check-fourstate-spoiled: $(wildcard rtl/*.v) tests/cases/fourstate_tb.v
 		echo "fourstate_sim passed the RTL with job_decided left without reset"; exit 1; fi
 	grep -q "^unknown job_ready" $(CHECKS)/fourstate_spoiled.log
 	tail -1 $(CHECKS)/fourstate_spoiled.log
+
+# Gram wrapper alone: a write cut by a core reset or by test mode, then a read of that word
+GRAM_RESET_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+check-gram-reset: rtl/sram_gram.v rtl/clock_gate.v rtl/gated_register.v tests/cases/gram_reset_tb.v
+	mkdir -p $(CHECKS)/gram_reset
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s gram_reset_tb -o $(CHECKS)/gram_reset/gram_reset.vvp \
+		tests/cases/gram_reset_tb.v rtl/sram_gram.v rtl/clock_gate.v rtl/gated_register.v \
+		tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(GRAM_RESET_CELLS)/primitives.v $(GRAM_RESET_CELLS)/sky130_fd_sc_hd.v
+	vvp -n $(CHECKS)/gram_reset/gram_reset.vvp | tee $(CHECKS)/gram_reset/sim.log
+	grep -q "^gram_reset PASSED" $(CHECKS)/gram_reset/sim.log
 
 # manufacturability rules
 check-rules: $(RULES_DB)
