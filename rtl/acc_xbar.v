@@ -37,6 +37,19 @@ module acc_xbar #(
   reg [PE_COUNT-1:0] grant;
   wire [3:0] accept;
 
+  // idle gate, opened by a sum from any element
+  wire [PE_COUNT-1:0] skid_busy;
+  wire [3:0] stage_busy;
+  wire unit_active = (|skid_busy) | (|stage_busy) | hold | (|page_busy) | (|sum_valid);
+  wire unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .test_en(scan_en),
+    .gclk(unit_clock)
+  );
+
   // skid buffers, one per element
   genvar e;
   genvar k;
@@ -66,7 +79,7 @@ module acc_xbar #(
           .q(entry)
         );
 
-        always @(posedge clk or negedge rst_n) begin
+        always @(posedge unit_clock or negedge rst_n) begin
           if (!rst_n) begin
             occupied[k] <= 1'b0;
           end else if (push & (write_ptr == k)) begin
@@ -80,7 +93,7 @@ module acc_xbar #(
         assign page_bits[k] = entry[WIDTH-4];
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
           write_ptr <= 2'd0;
           read_ptr <= 2'd0;
@@ -97,6 +110,7 @@ module acc_xbar #(
       assign head_valid[e] = occupied[read_ptr];
       assign head[WIDTH*e +: WIDTH] = entries[WIDTH*read_ptr +: WIDTH];
       assign full[e] = &occupied;
+      assign skid_busy[e] = |occupied;
       assign queued_page[2*e] = |(occupied & ~page_bits);
       assign queued_page[2*e+1] = |(occupied & page_bits);
     end
@@ -155,7 +169,7 @@ module acc_xbar #(
 
       assign accept[n] = !queue_valid | queue_go;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
           queue_valid <= 1'b0;
           fetch_valid <= 1'b0;
@@ -249,6 +263,7 @@ module acc_xbar #(
       wire [30:0] new_imag = old_imag + {{5{add_imag[25]}}, add_imag};
 
       assign bank_write[n] = add_valid;
+      assign stage_busy[n] = queue_valid | fetch_valid | add_valid | recent_valid | older_valid;
       assign bank_write_addr[8*n +: 8] = add_word;
       assign bank_write_real[32*n +: 32] = {new_real[30], new_real};
       assign bank_write_imag[32*n +: 32] = {new_imag[30], new_imag};
@@ -294,7 +309,7 @@ module acc_xbar #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
       page_busy <= 2'b00;

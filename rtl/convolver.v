@@ -92,7 +92,18 @@ module convolver (
   wire [9:0] last_word = {5'd30, last_column[3:0], 1'b1};
   wire write_last = write_position == last_word;
 
-  always @(posedge clk or negedge rst_n) begin
+  // idle gate, opened by the sequencer's slot start
+  wire unit_active = busy | done_q | out_valid | skid_valid | slot_start;
+  wire unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .test_en(scan_en),
+    .gclk(unit_clock)
+  );
+
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       issuing <= 1'b0;
@@ -125,7 +136,7 @@ module convolver (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -292,7 +303,7 @@ module convolver (
     .q({skid_last, skid_tag, skid_word})
   );
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;

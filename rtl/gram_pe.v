@@ -46,7 +46,18 @@ module gram_pe #(
   wire mul_ant;
   wire emit;
 
-  always @(posedge clk or negedge rst_n) begin
+  // idle gate, opened by a valid word from the previous element or the fetch
+  wire unit_active = out_valid | ahead_out_valid | mul_valid | sum_valid | in_valid | ahead_in_valid;
+  wire unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .test_en(scan_en),
+    .gclk(unit_clock)
+  );
+
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       ahead_out_valid <= 1'b0;

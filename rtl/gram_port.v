@@ -34,14 +34,32 @@ module gram_port (
   wire [1:0] data_bank;
   wire [1:0] read_bank = read_addr[5:4] + read_addr[7:6] + read_addr[1:0];
 
+  // the request capture stays on the free clock, so a request is taken in any cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+    end else begin
+      read_valid <= gram_req;
+    end
+  end
+
+  // data side gate, opened by a captured request
+  wire data_active = fetch_valid | data_valid | gram_ack | read_valid;
+  wire data_clock;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_active),
+    .test_en(scan_en),
+    .gclk(data_clock)
+  );
+
+  always @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_valid <= 1'b0;
       data_valid <= 1'b0;
       gram_ack <= 1'b0;
     end else begin
-      read_valid <= gram_req;
       fetch_valid <= read_valid;
       data_valid <= fetch_valid;
       gram_ack <= data_valid;
@@ -96,7 +114,18 @@ module gram_port (
   wire release_now = gram_valid & gram_release;
   wire offer = !gram_valid & (|finished);
 
-  always @(posedge clk or negedge rst_n) begin
+  // The page gate stays open while a page is offered, because a release can come at any edge.
+  wire page_active = gram_valid | (|finished) | slot_start | slot_done;
+  wire page_clock;
+
+  clock_gate u_page_gate (
+    .clk(clk),
+    .enable(page_active),
+    .test_en(scan_en),
+    .gclk(page_clock)
+  );
+
+  always @(posedge page_clock or negedge rst_n) begin
     if (!rst_n) begin
       gram_valid <= 1'b0;
       gram_page <= 1'b0;
@@ -116,7 +145,7 @@ module gram_port (
       reg [1:0] state;
       reg [3:0] tag;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge page_clock or negedge rst_n) begin
         if (!rst_n) begin
           tag <= 4'd0;
         end else if (slot_start & (slot_page == p)) begin
@@ -124,7 +153,7 @@ module gram_port (
         end
       end
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge page_clock or negedge rst_n) begin
         if (!rst_n) begin
           state <= FREE;
         end else if (slot_start & (slot_page == p)) begin

@@ -79,16 +79,7 @@ module gram_seq #(
   reg finishing;
   reg finish_page;
   reg [4:0] finish_count;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      progress <= 9'd0;
-      conv_seen <= 1'b0;
-    end else begin
-      progress <= conv_progress;
-      conv_seen <= conv_busy;
-    end
-  end
+  reg [1:0] write_pending;
 
   // pass geometry
   wire [3:0] last_column = columns[3:0] - 4'd1;
@@ -116,7 +107,29 @@ module gram_seq #(
 
   wire start = (state == IDLE) & slot_pending & !conv_busy & page_free[page_next];
 
-  always @(posedge clk or negedge rst_n) begin
+  // idle gate, opened by the start condition or the convolver's busy
+  wire unit_active = (state != IDLE) | slot_start | finishing | slot_done | conv_seen | (|write_pending)
+                   | start | conv_busy;
+  wire unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .test_en(scan_en),
+    .gclk(unit_clock)
+  );
+
+  always @(posedge unit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      progress <= 9'd0;
+      conv_seen <= 1'b0;
+    end else begin
+      progress <= conv_progress;
+      conv_seen <= conv_busy;
+    end
+  end
+
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       page_next <= 1'b0;
@@ -234,7 +247,7 @@ module gram_seq #(
   wire finish_start = (state == FLUSH) & (flush_count == 2'd0) & !finishing;
   wire finish_end = finishing & (finish_count == 5'd0) & !page_busy[finish_page];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       finishing <= 1'b0;
       finish_page <= 1'b0;
@@ -308,10 +321,9 @@ module gram_seq #(
   // convolver writes, registered beside the response memories
   // The convolver owns the read-write ports until its last write. The read-ahead starts only
   // after conv_busy falls, so the two never meet.
-  reg [1:0] write_pending;
   wire [8:0] write_addr;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 2'b00;
     end else begin

@@ -222,7 +222,17 @@ module job_intake (
   wire symbol_last = expand_symbol == (4'hf >> expand_log2q);
   wire code_last = {1'b0, expand_code} == code_count - 5'd1;
 
-  always @(posedge clk or negedge rst_n) begin
+  // column table gate, opened by the header transfer
+  wire table_clock;
+
+  clock_gate u_table_gate (
+    .clk(clk),
+    .enable(expanding | job_begin),
+    .test_en(scan_en),
+    .gclk(table_clock)
+  );
+
+  always @(posedge table_clock or negedge rst_n) begin
     if (!rst_n) begin
       expand_code <= 4'd0;
       expand_symbol <= 4'd0;

@@ -27,7 +27,18 @@ module resp_fetch #(
   wire [8:0] macro_word;
   wire [TAGS-1:0] macro_tags;
 
-  always @(posedge clk or negedge rst_n) begin
+  // idle gate, opened by the sequencer's issue
+  wire unit_active = addr_valid | macro_valid | out_valid | issue;
+  wire unit_clock;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_active),
+    .test_en(scan_en),
+    .gclk(unit_clock)
+  );
+
+  always @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       addr_valid <= 1'b0;
       macro_valid <= 1'b0;
