@@ -45,8 +45,8 @@ module job_intake (
   reg job_open;
   reg [2:0] word_index;
   reg end_check;
-  reg [63:0] word_leaves;
-  reg [3:0] word_illegal;
+  wire [63:0] word_leaves;
+  wire [3:0] word_illegal;
   reg [3:0] word_present;
   reg length_fault;
   reg [15:0] leaves_taken;
@@ -210,10 +210,14 @@ module job_intake (
     end
   end
 
-  always @(posedge clk) begin
-    word_leaves <= leaves_next;
-    word_illegal <= illegal_next;
-  end
+  // check registers, read only where word_present marks a code word
+  gated_register #(.WIDTH(68)) check (
+    .clk(clk),
+    .enable(code_word),
+    .scan_en(scan_en),
+    .d({leaves_next, illegal_next}),
+    .q({word_leaves, word_illegal})
+  );
 
   // column table, filled one column a cycle once the job is accepted
   wire expanding = job_decided & ~job_rejected & ~expanded;
