@@ -44,7 +44,8 @@
       "+test=tags",
       "+test=ring_hold",
       "+test=reject_hold",
-      "+test=timeslot"
+      "+test=timeslot",
+      "+test=overlap"
     ]
   },
   "spec": "doc/specification.rst",

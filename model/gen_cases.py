@@ -691,8 +691,40 @@ def case_timeslot():
     return case
 
 
+def case_overlap():
+    case = Case("overlap", "every SF 16 leaf under every shorter code, in every code position, then a slot")
+    rng = random.Random(4)
+    tag = 0
+    for q in (1, 2, 4, 8):
+        width = 16 // q
+        for k in range(q):
+            span = range(width * k, width * (k + 1))
+            # spare leaves far from the span, so that a shifted span meets none of them
+            spare = sorted((leaf for leaf in range(16) if leaf not in span),
+                           key=lambda leaf: -min(abs(leaf - width * k), abs(leaf - span[-1])))
+            for offset in range(width):
+                tag += 1
+                codes = [(q, k), (16, span[offset])]
+                if (tag // 4) % 2:
+                    codes.reverse()
+                if q > 1:
+                    codes += [(16, leaf) for leaf in spare[:2]]
+                turn = tag % len(codes)
+                codes = codes[turn:] + codes[:turn]
+                case.job(bm.job_frame(tag, codes, rng.randint(0, 0xFFFF)))
+                case.est(bm.estimate_frame(tag, random_taps(rng, 600)))
+    case.wait_idle()
+
+    # codes side by side on neighbouring leaves are accepted
+    tag += 1
+    case.job(bm.job_frame(tag, [(4, 1), (16, 3), (8, 0), (16, 2), (2, 1)], rng.randint(0, 0xFFFF)))
+    case.est(bm.estimate_frame(tag, random_taps(rng, 600)))
+    case.wait_idle()
+    return case
+
+
 CASES = [case_workload, case_sf_mix, case_reject, case_core_reset, case_ring, case_pages, case_collide,
-         case_tags, case_ring_hold, case_reject_hold, case_timeslot]
+         case_tags, case_ring_hold, case_reject_hold, case_timeslot, case_overlap]
 
 
 def main():
