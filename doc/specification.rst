@@ -377,7 +377,7 @@ macro's read-write port. No unit's idle state gates a macro clock.
      - gate enable (low in test mode)
    * - ``clk0`` (write or read-write port)
      - ``write`` (``sram_gram``) or ``rw_select`` (``sram_resp``), in this
-       cycle or the previous one
+       cycle or the previous one, and high while the core reset is asserted
    * - ``clk1`` (read port)
      - ``read`` (``sram_gram``) or ``r_select`` (``sram_resp``)
 
@@ -395,10 +395,18 @@ they name the same word. With ``clk0`` enabled by its chip select alone, the
 last write stays registered, and a later read of that word returns unknown
 data, although no write is in progress. The trailing edge registers the
 deselected port, so the model holds exactly the state it held in release 2.0
-whenever the gate is closed. In a trial copy of the wrappers with ``clk0``
-gated by its chip select alone, every run of the testbench failed with wrong
-Gram entries, for both kinds of macro. With the trailing edge on both kinds,
-all eleven runs passed.
+whenever the gate is closed.
+
+The previous cycle's chip select is held in a flip-flop on the ungated clock
+(``write_trailing`` or ``rw_trailing``), which a core reset sets rather than
+clears. A core reset in the cycle after a write therefore leaves ``clk0``
+running with the chip select high, as in release 2.0, and the macro registers
+the deselect at the first edge of the reset. A cleared flip-flop would close
+the gate for the whole reset with the write still registered, and the Gram
+reads that follow a reset would return unknown data for that word until the
+bank is written again. The chip select that the flip-flop takes is the one
+that reaches the macro, with ``test_mode`` already applied, so ``test_mode``
+rising in the cycle after a write also gives the trailing edge.
 
 Idle gating
 ~~~~~~~~~~~
@@ -475,12 +483,10 @@ estimate word or a Gram request is therefore taken in the first cycle after a
 reset or after any idle time, as before.
 
 A core reset is asserted asynchronously at every flip-flop, whether its gate
-is open or closed. After release every enable is low, because its sources are
-reset flip-flops, and no gate opens until a slot starts, a word arrives or a
-Gram request is taken. The enables were checked against release 2.0 in every
-run of the testbench (for the elements, the first and the last), and no
-register in the last column of the table changed at an edge where its
-unit's enable was low.
+is open or closed. After release every unit enable is low, because its sources
+are reset flip-flops, and no gate opens until a slot starts, a word arrives or
+a Gram request is taken. The macros' write clocks run during the reset and
+close at the first edge after it.
 
 Datapath
 ~~~~~~~~
@@ -505,13 +511,16 @@ enables, and ``test_mode`` deselects every macro and closes its gates.
 Expected saving
 ~~~~~~~~~~~~~~~
 
-The macros' Liberty internal power (32.3 mW, 2.95 mW for each Gram macro and
-4.27 mW for each response macro) is charged on every clock edge of a pin. The
-saving below assumes that it is split equally between a macro's two pins.
-Counted from the chip selects of release 2.0 in the testbench, the gates stay
-open at 69.8% and 48.2% of edges for a Gram macro's ``clk0`` (with its
-trailing edge) and ``clk1`` in the workload run, 35.3% and 48.3% for a
-response macro's, and at 5.6%, 3.9%, 2.8% and 3.9% in the timeslot run.
+The base of the macro saving is the clock-pin entries of the macros' Liberty
+views, 9.589 pJ an edge for a 256 x 32 macro and 13.808 pJ for a 512 x 32
+macro, which give 2.946 mW for each Gram macro and 4.242 mW for each response
+macro at 76.8 MHz, 32.05 mW for the ten. The view charges them on every clock
+edge of a pin whatever the chip select, and the saving below assumes that
+they are split equally between a macro's two pins. Counted from the chip
+selects of release 2.0 in the testbench, the gates stay open at 69.8% and
+48.2% of edges for a Gram macro's ``clk0`` (with its trailing edge) and
+``clk1`` in the workload run, 35.3% and 48.3% for a response macro's, and at
+5.6%, 3.9%, 2.8% and 3.9% in the timeslot run.
 
 .. list-table:: Saving by change
    :header-rows: 1
@@ -522,9 +531,9 @@ response macro's, and at 5.6%, 3.9%, 2.8% and 3.9% in the timeslot run.
      - workload
      - timeslot mean
    * - macro clock gates
-     - macros' Liberty internal power, 32.3 mW
-     - about 15 mW
-     - about 31 mW
+     - macros' clock pins, 32.05 mW
+     - 14.6 mW
+     - 30.6 mW
    * - unit gates and intake check gate
      - sequential 11.8 mW, the part of about 300 flip-flops clocked in idle
      - under 0.5 mW
@@ -563,19 +572,35 @@ Verification of the enables
        (the workload keeps it open between slots)
    * - ``gram_port`` data side
      - every run; core_reset for Gram reads across core resets
+   * - macro write clock through a core reset or ``test_mode``
+     - ``make check-gram-reset`` (the Gram wrapper alone); no run of the
+       testbench
    * - ``gram_port`` pages
      - pages for offers and releases; every run for ``slot_done``
    * - column table, intake check gate
-     - every run; reject and reject_hold for rejected jobs
+     - every run; reject, reject_hold and overlap for rejected jobs, overlap
+       for overlapping codes in every position of the code words
    * - asynchronous reset with gates closed
      - core_reset
 
-No run starts a slot after an idle time as long as a timeslot. The timeslot
-run has its only job right after the reset and its long idle at the end, and
-the longest idle that any run ends by opening a unit gate is about 2,600 to
-4,900 cycles. A closed gate holds its registers for any length of time, so
-these runs reach the same opening edges. The intake check gate cannot be told apart from release 2.0 at
-the ports, since its registers are read only with ``word_present``.
+The timeslot run sends the next timeslot's job after 51,874 idle cycles, so
+every unit gate opens again after an idle as long as a timeslot.
+``make check-compare`` runs every run of the testbench on a wrapper that holds
+this RTL and release 2.0's, with the macro models' unknown data replaced by a
+fixed word. Every output port and the handshakes between the units (slot
+start and done, busy and done of the convolver, hold, page states, the
+chain's and the sums' valids, every macro chip select and the intake's
+pairing state) are compared at every edge, and in all twelve runs none
+differed. The intake check gate cannot be told apart from release 2.0 at the
+ports, since its registers are read only with ``word_present``.
+
+The testbench cannot show the write clock through a core reset. A core reset
+can be placed in the cycle after a bank write, but the Gram reads that follow
+a reset are not compared, since the bench marks them undefined, and its
+two-state simulation turns unknown read data into random values. The wrapper
+check reads the word after a write cut by a core reset and after one cut by
+``test_mode``, and it fails on the unknown data when the flip-flop is cleared
+instead of set.
 
 Design review
 -------------

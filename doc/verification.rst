@@ -297,8 +297,19 @@ Runs
        (32 rejections read as 31, not 0); a slot once the count holds; a core
        reset, two more rejections and an update, which read 2
      - C1
+   * - ``+test=timeslot``
+     - one slot of 16 SF 16 codes, its page read and released, an idle until
+       the next timeslot (51,874 idle cycles), and the
+       next timeslot's slot
+     - P1
+   * - ``+test=overlap``
+     - for every code of SF 1, 2, 4 and 8 and every SF 16 leaf under it, a
+       rejected job with both codes, the codes turned through every position
+       of the code words beside spare SF 16 codes far from the span; then a
+       slot of five codes on neighbouring leaves
+     - R2
 
-All ten runs together take about 3 s of simulation on the RTL.
+All twelve runs together take about 4 s of simulation on the RTL.
 
 Slot rate
 ---------

@@ -15,7 +15,7 @@ CLOCK_DB ?= $(CTS_DB)
 CLOCK_SPEF ?=
 UTILIZATION_DB ?= $(ROUTED_DB)
 
-.PHONY: check-fourstate check-fourstate-spoiled check-gram-reset check-rules check-rules-spoiled \
+.PHONY: check-fourstate check-fourstate-spoiled check-gram-reset check-compare check-rules check-rules-spoiled \
 	check-clock check-clock-spoiled check-utilization check-utilization-spoiled
 
 # four-state simulation
@@ -39,6 +39,12 @@ check-gram-reset: rtl/sram_gram.v rtl/clock_gate.v rtl/gated_register.v tests/ca
 		tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(GRAM_RESET_CELLS)/primitives.v $(GRAM_RESET_CELLS)/sky130_fd_sc_hd.v
 	vvp -n $(CHECKS)/gram_reset/gram_reset.vvp | tee $(CHECKS)/gram_reset/sim.log
 	grep -q "^gram_reset PASSED" $(CHECKS)/gram_reset/sim.log
+
+# every bench run on the RTL beside release 2.0's RTL, compared at every edge
+COMPARE_REFERENCE ?= 8bf9ba7
+
+check-compare: $(wildcard rtl/*.v) scripts/compare_rtl.py
+	scripts/compare_rtl.py $(COMPARE_REFERENCE) $(CHECKS)/compare
 
 # manufacturability rules
 check-rules: $(RULES_DB)

@@ -34,6 +34,7 @@ step signoff-function signoff run signoff/burgee_smg.toml --only lock,design,ben
 step fourstate make --no-print-directory check-fourstate
 step fourstate-spoiled make --no-print-directory check-fourstate-spoiled
 step gram-reset make --no-print-directory check-gram-reset
+step compare make --no-print-directory check-compare
 
 # flow through global placement, with its constraint, macro and supply checks
 step flow make --no-print-directory ci-flow
