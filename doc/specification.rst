@@ -506,7 +506,9 @@ data path.
 
 Every clock gate, new ones included, has ``scan_en`` on its ``test_en`` pin,
 so every gate is open in shift. In capture the gates follow their functional
-enables, and ``test_mode`` deselects every macro and closes its gates.
+enables, and ``test_mode`` deselects every macro and closes its gates. A
+trailing flip-flop that was shifted in as 1 opens its write gate for the first
+capture edge, with the macro deselected.
 
 Expected saving
 ~~~~~~~~~~~~~~~
