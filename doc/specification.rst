@@ -353,6 +353,257 @@ restores the ring's registers, and the core takes the default configuration
 from its assertion, so slots that start during the ring reset or after it,
 before the next update, use a shift of 4.
 
+Power
+-----
+
+Revision 2.1 cuts the power of the macros' clocks and of an idle block. Every
+change is a clock gate (``clock_gate``) or its enable, and no port, cycle
+count or behaviour in any mode changes.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each of the 20 macro clock pins stands behind its own ``clock_gate`` in its
+wrapper, enabled by that port's chip select whichever unit drives it. The
+crossbar and the Gram port therefore share a Gram bank's read port as before,
+and so do the convolver's writes and the lag-1 read-ahead on a response
+macro's read-write port. No unit's idle state gates a macro clock.
+``sram_resp`` gains ``rst_n`` for the flip-flop of its trailing edge.
+
+.. list-table:: Macro clock gates
+   :header-rows: 1
+
+   * - pin
+     - gate enable (low in test mode)
+   * - ``clk0`` (write or read-write port)
+     - ``write`` (``sram_gram``) or ``rw_select`` (``sram_resp``), in this
+       cycle or the previous one, and high while the core reset is asserted
+   * - ``clk1`` (read port)
+     - ``read`` (``sram_gram``) or ``r_select`` (``sram_resp``)
+
+The macro model registers a port's inputs at the rising edge of its clock,
+drives read data 3 ns after the falling edge, and makes the output unknown
+1 ns after the next rising edge of the same pin. The gate passes a whole clock
+pulse, so the read is made as before. The wrapper's read data register stays
+on the ungated clock and takes the data at the next rising edge, before the
+output changes, and when that edge is gated at the macro the output holds.
+
+The extra edge on the read-write port is needed because the model compares a
+read on ``clk1`` with the read-write port's select, write flag and address as
+they were registered at that port's last edge, and gives unknown data when
+they name the same word. With ``clk0`` enabled by its chip select alone, the
+last write stays registered, and a later read of that word returns unknown
+data, although no write is in progress. The trailing edge registers the
+deselected port, so the model holds exactly the state it held in release 2.0
+whenever the gate is closed.
+
+The previous cycle's chip select is held in a flip-flop on the ungated clock
+(``write_trailing`` or ``rw_trailing``), which a core reset sets rather than
+clears. A core reset in the cycle after a write therefore leaves ``clk0``
+running with the chip select high, as in release 2.0, and the macro registers
+the deselect at the first edge of the reset. A cleared flip-flop would close
+the gate for the whole reset with the write still registered, and the Gram
+reads that follow a reset would return unknown data for that word until the
+bank is written again. The chip select that the flip-flop takes is the one
+that reaches the macro, with ``test_mode`` already applied, so ``test_mode``
+rising in the cycle after a write also gives the trailing edge.
+
+Idle gating
+~~~~~~~~~~~
+
+Each unit below has a new gate for the flip-flops that had none. Its enable is
+the unit's own activity, or a request that comes from another unit's register
+in the cycle before the receiving register first has to change, so the
+register captures at the same edge as in release 2.0. Registers already behind
+a data gate stay on the ungated clock with their own gate, because every such
+enable implies the unit's activity and a gate in front of it would add a
+second cell to the clock path for nothing.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - unit
+     - active (own registers)
+     - request (other unit's register)
+     - registers behind the new gate
+   * - ``convolver``
+     - ``busy``, ``done_q``, ``out_valid``, ``skid_valid``
+     - ``slot_start`` (sequencer)
+     - slot state, positions, progress, stage valids, response port flags
+       (50)
+   * - ``gram_seq``
+     - state not idle, ``slot_start``, ``finishing``, ``slot_done``,
+       ``conv_seen``, ``write_pending``
+     - the start condition (paired job from the intake, free page from the
+       Gram port) and ``busy`` (convolver)
+     - pass and page state, completion, convolver progress copy, write flags
+       (62)
+   * - ``resp_fetch`` (each)
+     - ``addr_valid``, ``macro_valid``, ``out_valid``
+     - ``issue`` (sequencer)
+     - the three valid flags
+   * - ``gram_pe`` (each)
+     - ``out_valid``, ``ahead_out_valid``, ``mul_valid``, ``sum_valid``
+     - ``in_valid``, ``ahead_in_valid`` (previous element or fetch)
+     - the four valid flags
+   * - ``acc_xbar``
+     - any skid entry occupied, any bank stage valid, ``hold``,
+       ``page_busy``
+     - ``sum_valid`` of any element
+     - occupancy, pointers, bank stage valids, ``hold``, ``page_busy`` (58)
+   * - ``gram_port``, data side
+     - ``fetch_valid``, ``data_valid``, ``gram_ack``
+     - ``read_valid`` (request capture)
+     - ``fetch_valid``, ``data_valid``, ``gram_ack``
+   * - ``gram_port``, pages
+     - ``gram_valid``, a page finished
+     - ``slot_start``, ``slot_done`` (sequencer)
+     - ``gram_valid``, ``gram_page``, ``gram_tag``, page states and tags (18)
+   * - ``job_intake``, column table
+     - ``expanding``
+     - ``job_begin`` (header transfer)
+     - expansion counters and ``expanded`` (14)
+
+``code_gen`` holds no register and is quiet while its inputs, the
+convolver's stage 1 register and the job header, hold.
+
+The page side stays open while ``gram_valid`` is high, because a release can
+come at any edge. The intake's check registers (``word_leaves`` and
+``word_illegal``, 68 flip-flops clocked every cycle in release 2.0) take a
+data gate enabled by the code word transfer, like the code store, since they
+are read only where ``word_present`` marks that transfer.
+
+The following stay on the ungated clock: the job and estimate port logic of
+the intake (handshakes, framing, check state, pairing, reject count, set tag),
+the Gram port's request capture (``read_valid`` and ``u_request``), the
+wrappers' ``read_taken`` and trailing select flip-flops, ``cfg_ring`` with its
+synchronizers in both domains, and both reset synchronizers. A job word, an
+estimate word or a Gram request is therefore taken in the first cycle after a
+reset or after any idle time, as before.
+
+A core reset is asserted asynchronously at every flip-flop, whether its gate
+is open or closed. After release every unit enable is low, because its sources
+are reset flip-flops, and no gate opens until a slot starts, a word arrives or
+a Gram request is taken. The macros' write clocks run during the reset and
+close at the first edge after it.
+
+Datapath
+~~~~~~~~
+
+The operands of an element's multipliers are its broadcast register
+(``u_bcast``) and its row registers, which load only when the broadcast
+carries a word (``in_valid``) or a row chip. The convolver's stage 2 and
+stage 3 registers load only with valid words, and the tap store that feeds its
+adder tree changes only while an estimate set arrives (32 cycles a slot). Both
+datapaths therefore hold between passes and between slots, as in release 2.0,
+and these registers are kept. An element that passes a word on without a sum
+for it (a column left of its row at lag 0, or an element beyond the last row
+of a group) still switches its multipliers. Holding them would take a second
+25-bit operand register in each element for about a fifth of the multipliers'
+switching within a slot, and it is not made. No gating cell is placed in a
+data path.
+
+Every clock gate, new ones included, has ``scan_en`` on its ``test_en`` pin,
+so every gate is open in shift. In capture the gates follow their functional
+enables, and ``test_mode`` deselects every macro and closes its gates. A
+trailing flip-flop that was shifted in as 1 opens its write gate for the first
+capture edge, with the macro deselected.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The base of the macro saving is the clock-pin entries of the macros' Liberty
+views, 9.589 pJ an edge for a 256 x 32 macro and 13.808 pJ for a 512 x 32
+macro, which give 2.946 mW for each Gram macro and 4.242 mW for each response
+macro at 76.8 MHz, 32.05 mW for the ten. The view charges them on every clock
+edge of a pin whatever the chip select, and the saving below assumes that
+they are split equally between a macro's two pins. Counted from the chip
+selects of release 2.0 in the testbench, the gates stay open at 69.8% and
+48.2% of edges for a Gram macro's ``clk0`` (with its trailing edge) and
+``clk1`` in the workload run, 35.3% and 48.3% for a response macro's, and at
+5.6%, 3.9%, 2.8% and 3.9% in the timeslot run.
+
+.. list-table:: Saving by change
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - change
+     - measured share addressed
+     - workload
+     - timeslot mean
+   * - macro clock gates
+     - macros' clock pins, 32.05 mW
+     - 14.6 mW
+     - 30.6 mW
+   * - unit gates and intake check gate
+     - sequential 11.8 mW, the part of about 300 flip-flops clocked in idle
+     - under 0.5 mW
+     - about 1.2 mW
+   * - datapath
+     - combinational 33.9 mW
+     - none beyond release 2.0
+     - none beyond release 2.0
+
+The unit gates save about 4.5 uW a flip-flop while closed (the scan flop's
+clock pin energy at tt and its pin load at 76.8 MHz), which is only about
+1.3 mW over the whole block. The rest of the idle power is out of reach of
+this revision: the fixed 32 mW estimate that sign-off adds for the macros, the
+clock trunk (7.84 mW), the leaf buffers (8.05 mW) and the leaf-balance cells
+(5.87 mW) ahead of the gates, which are the layout flow's part, and the clock
+pins of the 162 gates of release 2.0, which still see every edge. The block
+has 196 gates in revision 2.1.
+
+Verification of the enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - enable
+     - runs
+   * - macro clock gates
+     - every run (each reads words written earlier, the last word of a slot
+       included); collide for Gram reads that meet the read-modify-write
+   * - ``convolver``, ``resp_fetch``, ``gram_pe``, ``acc_xbar``
+     - every run for the first slot after a reset; workload, sf_mix, pages
+       and collide for slots that start after the units went idle
+   * - ``gram_seq``
+     - every run for the first slot; sf_mix, pages and reject for later slots
+       (the workload keeps it open between slots)
+   * - ``gram_port`` data side
+     - every run; core_reset for Gram reads across core resets
+   * - macro write clock through a core reset or ``test_mode``
+     - ``make check-gram-reset`` (the Gram wrapper alone); no run of the
+       testbench
+   * - ``gram_port`` pages
+     - pages for offers and releases; every run for ``slot_done``
+   * - column table, intake check gate
+     - every run; reject, reject_hold and overlap for rejected jobs, overlap
+       for overlapping codes in every position of the code words
+   * - asynchronous reset with gates closed
+     - core_reset
+
+The timeslot run sends the next timeslot's job after 51,874 idle cycles, so
+every unit gate opens again after an idle as long as a timeslot.
+``make check-compare`` runs every run of the testbench on a wrapper that holds
+this RTL and release 2.0's, with the macro models' unknown data replaced by a
+fixed word. Every output port and the handshakes between the units (slot
+start and done, busy and done of the convolver, hold, page states, the
+chain's and the sums' valids, every macro chip select and the intake's
+pairing state) are compared at every edge, and in all twelve runs none
+differed. The intake check gate cannot be told apart from release 2.0 at the
+ports, since its registers are read only with ``word_present``.
+
+The testbench cannot show the write clock through a core reset. A core reset
+can be placed in the cycle after a bank write, but the Gram reads that follow
+a reset are not compared, since the bench marks them undefined, and its
+two-state simulation turns unknown read data into random values. The wrapper
+check reads the word after a write cut by a core reset and after one cut by
+``test_mode``, and it fails on the unknown data when the flip-flop is cleared
+instead of set.
+
 Design review
 -------------
 
