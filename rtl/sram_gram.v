@@ -40,9 +40,12 @@ module sram_gram (
     .gclk(write_clock)
   );
 
+  // The read gate opens on the read request before test mode deselects the port. With
+  // test_mode held at 1 by case analysis its enable would be constant 0, and timing would see
+  // no clock at the read pin in the scan modes, leaving the read registers unconstrained.
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_select),
+    .enable(read),
     .test_en(scan_en),
     .gclk(read_clock)
   );

@@ -45,9 +45,10 @@ module sram_resp (
     .gclk(rw_clock)
   );
 
+  // the read gate opens on the request before test mode deselects the port, as in sram_gram
   clock_gate u_r_gate (
     .clk(clk),
-    .enable(r_active),
+    .enable(r_select),
     .test_en(scan_en),
     .gclk(r_clock)
   );
