@@ -142,9 +142,47 @@ proc registers_behind {iterm} {
     return [expr {max(1, $count)}]
 }
 
+# An SRAM pin belongs to the channel that its macro edge faces.
+proc facing {iterm x y} {
+    global macro_halo
+    lassign [box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
+    set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set step [expr {$macro_halo / 2.0}]
+    return [lindex [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
+        [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]] $side]
+}
+
+# SRAM clock gates
+# From revision 2.1 each SRAM clock pin stands behind a clock gate of its own in the wrapper. The
+# gate is placed beside its pin, outside the halo, and drives the pin alone. A Gram write clock's
+# gate comes off the port's net and hangs on its bank's write branch; every other SRAM gate is a
+# sink of the tap of its region, behind a leaf buffer like any other clock gate.
+set sram_gates [dict create]
+set write_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm GCLK] eq "NULL" || [llength [$net getITerms]] != 2} {
+            utl::error FLW 66 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+        }
+        set gate [$driver getInst]
+        lassign [facing $iterm {*}[pin_location $iterm]] x y
+        $gate setLocation [dbu [expr {$x - 3.0}]] [dbu [expr {$y - 1.36}]]
+        dict set sram_gates [$gate getName] $iterm
+        if {[[$inst getMaster] getName] eq $gram_master && [[$iterm getMTerm] getName] eq "clk0"} {
+            dict set write_gates [$gate getName] $iterm
+        }
+    }
+}
+if {[dict size $sram_gates] != 20 || [dict size $write_gates] != 8} {
+    utl::error FLW 67 "expected 20 SRAM clock gates, 8 of them on Gram write clocks, found [dict size $sram_gates] and [dict size $write_gates]"
+}
+
 # sinks of the port's net
-# SRAM clock pins come off before the leaves are built and hang on the nearest leaf after, so
-# that each macro is clocked with the registers beside it.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set sram_pins {}
@@ -152,7 +190,10 @@ set write_pins {}
 set sinks {}
 foreach iterm [$clock_net getITerms] {
     lassign [pin_location $iterm] x y
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[dict exists $write_gates [[$iterm getInst] getName]]} {
+        lappend write_pins [list $iterm $x $y 1]
+        $iterm disconnect
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
         if {[[[$iterm getInst] getMaster] getName] eq $gram_master && [[$iterm getMTerm] getName] eq "clk0"} {
             lappend write_pins [list $iterm $x $y 1]
         } else {
@@ -163,7 +204,7 @@ foreach iterm [$clock_net getITerms] {
         lappend sinks [list $iterm $x $y [registers_behind $iterm]]
     }
 }
-utl::info FLW 51 "clk reaches [llength $sinks] cell clock pins, [llength $sram_pins] SRAM clock pins and [llength $write_pins] Gram write clock pins"
+utl::info FLW 51 "clk reaches [llength $sinks] cell clock pins, [llength $sram_pins] SRAM clock pins and [llength $write_pins] Gram write clock gates"
 
 # taps
 # Sinks are grouped by the free region they stand in, and large groups are halved by the median
@@ -198,16 +239,6 @@ proc halve {group} {
 set groups [dict create]
 foreach sink $sinks {
     dict lappend groups [region_of {*}[lrange $sink 1 2]] $sink
-}
-# An SRAM pin belongs to the channel that its macro edge faces.
-proc facing {iterm x y} {
-    global macro_halo
-    lassign [box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
-    set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
-    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
-    set step [expr {$macro_halo / 2.0}]
-    return [lindex [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
-        [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]] $side]
 }
 
 foreach pin $sram_pins {
@@ -578,6 +609,10 @@ foreach tap $taps {
         if {!$gated} {
             dict set register_tap [timing_name [$inst getName]] $name
         }
+        if {[dict exists $sram_gates [$inst getName]]} {
+            set pin [dict get $sram_gates [$inst getName]]
+            dict set register_tap [timing_name [[$pin getInst] getName]]/[[$pin getMTerm] getName] $name
+        }
     }
 }
 set tree_nets [lsort -unique $tree_nets]
@@ -587,9 +622,9 @@ apply_padding
 detailed_placement
 
 # a buffer after the net's driver, which takes over the given loads or every load
-proc delay_net {net master_name x y {moved {}}} {
+proc delay_net {net master_name x y {moved {}} {prefix clk_delay}} {
     global block
-    set name clk_delay_[incr ::delay_count]
+    set name ${prefix}_[incr ::delay_count]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -608,8 +643,10 @@ proc delay_net {net master_name x y {moved {}}} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $loads
+    return $inst
 }
 set delay_count 0
+set gate_buffers {}
 
 # leaves
 # The tree builder gave three levels of clkbuf_16 with fanouts of two to four ahead of each clock
@@ -741,6 +778,7 @@ proc split_gate_net {net driver} {
     lassign [$driver getLocation] x y
     foreach cluster [group_loads $loads [expr {int(ceil([llength $loads] / 3.0))}]] {
         delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y [lmap load $cluster {lindex $load 0}]
+        lappend ::gate_buffers clk_delay_$::delay_count
     }
 }
 
@@ -845,8 +883,16 @@ dict for {bank pins} $bank_pins {
     if {$stages % 2} {
         incr stages
     }
-    set branch_net [make_net clk_write_$bank]
-    build_chain write_$bank $path $stages [dict get $tap net] $branch_net
+    # The write clock gates add a stage that the macros' pins did not have, and on the far banks
+    # the clock has about 0.03 ns to spare under the skew limit, so the branch gives up a pair of
+    # inverters for it.
+    set stages [expr {max(0, $stages - 2)}]
+    if {$stages} {
+        set branch_net [make_net clk_write_$bank]
+        build_chain write_$bank $path $stages [dict get $tap net] $branch_net
+    } else {
+        set branch_net [dict get $tap net]
+    }
     set name clk_leaf_[incr leaf_count]
     set inst [odb::dbInst_create $block $leaf_master $name]
     $inst setLocation [dbu [expr {$pin_x - 2.0}]] [dbu $channel_y]
@@ -1028,7 +1074,7 @@ proc delay_cells {units} {
     return $cells
 }
 
-proc balance_leaves {step} {
+proc balance_leaves {step {extra {}}} {
     global block
     set groups [dict create]
     foreach pin [concat [all_registers -clock clk -clock_pins] [sram_clock_pins]] {
@@ -1048,6 +1094,9 @@ proc balance_leaves {step} {
     set inserted 0
     dict for {name latest} $groups {
         set count [expr {int(($target - $latest) / $step)}]
+        if {[dict exists $extra $name]} {
+            incr count [dict get $extra $name]
+        }
         if {$count <= 0} continue
         set net [sta::sta_to_db_net $objects($name)]
         set driver {}
@@ -1089,20 +1138,83 @@ proc balance_leaves {step} {
             }
             continue
         }
-        set moved $registers($name)
-        foreach cell [concat sky130_fd_sc_hd__clkbuf_16 [delay_cells [expr {$count - 1}]]] {
-            delay_net $net $cell $x $y $moved
-            set moved [list [[$block findInst clk_delay_$::delay_count] findITerm A]]
+        # The cell that takes the registers over is named apart from the delay cells, since the
+        # ECO rounds take delay cells out and this one drives registers.
+        set moved [list [[delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y $registers($name) clk_drive] findITerm A]]
+        incr inserted
+        foreach cell [delay_cells [expr {$count - 1}]] {
+            set moved [list [[delay_net $net $cell $x $y $moved] findITerm A]]
             incr inserted
         }
     }
     return $inserted
 }
 
+# Registers that capture a setup path with little slack and take their clock earlier than the
+# register that launches it get delay units ahead of their group, as many as fit in the
+# difference. In release 2.0 the worst setup path at ss, chain[2].u_pe/u_bcast to u_mul inside
+# one element, was captured 0.43 ns before it was launched (3.154 against 3.581 ns).
+proc adverse_groups {step} {
+    set extra [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.5] {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        if {[get_property $start direction] ne "input" || [get_property $end direction] ne "input"} continue
+        set launch_cell [get_cells -quiet -of_objects $start]
+        set capture_cell [get_cells -quiet -of_objects $end]
+        if {$launch_cell eq {} || $capture_cell eq {} || ![get_property [get_lib_cells -of_objects $capture_cell] is_sequential]} continue
+        set capture_pin [get_pins -of_objects $capture_cell -filter "lib_pin_name == CLK"]
+        if {$capture_pin eq {}} continue
+        set launch [clock_arrival $start]
+        set capture [clock_arrival $capture_pin]
+        if {$launch eq {} || $capture eq {}} continue
+        set units [expr {min(2, int(($launch - $capture) / $step))}]
+        if {$units <= 0} continue
+        set name [get_full_name [get_nets -of_objects $capture_pin]]
+        if {![dict exists $extra $name] || [dict get $extra $name] < $units} {
+            dict set extra $name $units
+        }
+    }
+    return $extra
+}
+
+# Leaf buffers are sized to their load. As clkbuf_16 throughout, on loads of 29 fF at the median
+# and 100 fF at most, they drew 8.0 mW in release 2.0's sign-off workload, the most of any class
+# of clock cell. The bands keep a leaf's own output under about 0.125 ns at tt against the 150 ps
+# limit: a clkbuf_8 gives 0.148 ns at 80 fF. The gate clusters' buffers keep their size, since
+# the gated registers behind them set the insertion delay.
+proc size_leaves {pattern} {
+    set scene [sta::cmd_scene]
+    set sized [dict create]
+    foreach inst [get_cells $pattern] {
+        if {![string match *clkbuf_* [get_property $inst ref_name]] || [get_full_name $inst] in $::gate_buffers} continue
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        set load [expr {[[get_nets -of_objects $output] capacitance $scene max] * 1e15}]
+        set master sky130_fd_sc_hd__clkbuf_16
+        foreach {limit candidate} $::leaf_sizes {
+            if {$load <= $limit} {
+                set master $candidate
+                break
+            }
+        }
+        [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $master]
+        dict incr sized $master
+    }
+    dict for {master count} $sized {
+        utl::info FLW 65 "$count $pattern buffers sized to $master"
+    }
+}
+set leaf_sizes {35.0 sky130_fd_sc_hd__clkbuf_4 65.0 sky130_fd_sc_hd__clkbuf_8}
+
 apply_padding
 detailed_placement
 set measured [measure_tree]
 report_tree $measured "tree as built"
+size_leaves clk_leaf_*
+apply_padding
+detailed_placement
+set measured [measure_tree]
+report_tree $measured "leaves sized"
 # A round that raises the insertion delay by more than 0.05 ns is taken back.
 for {set round 1} {$round <= 3} {incr round} {
     set kept [lmap tap $taps {dict get $tap stages}]
@@ -1137,6 +1249,29 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     set measured [measure_tree]
     report_tree $measured "leaf balance, round $round"
+}
+size_leaves clk_drive_*
+size_leaves clk_delay_*
+apply_padding
+detailed_placement
+set measured [measure_tree]
+report_tree $measured "balance buffers sized"
+set inserted [balance_leaves 0.25]
+utl::info FLW 56 "leaf balance after sizing: $inserted delay buffers"
+if {$inserted} {
+    apply_padding
+    detailed_placement
+    set measured [measure_tree]
+    report_tree $measured "leaf balance after sizing"
+}
+set adverse [adverse_groups 0.25]
+set inserted [balance_leaves 0.25 $adverse]
+utl::info FLW 68 "[dict size $adverse] register groups that capture before their launch, $inserted delay buffers"
+if {$inserted} {
+    apply_padding
+    detailed_placement
+    set measured [measure_tree]
+    report_tree $measured "adverse skew"
 }
 
 # The trunk nets keep the default width and spacing. With the trunks at double width and

@@ -64,7 +64,8 @@ proc sinks_below {net} {
 }
 
 # delay units of the leaf-balance cells, about 0.25 ns each at ss
-set balance_units [dict create sky130_fd_sc_hd__clkbuf_8 1 sky130_fd_sc_hd__clkdlybuf4s18_2 2 \
+# (the tree stage sizes a one-unit clkbuf_8 with a short load to a clkbuf_4)
+set balance_units [dict create sky130_fd_sc_hd__clkbuf_4 1 sky130_fd_sc_hd__clkbuf_8 1 sky130_fd_sc_hd__clkdlybuf4s18_2 2 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 3 sky130_fd_sc_hd__clkdlybuf4s50_2 4]
 
 proc balance_buffer {inst} {
@@ -129,6 +130,7 @@ proc takeout_plan {chain units} {
         dict for {master value} $balance_units {
             if {$value == $own - $units} {
                 lappend plan [list [$cell getName] $master]
+                break
             }
         }
         break
@@ -387,14 +389,31 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
 # port captures only, so no path starts from these clock pins. In run G's second round bank 2's
 # pins missed setup by 0.277 ns with their clock at 3.706 ns, and kept 0.269 ns of hold at ff
 # and 0.89 ns at ss.
+# From revision 2.1 each write clock pin is driven by its own clock gate, and the cells ahead of
+# the gates (the bank's leaf, or a balance cell ahead of one gate) take the delay.
+proc driver_of {pin} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+set write_leaves [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $gram_master"] -filter "lib_pin_name == clk0"] {
+    set gate [driver_of $pin]
+    if {![string match *sdlclkp* [get_property $gate ref_name]]} {
+        utl::error FLW 149 "[get_full_name $pin] is not driven by a clock gate"
+    }
+    dict lappend write_leaves [get_full_name [driver_of [get_pins [get_full_name $gate]/CLK]]] $pin
+}
+set write_pins [concat {*}[dict values $write_leaves]]
+if {[llength $write_pins] != 8} {
+    utl::error FLW 150 "expected 8 Gram write clock pins behind gates, found [llength $write_pins]"
+}
+utl::info FLW 151 "[llength $write_pins] Gram write clock pins behind [dict size $write_leaves] cells ahead of their gates"
 set write_plan {}
-foreach leaf [lsort -unique [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $gram_master"] \
-        -filter "lib_pin_name == clk0"] {get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
-        -filter "direction == output"]]}]] {
+dict for {leaf clock_pins} $write_leaves {
     set setup 1e9
     set hold 1e9
     set arrival 0.0
-    foreach clock_pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "lib_pin_name == clk0"] {
+    foreach clock_pin $clock_pins {
         set macro [get_full_name [get_cells -of_objects $clock_pin]]
         set arrival [expr {max($arrival, [get_property $clock_pin arrival_max_rise])}]
         foreach pin [get_pins [list $macro/din0* $macro/addr0* $macro/csb0]] {
@@ -446,16 +465,43 @@ dict for {name net} $far_plan {
 }
 utl::info FLW 142 "$far_buffers buffers halfway to far loads of nets over their slew limit"
 
+# A buffer under one of the met4 bands that the reserved-track rule keeps free from a macro's halo
+# up through the channel cannot be reached from above on met4, so it goes beside the band on the
+# pin's side, 1 um clear. In release 2.0 the second round put gram_sram[2]'s dout1[20] buffer
+# under a band, and the round's incremental route reached it with 523 um of met1 round the
+# macro's corner.
+set band_layer [[ord::get_db_tech] findLayer $rule_reserved_layer]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $band_layer} continue
+    lappend bands [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+if {![llength $bands]} {
+    utl::error FLW 152 "no $rule_reserved_layer band obstruction in the database"
+}
+set buffer_width [[[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] getWidth]
+
 set macro_buffers 0
+set beside_bands 0
 foreach name [lsort -unique $macro_pins] {
     set pin [get_pins $name]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set width [ord::dbu_to_microns $buffer_width]
+    foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {$x + $width + 1.0 <= $x0 || $x - 1.0 >= $x1 || $y < $y0 - 10.0 || $y > $y1 + 10.0} continue
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 - 1.0 - $width : $x1 + 1.0}]
+        incr beside_bands
+        break
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location [list $x $y] \
         -buffer_name eco_${eco_out}_macro_[incr macro_buffers] -net_name eco_${eco_out}_macro_${macro_buffers}_net
 }
-utl::info FLW 94 "$macro_buffers SRAM output pins over 80% of their capacitance limit given a buffer"
+utl::info FLW 94 "$macro_buffers SRAM output pins over 80% of their capacitance limit given a buffer, $beside_bands of them beside a reserved band"
 
 set write_cells 0
 foreach entry $write_plan {

@@ -119,13 +119,13 @@ $(BUILD)/14_antennas.odb: $(BUILD)/trunk_antennas.sum
 	cp $(BUILD)/$$last.odb $@.partial
 	mv $@.partial $@
 
-# SRAM read nets that the router took round a reserved band, with their buffer moved beside it
-$(BUILD)/net_repair.sum: FORCE flow/net_repair.tcl flow/wire_length.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) \
+# the flow stops on an SRAM read net that the router took round a reserved band
+$(BUILD)/net_check.sum: FORCE flow/net_check.tcl flow/wire_length.tcl $(STAGE_CORNERS) $(STAGE_COMMON) \
 		$(BUILD)/14_antennas.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
-$(BUILD)/15_nets.odb: $(BUILD)/net_repair.sum
-	$(call openroad_stage,flow/net_repair.tcl,15_nets)
+$(BUILD)/15_nets.odb: $(BUILD)/net_check.sum
+	$(call openroad_stage,flow/net_check.tcl,15_nets)
 
 # fill, final database, netlist and parasitics
 final: $(BUILD)/final.odb

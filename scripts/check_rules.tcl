@@ -273,7 +273,7 @@ proc trunk_class {net} {
     if {[clock_gate [$inst getMaster]]} {
         return gate
     }
-    if {[string match clk_delay_* [$inst getName]]} {
+    if {[string match clk_delay_* [$inst getName]] || [string match clk_drive_* [$inst getName]]} {
         return balance
     }
     return branch

@@ -418,7 +418,7 @@ def class_of(instance, cell, total):
         return "clock trunk and taps"
     if top and leaf.startswith("clk_leaf_"):
         return "leaf buffers"
-    if top and leaf.startswith("clk_delay_"):
+    if top and leaf.startswith(("clk_delay_", "clk_drive_")):
         return "leaf-balance cells"
     if GATE.match(base):
         return "clock gates"

@@ -24,7 +24,7 @@ proc cell_class {name master} {
     switch -glob -- $name {
         clk_trunk_* { return trunk }
         clk_leaf_* { return leaf }
-        clk_delay_* { return balance }
+        clk_delay_* - clk_drive_* { return balance }
     }
     switch -glob -- $master {
         *sdlclkp* { return gate }
