@@ -600,6 +600,7 @@ foreach tap $taps {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isOutputSignal] || $net eq "NULL" || ![llength [clock_loads $net]]} continue
+            if {[dict exists $sram_gates [$inst getName]]} continue
             lappend tree_nets [$net getName]
             foreach load [clock_loads $net] {
                 dict set register_tap [timing_name [[$load getInst] getName]] $name
@@ -884,9 +885,12 @@ dict for {bank pins} $bank_pins {
         incr stages
     }
     # The write clock gates add a stage that the macros' pins did not have, and on the far banks
-    # the clock has about 0.03 ns to spare under the skew limit, so the branch gives up a pair of
-    # inverters for it.
-    set stages [expr {max(0, $stages - 2)}]
+    # the clock has about 0.03 ns to spare under the skew limit, so a branch of four inverters or
+    # more gives up a pair for it. Without its two inverters, bank 2's leaf hung on its tap's net
+    # 786 um away and slowed every sink of that tap (run Q's tree stage).
+    if {$stages >= 4} {
+        incr stages -2
+    }
     if {$stages} {
         set branch_net [make_net clk_write_$bank]
         build_chain write_$bank $path $stages [dict get $tap net] $branch_net
@@ -1178,16 +1182,49 @@ proc adverse_groups {step} {
     return $extra
 }
 
-# Leaf buffers are sized to their load. As clkbuf_16 throughout, on loads of 29 fF at the median
-# and 100 fF at most, they drew 8.0 mW in release 2.0's sign-off workload, the most of any class
-# of clock cell. The bands keep a leaf's own output under about 0.125 ns at tt against the 150 ps
-# limit: a clkbuf_8 gives 0.148 ns at 80 fF. The gate clusters' buffers keep their size, since
-# the gated registers behind them set the insertion delay.
-proc size_leaves {pattern} {
+# Leaf and balance buffers are sized to their load. As clkbuf_16 throughout, on loads of 29 fF at
+# the median and 100 fF at most, the leaves drew 8.0 mW in release 2.0's sign-off workload, the
+# most of any class of clock cell. The bands keep a buffer's own output under about 0.125 ns at
+# tt against the 150 ps limit, since a clkbuf_8 gives 0.148 ns at 80 fF. The gate clusters'
+# buffers keep their size. Judged cell by cell on the estimate made before the swap, the sizing
+# missed its own effect (a leaf ahead of a gate read 3.750 ns after its swap and 3.990 ns once
+# the wires were estimated again), so it is judged on a new estimate after the whole step.
+set leaf_sizes {35.0 sky130_fd_sc_hd__clkbuf_4 65.0 sky130_fd_sc_hd__clkbuf_8}
+set size_margin 0.02
+set sized_from [dict create]
+
+# the sized buffers on the way to every sink later than the limit get their old size back
+proc restore_latest {limit} {
+    set restored 0
+    foreach pin [concat [all_registers -clock clk -clock_pins] [sram_clock_pins]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        while 1 {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq {}} break
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            if {[string match clk_trunk_* $name]} break
+            if {[dict exists $::sized_from $name]} {
+                [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [dict get $::sized_from $name]]
+                dict unset ::sized_from $name
+                incr restored
+            }
+            set input [get_pins -quiet -of_objects $cell -filter "direction == input && (lib_pin_name == A || lib_pin_name == CLK)"]
+            if {$input eq {}} break
+            set net [get_nets -of_objects $input]
+        }
+    }
+    return $restored
+}
+
+proc size_buffers {pattern} {
     set scene [sta::cmd_scene]
     set sized [dict create]
     foreach inst [get_cells $pattern] {
-        if {![string match *clkbuf_* [get_property $inst ref_name]] || [get_full_name $inst] in $::gate_buffers} continue
+        set old [get_property $inst ref_name]
+        if {![string match *clkbuf_* $old] || [get_full_name $inst] in $::gate_buffers} continue
         set output [get_pins -of_objects $inst -filter "direction == output"]
         set load [expr {[[get_nets -of_objects $output] capacitance $scene max] * 1e15}]
         set master sky130_fd_sc_hd__clkbuf_16
@@ -1197,24 +1234,44 @@ proc size_leaves {pattern} {
                 break
             }
         }
+        if {$master eq $old} continue
         [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $master]
+        dict set ::sized_from [get_full_name $inst] $old
         dict incr sized $master
     }
     dict for {master count} $sized {
         utl::info FLW 65 "$count $pattern buffers sized to $master"
     }
 }
-set leaf_sizes {35.0 sky130_fd_sc_hd__clkbuf_4 65.0 sky130_fd_sc_hd__clkbuf_8}
+
+# Buffers are sized, and then those on the way to sinks that end later than the tree did before
+# get their old size back, in rounds, each judged on a new estimate of the wires.
+proc size_within {args} {
+    global measured
+    set before [lindex $measured 2]
+    foreach pattern $args {
+        size_buffers $pattern
+    }
+    apply_padding
+    detailed_placement
+    set measured [measure_tree]
+    report_tree $measured "buffers sized"
+    for {set round 1} {$round <= 6 && [lindex $measured 2] > $before + $::size_margin} {incr round} {
+        set restored [restore_latest [expr {$before - $::size_margin}]]
+        utl::info FLW 70 "sizing round $round: $restored buffers on the way to the latest sinks restored"
+        if {!$restored} break
+        apply_padding
+        detailed_placement
+        set measured [measure_tree]
+        report_tree $measured "buffers restored, round $round"
+    }
+}
 
 apply_padding
 detailed_placement
 set measured [measure_tree]
 report_tree $measured "tree as built"
-size_leaves clk_leaf_*
-apply_padding
-detailed_placement
-set measured [measure_tree]
-report_tree $measured "leaves sized"
+size_within clk_leaf_*
 # A round that raises the insertion delay by more than 0.05 ns is taken back.
 for {set round 1} {$round <= 3} {incr round} {
     set kept [lmap tap $taps {dict get $tap stages}]
@@ -1250,12 +1307,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set measured [measure_tree]
     report_tree $measured "leaf balance, round $round"
 }
-size_leaves clk_drive_*
-size_leaves clk_delay_*
-apply_padding
-detailed_placement
-set measured [measure_tree]
-report_tree $measured "balance buffers sized"
+size_within clk_drive_* clk_delay_*
 set inserted [balance_leaves 0.25]
 utl::info FLW 56 "leaf balance after sizing: $inserted delay buffers"
 if {$inserted} {
