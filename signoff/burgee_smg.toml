@@ -132,3 +132,13 @@ built = "build/views/burgee_smg_*.lib"
 [[rebuilt]]
 committed = "views/burgee_smg_*.sdc"
 built = "build/views/burgee_smg_*.sdc"
+
+# power targets of revision 2.1: the sustained workload at least 15% below release 2.0's
+# 132.6 mW, and the energy of one slot at that power
+[[goal]]
+figure = "power_mw"
+max = 112.7
+
+[[goal]]
+figure = "slot_energy_nj"
+value = "power_mw * bench_slot_cycles * 13.02 / 1000"

@@ -7,3 +7,8 @@ name = "burgee_smg-timeslot"
 workload = "test=timeslot"
 from_ns = 618.45
 to_ns = 675575.25
+
+# recorded before and after, with no bound
+[[goal]]
+figure = "timeslot_power_mw"
+value = "power_mw"
