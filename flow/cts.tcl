@@ -156,8 +156,11 @@ proc facing {iterm x y} {
 # SRAM clock gates
 # From revision 2.1 each SRAM clock pin stands behind a clock gate of its own in the wrapper. The
 # gate is placed beside its pin, outside the halo, and drives the pin alone. A Gram write clock's
-# gate comes off the port's net and hangs on its bank's write branch; every other SRAM gate is a
-# sink of the tap of its region, behind a leaf buffer like any other clock gate.
+# gate comes off the port's net and hangs on its bank's write branch; every other SRAM gate is
+# the sink of a leaf of the tap nearest to it, as the SRAM clock pins were before. As sinks of
+# the taps of their regions, the read gates made ten taps more than release 2.0's 32, some with
+# a single gate at the end of a branch of its own, and the trunk drew 11.4 mW against 7.8 mW in
+# the sign-off workload (run Q at the routing stage).
 set sram_gates [dict create]
 set write_gates [dict create]
 foreach inst [$block getInsts] {
@@ -193,12 +196,8 @@ foreach iterm [$clock_net getITerms] {
     if {[dict exists $write_gates [[$iterm getInst] getName]]} {
         lappend write_pins [list $iterm $x $y 1]
         $iterm disconnect
-    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-        if {[[[$iterm getInst] getMaster] getName] eq $gram_master && [[$iterm getMTerm] getName] eq "clk0"} {
-            lappend write_pins [list $iterm $x $y 1]
-        } else {
-            lappend sram_pins [list $iterm $x $y 1]
-        }
+    } elseif {[dict exists $sram_gates [[$iterm getInst] getName]]} {
+        lappend sram_pins [list $iterm $x $y 1 [dict get $sram_gates [[$iterm getInst] getName]]]
         $iterm disconnect
     } else {
         lappend sinks [list $iterm $x $y [registers_behind $iterm]]
@@ -242,7 +241,8 @@ foreach sink $sinks {
 }
 
 foreach pin $sram_pins {
-    set region [region_of {*}[facing {*}[lrange $pin 0 2]]]
+    set macro_pin [lindex $pin 4]
+    set region [region_of {*}[facing $macro_pin {*}[pin_location $macro_pin]]]
     if {![dict exists $groups $region]} {
         dict lappend sram_groups $region $pin
     }

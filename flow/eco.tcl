@@ -409,11 +409,11 @@ if {[llength $write_pins] != 8} {
 }
 utl::info FLW 151 "[llength $write_pins] Gram write clock pins behind [dict size $write_leaves] cells ahead of their gates"
 set write_plan {}
-dict for {leaf clock_pins} $write_leaves {
+dict for {leaf leaf_pins} $write_leaves {
     set setup 1e9
     set hold 1e9
     set arrival 0.0
-    foreach clock_pin $clock_pins {
+    foreach clock_pin $leaf_pins {
         set macro [get_full_name [get_cells -of_objects $clock_pin]]
         set arrival [expr {max($arrival, [get_property $clock_pin arrival_max_rise])}]
         foreach pin [get_pins [list $macro/din0* $macro/addr0* $macro/csb0]] {

@@ -91,6 +91,9 @@ proc release_nets {held} {
         foreach guide [lreverse $guides] {
             lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
             set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            if {$restored eq "NULL"} {
+                utl::error FLW 159 "[$net getName]: a held guide on [$layer getName] could not be restored"
+            }
             $restored setIsJumper $jumper
             $restored setIsConnectedToTerm $connected
         }
