@@ -157,6 +157,39 @@ round, one for each 0.18 ns missing, as far as the write pins' hold slack at
 ff and an arrival of 3.95 ns allow. The write port only captures, so no path
 starts at those clock pins.
 
+SRAM clock gates and sizing (revision 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From revision 2.1 every SRAM clock pin is driven by a clock gate of its own
+in the macro's wrapper (the specification, section Power). The tree stage
+finds the 20 gates by the nets of the macros' clock pins and stops unless
+each pin has a gate of its own and 8 of them drive Gram write pins. Each gate
+is placed beside its pin, outside the halo, and drives the pin alone, with no
+leaf behind it. The Gram write gates come off the port's net and hang on a
+leaf of their bank's write branch; a branch of four inverters or more gives
+up a pair for the gate's stage. The read and response gates hang on the
+nearest leaf that a tap drives, as the SRAM clock pins did before. The ECO
+rounds' write-clock repair walks from each write pin through its gate to the
+cell ahead of it and puts its delay cells there.
+
+Leaf buffers are sized to their load once the tree is built, and the
+balance's buffers once the leaf balance is done: ``clkbuf_4`` up to 35 fF,
+``clkbuf_8`` up to 65 fF and ``clkbuf_16`` above, which keeps a buffer's own
+output under about 0.125 ns at tt. The ``clkbuf_16`` beside a clock gate that
+drives its registers' leaf clusters keeps its size. Each sizing step is judged
+on a new estimate of the wires, and buffers on the way to sinks that end more
+than 0.02 ns later than before get their old size back. The balance cell that
+takes registers over from a leaf is named ``clk_drive_*`` so that the ECO
+rounds, which take delay cells out, leave it in place. Register groups that
+capture a setup path with under 0.5 ns of slack before that path is launched
+get delay units of their own after the balance.
+
+In revision 2.1's trials the tree ends at about 4.0 ns at the placement
+estimate, against 3.78 ns in release 2.0, with or without the sizing (run
+record "Revision 2.1"). Its latest sinks sit four cells below their tap,
+behind gates whose registers spread over up to eleven leaf clusters, and
+that delay leaves no room under the 4.0 ns cap. This is not yet solved.
+
 Ring clock
 ~~~~~~~~~~
 

@@ -926,8 +926,10 @@ The design of revision 2.1 (the specification's section Power, the clock
 tree's changes in the clock and route manual) was read before its RTL was
 written by one reviewer who had no part in it, with nothing run. The
 reviewer worked cases through the RTL of release 2.0, the flow scripts and
-the kit's Liberty. The last column names the run that must cover each row;
-none has yet.
+the kit's Liberty. The last column names the run that must cover each row.
+The tree stage's counts for Q1 and the write-clock line for Q2 have been seen
+in the trials and run Q of run record "Revision 2.1"; no row is yet answered
+by a whole run that passed.
 
 .. list-table::
    :header-rows: 1

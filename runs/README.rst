@@ -386,3 +386,41 @@ blank where the run did not reach the stage that measures them.
      - 0 (both routes)
      - 0 router, 0 deck
      - 562,117
+   * - Power of release 2.0
+     - the release run's final database of 8bf9ba7, power check in three
+       windows of the ``timeslot`` run
+     - sign-off power (workload 132.59 mW, timeslot 85.02 mW, idle 80.77 mW)
+     -
+     -
+     -
+     -
+     -
+     - 562,117
+   * - Revision 2.1, tree trials 1 and 3
+     - release 2.0's stitched database, tree stage alone
+     - tree (insertion 3.868 and 3.870 ns at the placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Revision 2.1, run Q
+     - whole flow of 1286a10 in a clean clone
+     - first ECO round (stopped); power at the routing stage, workload
+       115.41 mW
+     - -0.213
+     - -0.406
+     - 0.000 (ff)
+     - 377 (first route)
+     -
+     -
+   * - Revision 2.1, tree trials A to I
+     - run Q's stitched database, tree stage alone
+     - tree (insertion 3.972 to 4.854 ns at the placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -24,6 +24,11 @@ whose rows `runs/signoff.csv` holds. Both runs are described in the run record
 verdict and its rebuild command are listed in the
 [Release notes](doc/release_notes.rst).
 
+Revision 2.1, which cuts the block's power, is in progress and not yet
+released. Its measurements of release 2.0, its RTL changes and its layout
+runs so far are in the run records "Power of release 2.0", "RTL freeze for
+revision 2.1" and "Revision 2.1".
+
 ## Targets and results
 
 | target | limit | measured | run and commit |
