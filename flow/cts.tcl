@@ -232,6 +232,9 @@ proc halve {group} {
         incr count [lindex $sorted $half 3]
         incr half
     }
+    # A heavy clock gate last in the order would leave the second half empty and the first one
+    # whole, for ever (revision 2.1's RTL at the tree stage of run Q2).
+    set half [expr {min(max($half, 1), [llength $sorted] - 1)}]
     return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
 }
 
@@ -763,11 +766,16 @@ proc spread {net} {
 }
 
 # Clock gates are sized up and drive up to three leaf buffers themselves. A gate with more
-# groups, or groups far apart, gets a clkbuf_16 beside it for each cluster of up to three: an
+# groups, or groups far apart, gets a clkbuf_16 beside it for each cluster of a few: an
 # sdlclkp_4 driving eight groups over 300 um took 1.0 ns and left the leaf buffers a 1 ns slew,
 # and one clkbuf_16 driving six of them 0.5 ns. The gates stay behind a leaf buffer,
 # because the global router takes a net that reaches a clock gate for a leaf net and would route
 # it on met1 and met2, below the trunk layers.
+# Four leaves a cluster buffer, not three: on revision 2.1's RTL bank 2's add-stage gate drove
+# eleven cluster buffers (0.62 ns) and set the insertion delay at 3.99 ns at the placement
+# estimate; with four, the tree ended at 3.824 ns (trial J).
+set cluster_leaves 4
+
 proc split_gate_net {net driver} {
     global block
     set loads {}
@@ -777,7 +785,7 @@ proc split_gate_net {net driver} {
         }
     }
     lassign [$driver getLocation] x y
-    foreach cluster [group_loads $loads [expr {int(ceil([llength $loads] / 3.0))}]] {
+    foreach cluster [group_loads $loads [expr {int(ceil([llength $loads] / double($::cluster_leaves)))}]] {
         delay_net $net sky130_fd_sc_hd__clkbuf_16 $x $y [lmap load $cluster {lindex $load 0}]
         lappend ::gate_buffers clk_delay_$::delay_count
     }
