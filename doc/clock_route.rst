@@ -184,11 +184,12 @@ rounds, which take delay cells out, leave it in place. Register groups that
 capture a setup path with under 0.5 ns of slack before that path is launched
 get delay units of their own after the balance.
 
-In revision 2.1's trials the tree ends at about 4.0 ns at the placement
-estimate, against 3.78 ns in release 2.0, with or without the sizing (run
-record "Revision 2.1"). Its latest sinks sit four cells below their tap,
-behind gates whose registers spread over up to eleven leaf clusters, and
-that delay leaves no room under the 4.0 ns cap. This is not yet solved.
+A clock gate whose registers need more than three leaves drives a
+``clkbuf_16`` beside it for every four leaves. With one for every three, the
+gates of revision 2.1's crossbar drove up to eleven of them, and the tree
+ended at about 4.0 ns at the placement estimate; with four it ends at 3.824
+ns, against 3.78 ns in release 2.0 (run record "Revision 2.1", trials F and
+J). The extracted figure of the new tree has not yet been measured.
 
 Ring clock
 ~~~~~~~~~~

@@ -112,6 +112,15 @@ trials that followed ran the tree stage on run Q's stitched database.
        cluster
      - 4.297
      - (stopped)
+   * - I
+     - as G, with the read and response gates on the nearest tap-driven
+       leaf (36 taps)
+     - 3.960 after the first tap balance
+     - 3.996
+   * - J
+     - as I, with four leaves to each cluster buffer instead of three
+     - 3.834
+     - 3.824
 
 Judged cell by cell, the sizing missed its own effect: a leaf ahead of a
 gate read 3.750 ns at the registers behind it after a swap and 3.990 ns once
@@ -127,8 +136,13 @@ leaves up to 0.56 ns away, and the leaf. In release 2.0 the same gate drove
 fewer than five loads. The 0.2 ns over release 2.0 therefore comes from the
 new placement of the crossbar's registers and the deeper gated paths, not
 from the sizing, and it leaves no room under the 4.0 ns cap once extraction
-adds its 0.05 ns. This is open; the next attempts must shorten those gated
-paths.
+adds its 0.05 ns. The next attempt had to shorten those gated paths.
+
+Trial J does that: with four leaves to each cluster buffer beside a gate,
+bank 2's add-stage gate drives fewer buffers and the tree ends at 3.824 ns
+with 0.242 ns of skew at the placement estimate, 0.047 ns over release 2.0's
+tree stage. Whether extraction keeps it under 4.0 ns is for the next whole
+run to show. Trial J's order is the one committed (1074cb2).
 
 The adverse-skew rule (a register group that captures a setup path with
 under 0.5 ns of slack before its launch gets delay units) found no group at
