@@ -415,9 +415,9 @@ blank where the run did not reach the stage that measures them.
      - 377 (first route)
      -
      -
-   * - Revision 2.1, tree trials A to I
+   * - Revision 2.1, tree trials A to J
      - run Q's stitched database, tree stage alone
-     - tree (insertion 3.972 to 4.854 ns at the placement estimate)
+     - tree (insertion 3.824 to 4.854 ns at the placement estimate)
      -
      -
      -
