@@ -256,3 +256,103 @@ Without the trunk's 3.5 mW the workload would be about 111.9 mW, under the
 the specification's fixed figures, and 13.4 mW of clock network, which runs
 whenever ``clk`` does; the target of 5% of the workload (about 5.6 mW) is
 below either.
+
+Run Q2
+------
+
+Run Q2 ran ``make final`` in a clean clone of 1074cb2 on 8 threads, with the
+read gates' new enable (439c74f), the read and response gates on leaves and
+four leaves to each cluster buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree
+     - 35 taps; insertion 3.957 ns, skew 0.250 ns at the placement estimate
+       (3.949 ns as built)
+   * - first global route
+     - overflow 0 (met4 11.29%)
+   * - routing stage after repair
+     - setup -0.068 ns at ss, hold +0.024 ns at ff
+   * - detailed route
+     - 0 violations
+   * - first ECO round
+     - 65 SRAM output buffers, none under a reserved band; banks' write
+       clocks at 3.752 and 3.757 ns missing setup by 0.290 and 0.326 ns,
+       with no room for delay cells under the 3.95 ns arrival limit
+
+Trial J's 3.824 ns did not hold on run Q2's placement: the latest sinks are
+bank 1's fetch stage, whose gate drives eleven cluster buffers (0.64 ns) that
+each reach their leaves 0.58 ns away. The final stage run alone on Q2's
+routed database (``11_routed.odb``, before the ECO rounds) and the clock
+check on its extracted wires gave:
+
+.. code-block:: text
+
+   make check-clock CLOCK_DB=build/preview/final.odb CLOCK_SPEF=build/preview/final.spef
+   insertion delay             4.153      4.000
+   skew                        0.731      0.700
+   latest at u_acc_xbar/bank[1].u_fetch/value[37]$_DFF_P_/CLK
+   FAIL insertion delay 4.153 ns over 4.0 ns
+   FAIL skew 0.731 ns over 0.7 ns
+
+So the tree of revision 2.1 misses both clock limits at the routing stage.
+The crossbar's gated register banks spread over several hundred microns, and
+one gate cannot reach all their leaves within the budget. Cloning such a
+gate, one copy beside each group of its leaves, or keeping each bank's
+registers together in placement, are the candidates; neither is tried yet.
+
+Power of run Q2's routed database, by the sign-off command's check in each
+window (same commands as for run Q, outputs ``qp_wl``, ``qp_ts``,
+``qp_idle`` and ``qp_fp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - workload
+     - timeslot
+     - idle
+     - first pass
+   * - ``power_mw``, release 2.0
+     - 132.59
+     - 85.02
+     - 80.77
+     - 143.03
+   * - ``power_mw``, run Q2
+     - 113.75
+     - 50.20
+     - 44.56
+     - 127.56
+   * - clock
+     - 18.94
+     - 11.27
+     - 10.60
+     - 20.48
+   * - sequential
+     - 11.53
+     - 1.41
+     - 0.51
+     - 13.83
+   * - combinational
+     - 33.40
+     - 3.99
+     - 1.34
+     - 39.43
+   * - macro
+     - 49.88
+     - 33.54
+     - 32.11
+     - 53.82
+
+The workload is 14.2% under release 2.0's and 1.05 mW over the 112.7 mW
+target; a slot takes 6.04 uJ at this power (7.04 uJ in release 2.0). Static
+IR drop over the first pass is 0.036% (0.640 mV). By cell class the workload
+has the trunk at 8.26 mW (279 cells), leaves at 4.35 mW (1,054), balance
+cells at 5.36 mW (1,510, against 950 in release 2.0), gates 0.96 mW, flops
+11.53 mW and the macros' Liberty power 17.88 mW (32.34 mW in release 2.0). In
+idle the trunk's 8.26 mW is most of the 12.56 mW that is not the fixed macro
+figure. These figures are from the routed database before the ECO rounds and
+are not the revision's sign-off figures.
