@@ -424,3 +424,13 @@ blank where the run did not reach the stage that measures them.
      -
      -
      -
+   * - Revision 2.1, run Q2
+     - whole flow of 1074cb2 in a clean clone
+     - first ECO round; power and extracted clock at the routing stage
+       (workload 113.75 mW, insertion 4.153 ns, skew 0.731 ns)
+     - -0.068
+     - -0.212
+     - +0.024 (ff)
+     - 0 (first route)
+     - 0 router
+     -
