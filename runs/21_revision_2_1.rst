@@ -281,7 +281,9 @@ four leaves to each cluster buffer.
    * - first ECO round
      - 65 SRAM output buffers, none under a reserved band; banks' write
        clocks at 3.752 and 3.757 ns missing setup by 0.290 and 0.326 ns,
-       with no room for delay cells under the 3.95 ns arrival limit
+       with no room for delay cells under the 3.95 ns arrival limit; 338
+       cells added and 1,383 resized; its route ended with 0 violations, so
+       run Q's stop in the trunk routing is gone
 
 Trial J's 3.824 ns did not hold on run Q2's placement: the latest sinks are
 bank 1's fetch stage, whose gate drives eleven cluster buffers (0.64 ns) that
