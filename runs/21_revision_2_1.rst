@@ -304,7 +304,12 @@ So the tree of revision 2.1 misses both clock limits at the routing stage.
 The crossbar's gated register banks spread over several hundred microns, and
 one gate cannot reach all their leaves within the budget. Cloning such a
 gate, one copy beside each group of its leaves, or keeping each bank's
-registers together in placement, are the candidates; neither is tried yet.
+registers together in placement, are the candidates. A trial of the first
+on run Q2's stitched database (trial K, not committed: a gate whose registers
+need more than six leaves gets a copy beside each group of three leaves,
+clocked from the nearest tap-driven leaf) ended at 3.973 ns at the placement
+estimate, no better than run Q2's 3.957 ns, and its equivalence with the
+synthesized netlist was not checked. The second is not tried yet.
 
 Power of run Q2's routed database, by the sign-off command's check in each
 window (same commands as for run Q, outputs ``qp_wl``, ``qp_ts``,
