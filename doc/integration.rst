@@ -832,9 +832,10 @@ A chain of n blocks is therefore 2n bytes long, and the byte meant for a
 block's configuration must stand in its RING0 when ``ring_upd`` is applied.
 The core captures CFG within four ``clk`` cycles of the ``ring_upd`` edge and
 returns its status, which RING1 shows from the third ``ring_clk`` edge after
-the capture while ``ring_en`` and ``ring_upd`` are low. Shifting then moves
-the status out on ``ring_dout``. The register fields, reset values and the
-captures at reset are in the interface manual, section Configuration ring.
+a lone capture while ``ring_en`` and ``ring_upd`` are low. Shifting then moves
+the status out on ``ring_dout``. The register fields, reset values, the
+captures at reset and the edges for captures close together are in the
+interface manual, section Configuration ring.
 
 Test
 ----

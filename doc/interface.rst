@@ -438,11 +438,25 @@ met3). Revision 2.0 makes the same change in the RTL.
 The core captures CFG into its copy within four ``clk`` cycles after the
 ``ring_clk`` edge of each ``ring_upd``, within four cycles after its own reset
 ends, and within four cycles after the ring reset ends. It also takes the
-default, 4, within four ``clk`` cycles after ``ring_rst_n`` falls. Each capture
-outside the ring reset also returns STATUS to the ring, where RING1 shows it
-from the third ``ring_clk`` edge after the capture on. A slot uses the copy
-that stood at its start, so a ``ring_upd`` during a slot changes only later
-slots.
+default, 4, within four ``clk`` cycles after ``ring_rst_n`` falls. A slot uses
+the copy that stood at its start, so a ``ring_upd`` during a slot changes only
+later slots.
+
+Each capture outside the ring reset also returns STATUS to the ring, and
+returns cross one at a time. A return begins at its capture, or, when the
+previous return is still crossing, once that return has been taken, which is
+before the fourth ``ring_clk`` edge after it began. RING1 shows a return from
+the third ``ring_clk`` edge after it begins. So RING1 shows a capture's STATUS
+from the third ``ring_clk`` edge after the capture, or from the sixth after the
+beginning of the previous return, whichever is later. A capture that is still
+waiting to cross is replaced by a later one, so RING1 always ends with the
+latest capture's STATUS but may skip one that was overtaken. These edges hold
+for a ``ring_clk`` period of at least 52.08 ns.
+
+After a ring reset RING1 shows 0x04 at idle edges until the return of the
+capture at the reset's end arrives. A core reset leaves the ring and a return
+already crossing untouched, so from its assertion RING1 shows the STATUS of
+the last return, until the return of the capture at the reset's end arrives.
 
 Resets
 ------

@@ -324,18 +324,29 @@ Configuration and clocks
 ------------------------
 
 The ring registers run on ``ring_clk``. ``ring_upd`` copies RING0 to CFG and
-flips a toggle, which crosses to the core through a two-stage synchronizer;
-the core captures CFG when it sees the toggle change, which is at least two
-``clk`` cycles after CFG settled. The core also captures when its own reset
-ends. It takes the default, 4, when it sees the synchronized ring reset
-asserted and again when it sees it released. A ring reset clears the update
-toggle, which shows as a change only when the toggle was 1, so without the
-capture at the assertion the copy would depend on the number of earlier
-updates. Each capture snapshots STATUS and flips a second toggle back to the
-ring, which loads the snapshot when it sees that toggle change. The ring
-restarts its side of that toggle at 0, so the core holds the toggle at 0 while
-it sees the ring reset and sets it to 1 at the capture that follows the
-release.
+to a second copy without reset, and flips a toggle, which crosses to the core
+through a two-stage synchronizer. When the core sees the toggle change, it
+captures the copy without reset, which was written at least two ``clk``
+cycles earlier and which no ring reset can change. The core also captures CFG
+when its own reset ends. That capture is not qualified, but an update or a
+ring reset that meets it is followed by its own capture within four cycles,
+long before a slot can start on an emptied job buffer. The core takes the
+default, 4, whenever it sees the synchronized ring reset asserted, and again
+when it sees it released. A ring reset clears the update toggle, which shows
+as a change only when the toggle was 1, so without the capture at the
+assertion the copy would depend on the number of earlier updates.
+
+Each capture returns STATUS to the ring through a two-phase handshake. The
+core writes a snapshot and flips a status toggle. The ring loads the snapshot
+at the edge after its synchronized copy of the toggle changes, and returns the
+toggle through a second synchronizer. The core writes the next snapshot only
+once that return has arrived, so the ring never samples a snapshot that can
+change. A capture made while a snapshot is crossing is held in the core and
+sent when the crossing ends, and a later capture replaces it, so the ring
+always ends with the STATUS of the latest capture. The snapshot, the status
+toggle and the return synchronizer are reset by the ring reset alone,
+released on ``clk`` by a synchronizer of their own. A core reset therefore
+lets a crossing finish, and the capture at its end waits for it.
 
 In test mode ``clock_mux`` puts the ring registers on ``clk``, the reset
 synchronizers pass their inputs through and every SRAM is deselected.

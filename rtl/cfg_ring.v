@@ -14,10 +14,7 @@ module cfg_ring (
 
   wire ring_clock;
 
-  // the ring reset is also data to the core, which takes the default when it falls and when it rises
-  /* verilator lint_off SYNCASYNCNET */
   wire ring_live_n;
-  /* verilator lint_on SYNCASYNCNET */
 
   clock_mux ring_clock_select (
     .clk0(ring_clk),
@@ -37,6 +34,7 @@ module cfg_ring (
   reg [7:0] ring0;
   reg [7:0] ring1;
   reg [2:0] cfg;
+  reg [2:0] cfg_update;
   reg update_toggle;
   reg [7:0] status;
   reg status_seen;
@@ -51,7 +49,7 @@ module cfg_ring (
     .q(status_toggle_ring)
   );
 
-  // the snapshot has been stable since the toggle moved, so it is sampled directly
+  // the core writes the snapshot only after status_seen has returned the previous toggle
   wire status_new = status_toggle_ring ^ status_seen;
   wire [7:0] status_now = status_new ? snapshot : status;
 
@@ -78,14 +76,30 @@ module cfg_ring (
     end
   end
 
+  // An update's capture reads this copy of CFG, which has no reset, so that a ring reset at the
+  // capture edge cannot move it. The core takes the default itself once it sees the ring reset.
+  always @(posedge ring_clock) begin
+    if (!ring_en && ring_upd) begin
+      cfg_update <= ring0[2:0];
+    end
+  end
+
   // core domain
   reg [1:0] wake;
   reg armed;
   reg update_seen;
   reg ring_seen;
   reg [2:0] cfg_core;
+  reg [7:0] status_latest;
+  reg status_waiting;
   wire update_toggle_core;
+  wire status_taken;
+
+  // the ring reset, released on clk, is also data to the core, which takes the default when it
+  // falls and when it rises
+  /* verilator lint_off SYNCASYNCNET */
   wire ring_live_core;
+  /* verilator lint_on SYNCASYNCNET */
 
   sync_cell update_sync (
     .clk(clk),
@@ -94,11 +108,20 @@ module cfg_ring (
     .q(update_toggle_core)
   );
 
-  sync_cell ring_reset_seen (
+  // The status return is reset by the ring reset alone, so that a core reset cannot cut a return
+  // short while the ring samples the snapshot.
+  reset_sync ring_reset_core (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(ring_live_n),
-    .q(ring_live_core)
+    .rst_n_in(ring_live_n),
+    .test_mode(test_mode),
+    .rst_n_out(ring_live_core)
+  );
+
+  sync_cell status_return (
+    .clk(clk),
+    .rst_n(ring_live_core),
+    .d(status_seen),
+    .q(status_taken)
   );
 
   // captures: core reset end once both synchronizers have filled, each update, ring reset both ways
@@ -110,8 +133,25 @@ module cfg_ring (
 
   // A ring reset start takes the default whatever the update count, since the toggle it clears
   // shows as an update only when it was 1. A ring reset end takes the default rather than sampling
-  // cfg, which may move on the next ring edge.
-  wire [2:0] cfg_next = (ring_stop | (ring_restart & ~update_seen_now)) ? 3'd4 : cfg;
+  // CFG, which may move on the next ring edge. Only the capture at the core reset's end reads CFG
+  // unqualified, and a later capture replaces its value before any slot can start.
+  reg [2:0] cfg_next;
+
+  always @(*) begin
+    if (!ring_live_core || (ring_restart && !update_seen_now)) begin
+      cfg_next = 3'd4;
+    end else if (update_seen_now) begin
+      cfg_next = cfg_update;
+    end else begin
+      cfg_next = cfg;
+    end
+  end
+
+  wire [7:0] status_next = {reject_count, cfg_next};
+
+  // status return: one snapshot crosses at a time, and a capture during a return waits for it
+  wire status_busy = status_toggle ^ status_taken;
+  wire status_send = ring_live_core & ~status_busy & (capture | status_waiting);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,8 +160,8 @@ module cfg_ring (
       update_seen <= 1'b0;
       ring_seen <= 1'b0;
       cfg_core <= 3'd4;
-      snapshot <= 8'h04;
-      status_toggle <= 1'b0;
+      status_latest <= 8'h04;
+      status_waiting <= 1'b0;
     end else begin
       wake <= {wake[0], 1'b1};
       armed <= armed | wake[1];
@@ -129,17 +169,19 @@ module cfg_ring (
       ring_seen <= ring_live_core;
       if (capture) begin
         cfg_core <= cfg_next;
-        snapshot <= {reject_count, cfg_next};
+        status_latest <= status_next;
       end
-      // The ring restarts its own toggle at 0, so the toggle rests at 0 while the ring reset is
-      // seen and the first return after it forces a 1.
-      if (ring_restart) begin
-        status_toggle <= 1'b1;
-      end else if (~ring_live_core) begin
-        status_toggle <= 1'b0;
-      end else if (capture) begin
-        status_toggle <= ~status_toggle;
-      end
+      status_waiting <= ~status_send & (status_waiting | capture);
+    end
+  end
+
+  always @(posedge clk or negedge ring_live_core) begin
+    if (!ring_live_core) begin
+      snapshot <= 8'h04;
+      status_toggle <= 1'b0;
+    end else if (status_send) begin
+      snapshot <= capture ? status_next : status_latest;
+      status_toggle <= ~status_toggle;
     end
   end
 
