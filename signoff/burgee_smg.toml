@@ -100,22 +100,22 @@ reason = "ring reset, asserted asynchronously and released by its two-stage sync
 [[crossing]]
 scheme = "reset"
 from = ["u_cfg_ring.ring_reset_sync.release_sync.stage2"]
-reason = "the ring domain's released reset, taken into the core through a two-stage synchronizer to trigger a capture when the ring reset ends"
+reason = "the ring domain's released reset, which clears the core's reset synchronizer for the ring (ring_reset_core) at once and is released by it two clk edges later; that output resets the status return and starts the captures at the ring reset's start and end"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_ring.update_toggle", "u_cfg_ring.status_toggle"]
-reason = "the update toggle into the core and the status toggle back into the ring, each through a two-stage synchronizer"
+from = ["u_cfg_ring.update_toggle", "u_cfg_ring.status_toggle", "u_cfg_ring.status_seen"]
+reason = "the update toggle into the core, the status toggle into the ring and the ring's return of it (status_seen) into the core, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_ring.cfg"]
-reason = "the configuration is stable for a ring cycle after each update, and the core copies it when the synchronized update toggle changes"
+from = ["u_cfg_ring.cfg", "u_cfg_ring.cfg_update"]
+reason = "an update's capture reads cfg_update, which has no reset and changes only at a ring_upd edge, whose toggle the core sees two or three clk edges later, before the next ring edge can bring another update; the core takes the default without sampling whenever it sees the ring reset. The capture at the core reset's end reads cfg unqualified, and an update or ring reset that meets it is followed by its own capture within four cycles, while the emptied job buffer keeps any slot from starting"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_ring.cfg_core", "u_cfg_ring.snapshot"]
-reason = "the status snapshot is held in the core from each capture, and the ring loads it when the synchronized status toggle changes"
+reason = "the core writes the snapshot only when the ring's return of the previous status toggle has arrived, and flips the toggle at the same edge, so the snapshot holds from two ring edges before the ring loads it (at the edge after its synchronized toggle changes) until the return of that load reaches the core; a core reset does not touch it"
 
 # views
 # make signoff builds every view afresh into build/views from the final database. Only the
