@@ -810,32 +810,18 @@ The ring is a byte-wide daisy chain that holds two registers in this block,
 RING0 and RING1, on ``ring_clk``. ``ring_din`` enters RING0 and ``ring_dout``
 is RING1. In a chain of blocks, ``ring_dout`` of one block drives ``ring_din``
 of the next, and every block shifts on the same ``ring_en`` and copies on the
-same ``ring_upd``.
+same ``ring_upd``. What the block does at each ``ring_clk`` edge is given by
+the table "Ring action at each ``ring_clk`` edge, ring domain outside reset"
+of the Burgee-SMG interface manual, section Configuration ring, which also
+gives the register fields, the reset values and the captures at reset.
 
-.. list-table:: Ring action at each ``ring_clk`` edge
-   :header-rows: 1
-
-   * - ``ring_en``
-     - ``ring_upd``
-     - action
-   * - 1
-     - any
-     - RING1 takes RING0, RING0 takes ``ring_din``
-   * - 0
-     - 1
-     - CFG takes RING0 bits 2:0, and the core is told to capture it
-   * - 0
-     - 0
-     - RING1 takes the last status returned by the core
-
-A chain of n blocks is therefore 2n bytes long, and the byte meant for a
-block's configuration must stand in its RING0 when ``ring_upd`` is applied.
+A chain of n blocks is 2n bytes long, and the byte meant for a block's
+configuration must stand in its RING0 when ``ring_upd`` is applied.
 The core captures CFG within four ``clk`` cycles of the ``ring_upd`` edge and
 returns its status, which RING1 shows from the third ``ring_clk`` edge after
 a lone capture while ``ring_en`` and ``ring_upd`` are low. Shifting then moves
-the status out on ``ring_dout``. The register fields, reset values, the
-captures at reset and the edges for captures close together are in the
-interface manual, section Configuration ring.
+the status out on ``ring_dout``. The edges for captures close together are
+in the same section of the interface manual.
 
 Test
 ----

@@ -109,7 +109,8 @@ Ports
    * - ``ring_clk``
      - in
      - 1
-     - configuration ring clock, 19.2 MHz (52.08 ns), asynchronous to ``clk``
+     - configuration ring clock, at most 19.2 MHz (52.08 ns), asynchronous
+       to ``clk``; it may stop
    * - ``ring_rst_n``
      - in
      - 1
@@ -236,9 +237,13 @@ word, or for a skipped set the later of the job's last word and the newer
 set's last word).
 
 ``job_ready`` is high while the intake is outside reset and its job buffer is
-free. The buffer is taken from the transfer of a header until the job's slot
-has finished with the column table (the convolver has produced its last chip),
-or until the rejected job has consumed or skipped its estimate set.
+free. The buffer is taken from the transfer of the job's last word until the
+job's slot has finished with the column table (the convolver has produced its
+last chip), or until the rejected job has consumed or skipped its estimate
+set. After an outcome of the pairing table that frees the buffer,
+``job_ready`` is high from edge n+2, where edge n is the later of the job's
+and the set's last words. After a slot, ``job_ready`` rises at the latest at
+the edge after the slot's last word is first valid.
 
 Channel estimates
 -----------------
@@ -250,8 +255,11 @@ later words is ignored. The last word carries ``est_last``. A set whose
 ``est_last`` is not on its 32nd word is discarded when ``est_last`` arrives.
 
 ``est_ready`` is high while the intake is outside reset and the tap store is
-free. The store is taken from the first word of a set until the set is
-discarded, or until its slot's convolver has produced its last chip.
+free. The store is taken from the transfer of the last word of a complete set
+until the set is discarded, or until its slot's convolver has produced its
+last chip. A set discarded for its length never takes the store. Once an
+outcome of the pairing table or a slot frees the store, ``est_ready`` rises
+at the edges given for ``job_ready`` in section Slot job.
 
 After a core reset, the first words may be the tail of a set that the reset
 cut; that tail ends with ``est_last`` on a word other than the 32nd, so it is
@@ -298,9 +306,12 @@ Slot start
 
 A slot starts when an accepted job and its set are paired, the convolver is
 idle, the array has finished reading the response memories for the previous
-slot, and the page that the slot will write is free. Slots write pages 0, 1,
-0, ... in turn from a core reset. The slot takes the core's copy of the
-configuration when it starts and keeps it to its end.
+slot, and the page that the slot will write is free. Once the last of these
+conditions holds, and while ``resp_ready`` stays high, the slot's first
+response word is valid within K + 9 edges, the pairing counted from the later
+of the job's and the set's last words.
+Slots write pages 0, 1, 0, ... in turn from a core reset. The slot takes the
+core's copy of the configuration when it starts and keeps it to its end.
 
 Combined responses
 ------------------
@@ -314,8 +325,10 @@ the stream at any point, for any number of cycles, and stalls the slot.
 ``resp_last`` and ``resp_tag`` travel with each word and are defined while
 ``resp_valid`` is high. ``resp_last`` is high on word 62K-1 only, the slot's
 last word. ``resp_tag`` is the slot tag of the job that started the slot, on
-every word of the slot. The next slot can start before the last words of a
-slot have been transferred, and its words follow the word with ``resp_last``.
+every word of the slot. At most two words of a slot wait at the port once its
+convolver has produced the last chip, and its page can be offered, and the
+next slot start, while they wait. The next slot's words follow the word with
+``resp_last``.
 
 A core reset abandons the slot. Its remaining words are never sent, so the
 slot's responses end without ``resp_last``, and the next word after the reset
@@ -335,10 +348,11 @@ Results come back in request order, one a cycle at most. ``gram_data`` holds
 its last value while ``gram_ack`` is low.
 
 The result is defined for an entry of the offered page (``gram_valid`` high
-and ``gram_page`` equal to the address's page) that its slot wrote: lag 0 with
-i <= j < K, and lag 1 with i < K and j < K. Any other read returns an
-undefined value, with the same latency. A read of the page being written
-returns what that page's memory holds at that cycle and is not defined either.
+and ``gram_page`` equal to the address's page at the request's edge) that its
+slot wrote: lag 0 with i <= j < K, and lag 1 with i < K and j < K. Any other
+read returns an undefined value, with the same latency. A read of the page
+being written returns what that page's memory holds at that cycle and is not
+defined either.
 
 A Gram read never waits for the accumulation. It takes its bank's read port
 at once, so two requests to one bank in back-to-back cycles are both served
@@ -375,7 +389,8 @@ is RING1.
      - RING1 takes RING0, RING0 takes ``ring_din``
    * - 0
      - 1
-     - CFG takes RING0 bits 2:0; the core is told to capture
+     - CFG takes RING0 bits 2:0, RING0 and RING1 hold, and the core is told
+       to capture
    * - 0
      - 0
      - RING1 takes the last status returned by the core
@@ -407,7 +422,8 @@ is RING1.
      - 7:3
      - 0
      - jobs rejected since the core reset, at the last capture, as the
-       revision table below gives
+       revision table below gives. The count includes a rejected job whose
+       ``job_err`` pulse comes before the capture edge.
    * - STATUS
      - 2:0
      - 4
@@ -436,9 +452,10 @@ met3). Revision 2.0 makes the same change in the RTL.
      - RTL
 
 The core captures CFG into its copy within four ``clk`` cycles after the
-``ring_clk`` edge of each ``ring_upd``, within four cycles after its own reset
-ends, and within four cycles after the ring reset ends. It also takes the
-default, 4, within four ``clk`` cycles after ``ring_rst_n`` falls. A slot uses
+``ring_clk`` edge of each ``ring_upd``, within four ``clk`` cycles after the
+synchronizer releases the core, and within four ``clk`` cycles after the ring
+synchronizer releases the ring. It also takes the default, 4, within four
+``clk`` cycles after ``ring_rst_n`` falls. A slot uses
 the copy that stood at its start, so a ``ring_upd`` during a slot changes only
 later slots.
 

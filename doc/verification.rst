@@ -333,8 +333,12 @@ may be the old one or the new one. Nor is it compared once the ring clock has
 been switched for test mode. ``scan_out`` is not compared, because it follows
 the stitched chains in the netlist. Scan shift is left to the scan
 simulation, and ``scan_en`` is never raised, because it would shift the
-chains of a netlist. The exact cycle in which ``job_ready`` or ``est_ready``
-rises is free, and only the bounds above are checked.
+chains of a netlist. For ``job_ready`` and ``est_ready`` the bench checks
+only that each is low while the model holds the job buffer or the tap store
+taken, and that a word held across a core reset is taken at the fourth edge
+after ``rst_n`` rises. The edges at which they rise once the buffer or the
+store is free, which the Burgee-SMG interface manual gives in sections Slot
+job and Channel estimates, are not checked.
 
 ``resp_last`` and ``resp_tag`` are compared only while ``resp_valid`` is high,
 and ``gram_tag`` only while ``gram_valid`` is high, because the interface

@@ -6,7 +6,8 @@ active codes on two receive antennas and the banded block-Toeplitz Gram matrix
 that the joint detector's Cholesky unit factors. It is one flat block,
 `burgee_smg`, in the sky130 high-density library with ten SRAM macros and five
 systolic multiply-accumulate elements, closed at 76.8 MHz at ss, 1.60 V,
-100 C.
+100 C, an estimate on the paths through the SRAM macros (see Targets and
+results).
 
 ![Final layout of release 2.0 (run P): response SRAMs in the west, the element chain in the centre, the Gram banks in two columns 160 um apart in the east with the banks' logic in the channel between them](doc/images/routed_run_p.png)
 
@@ -29,17 +30,17 @@ released. Its measurements of release 2.0, its RTL changes and its layout
 runs so far are in the run records "Power of release 2.0", "RTL freeze for
 revision 2.1" and "Revision 2.1". On the routed database of its latest
 whole run before the ECO rounds (run T, flow of a7f3a65), the sign-off power
-check gave 112.48 mW in the sustained workload (132.59 mW in release 2.0),
-49.26 mW over a timeslot and 43.65 mW idle, and the extracted clock check
-3.845 ns of insertion and 0.631 ns of skew. The
+check gave estimates of 112.48 mW in the sustained workload (132.59 mW in
+release 2.0), 49.26 mW over a timeslot and 43.65 mW idle, and the extracted
+clock check 3.845 ns of insertion and 0.631 ns of skew. The
 [Release notes](doc/release_notes.rst) say where its release stands.
 
 ## Targets and results
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
-| setup at ss, every mode | WNS >= 0 at 13.02 ns | +0.069 ns | release run, 8bf9ba7 |
-| hold at ss and ff, every mode | WNS >= 0 | +0.076 ns (worst, at ff) | release run, 8bf9ba7 |
+| setup at ss, every mode | WNS >= 0 at 13.02 ns | +0.069 ns (estimate) | release run, 8bf9ba7 |
+| hold at ss and ff, every mode | WNS >= 0 | +0.076 ns, worst at ff (estimate) | release run, 8bf9ba7 |
 | slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | record run, 4556bef |
 | elements | 5 to 7 | 5 | record run, 4556bef |
 | cells from synthesis and scan | about 36,000, at most 72,000 | 36,966 | release run, 8bf9ba7 |
@@ -51,14 +52,21 @@ check gave 112.48 mW in the sustained workload (132.59 mW in release 2.0),
 | detailed routing, antennas | no violation, none | sign-off's routing and antenna checks pass | release run, 8bf9ba7 |
 | LVS, rule deck | clean | clean, 0 rule deck markers | release run, 8bf9ba7 |
 | equivalence, gate simulation, crossings, structure | pass | pass | release run, 8bf9ba7 |
-| static IR drop | 3% a rail | 0.04% | run P, flow of fbb7d32 |
-| power in the sign-off workload | none (an estimate) | 132.6 mW | record run, 4556bef |
+| static IR drop | 3% a rail | 0.04% (estimate) | run P, flow of fbb7d32 |
+| power in the sign-off workload | none | 132.6 mW (estimate) | record run, 4556bef |
 | slew and capacitance | Liberty and SDC limits | pass, 37 of 37 electrical items | record run, 4556bef |
 | manufacturability rules (project check) | reserved tracks, trunk layers, padding, met5 | pass, 0 clock-trunk shapes below met3 | release run, 8bf9ba7 |
 | scan shift on the final database (project check) | every chain | 8 chains pass | release run, 8bf9ba7 |
-| setup slack through hold buffers at ss (project check) | 0.1 ns | 311 buffers, none under | release run, 8bf9ba7 |
+| setup slack through hold buffers at ss (project check) | 0.1 ns | 311 buffers, none under (estimate) | release run, 8bf9ba7 |
 | bench coverage | 90% lines and branches | 99.6% lines, 99.1% branches | Revision 2.0 RTL checks, RTL of 8bf9ba7 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Revision 2.0 RTL checks, RTL of 8bf9ba7 |
+
+Every figure of this README marked as an estimate rests on the SRAM macros'
+Liberty view, which exists only at tt, 1.8 V, 25 C. Timing uses that view at
+ss and ff with the macros' delays derated by 10%, while the macros' own setup
+and hold checks stay at their tt values. Power and IR drop take the macros'
+power from the same view, together with the fixed 3 mW for each 256 x 32
+macro and 4 mW for each 512 x 32 macro.
 
 The overflow was read in the logs of the first run of the record's section
 Release bars, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
