@@ -9,7 +9,7 @@ estimate ports transfer by transfer. A generator turns each run's scenario
 into a case file, which holds the frames to send, the expected results of
 every slot and the steps that the bench executes in order. The bench compares
 every output that the interface manual defines, in every cycle where it is
-defined.
+defined, apart from the bounds listed under Not checked.
 
 Reference model
 ---------------
@@ -338,7 +338,9 @@ only that each is low while the model holds the job buffer or the tap store
 taken, and that a word held across a core reset is taken at the fourth edge
 after ``rst_n`` rises. The edges at which they rise once the buffer or the
 store is free, which the Burgee-SMG interface manual gives in sections Slot
-job and Channel estimates, are not checked.
+job and Channel estimates, are not checked, and neither are the bound of
+K + 9 edges on a slot's first response word (section Slot start) or the two
+words that may wait at the port (section Combined responses).
 
 ``resp_last`` and ``resp_tag`` are compared only while ``resp_valid`` is high,
 and ``gram_tag`` only while ``gram_valid`` is high, because the interface
