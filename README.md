@@ -108,7 +108,10 @@ spoiled input where the check is the project's own.
 `make signoff` runs every check whatever the ones before gave, and fails at
 the end if any failed. `SIGNOFF_ARGS=--record` writes the run's figures to
 `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars,
-under which nothing may be open. The release run took 2 hours 23 minutes on 8 threads. `build/` holds
+under which nothing may be open. The metal-ECO scripts and patch in `eco/`
+(`make eco-rtl`, `eco-layout` and the other targets of `eco/eco.mk`) build
+release 1.3 on release 1.2's database and run only at commit 44b0414; later
+layouts do not need them, and neither `make signoff` nor CI runs them. The release run took 2 hours 23 minutes on 8 threads. `build/` holds
 every generated file and can be removed at any time, and a stage is redone
 when the content of its inputs changes.
 
