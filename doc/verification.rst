@@ -144,8 +144,10 @@ through a whole core cycle every 62 ring cycles and the synchronizers see
 every phase. Inputs change 1 ns after a rising edge, and
 outputs are sampled 0.2 ns before it, so every check uses the values that the
 receiving flip-flop takes. Resets are asserted and released in mid-cycle, and
-edges are counted from the release. ``test_mode``, ``scan_en`` and
-``scan_in`` are held low.
+edges are counted from the release. The directed ring phases of the ring and
+ring_hold runs move a reset to any phase that is at least 0.1 ns after and
+0.4 ns before a ``clk`` edge. ``test_mode``, ``scan_en`` and ``scan_in`` are
+held low outside the ring run's test mode step.
 
 The Cholesky model reads every defined entry of each offered page at one
 request a cycle as soon as ``gram_valid`` rises, then releases the page as
@@ -161,7 +163,9 @@ together with the last request, or held until a release step.
      - every transferred word equals the model, in order and per slot; no
        word while no slot is expected; valid and data held while
        ``resp_ready`` is low; after a core reset, the next word is word 0 of
-       the next expected slot, so no word of a cut frame follows the reset
+       the next expected slot, so no word of a cut frame follows the reset;
+       a slot that may take one of several shifts matches one of them in
+       every word, and its Gram entries are those of that shift
    * - ``resp_last``
      - in every cycle where ``resp_valid`` is high, high on word 62K-1 of
        the slot's frame and low on every other word
@@ -192,16 +196,35 @@ together with the last request, or held until a release step.
        after the reset input rises
    * - ``ring_dout``
      - 0x04 throughout a ring reset; RING1 after every shift, starting from
-       RING0 at 0x00 after a ring reset; STATUS from the third ``ring_clk``
-       edge after each capture (the fourth after a core reset), with the
-       ``job_err`` pulses since the core reset counted up to 31 and held
-       there; in test mode, RING1 after every shift on ``clk``
+       RING0 at 0x00 after a ring reset; at every idle ``ring_clk`` edge the
+       STATUS that the returns allow (see below), with the ``job_err``
+       pulses since the core reset counted up to 31 and held there; in test
+       mode, RING1 after every shift on ``clk``
    * - all of the above
      - ``job_ready``, ``est_ready``, ``resp_valid``, ``gram_ack``,
        ``gram_valid``, ``job_err`` and ``resp_last`` low, and ``resp_tag``
        and ``gram_tag`` 0, from the assertion of ``rst_n`` to the third edge
        after its release, and in test mode exactly while ``rst_n`` is low; no
        request taken before the third edge
+
+The bench takes each capture at the latest time that the interface manual
+allows. That is the ``ring_clk`` edge of an update, the ring's release at the
+end of a ring reset, and the sixth ``clk`` edge after ``rst_n`` rises after a
+core reset, which ends at the second edge and is followed by its capture
+within four cycles. A capture's STATUS is due from the third ``ring_clk`` edge
+after that time, or from the sixth after the latest beginning of the return
+ahead of it, whichever is later. It may appear from the third ``ring_clk``
+edge after the earliest time of the capture, which is the update's edge or the
+release of the reset. At every idle edge RING1 must show the latest STATUS
+due or a later one that may already have crossed, and it never goes back to
+an older one. When the order of two captures is open, as for an update within
+a core reset's capture window, only the later one is due, and the capture at
+the reset's end may carry CFG from before or after the update. From the
+assertion of a core reset RING1 must keep the STATUS it shows or take one
+whose capture came before, until the capture at the reset's end is due.
+After a ring reset it must show 0x04 until the capture at the reset's end is
+due. Each directed ring phase also checks that its last STATUS was due and
+shown before the phase ends.
 
 A run prints one line for each page offered, one for each frame cut by a core
 reset, up to eight mismatches, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
@@ -259,8 +282,13 @@ Runs
        ``ring_upd`` during a slot, ring reset alone in mid-slot after an even
        and an odd number of updates, a shift at the first ``ring_clk`` edge
        after release, ``ring_en`` and ``ring_upd`` toggling in reset, capture
-       after a core reset with a nonzero reject count; last, test mode with
-       the ring on ``clk`` and a core reset that bypasses the synchronizer
+       after a core reset with a nonzero reject count; test mode with the
+       ring on ``clk`` and a core reset that bypasses the synchronizer; then,
+       after a ring reset, ``ring_upd`` 2 to 5 ``clk`` cycles after ``rst_n``
+       rises, in quarter cycles and twice over, first with the ring running
+       and then with both resets held and the update at the ring's first
+       active edge after the ring reset (52 updates, each followed by 16
+       idle ring edges)
      - R1
    * - ``+test=pages``
      - a page held while the next slot finishes and a third waits for the
@@ -289,7 +317,13 @@ Runs
        start and finish at shift 4, then a slot after the release at shift 4;
        then a shift of 6 loaded with two updates (the update toggle back at
        0), and ``ring_rst_n`` held with ``ring_upd`` high while one slot
-       starts and finishes at shift 4
+       starts and finishes at shift 4; then 12 pairs of updates two ring
+       edges apart with different bits 2:0; last, a shift of 1 updated to 3
+       with ``ring_rst_n`` asserted 2 to 5 ``clk`` cycles after the update's
+       edge in quarter cycles, while a slot starts at the capture or one or
+       two cycles after it and may take shift 1, 3 or 4 (39 slots of one SF
+       16 code and one tap on each antenna, whose job, set and results the
+       bench makes itself)
      - R1
    * - ``+test=reject_hold``
      - 40 jobs of N = 0, each rejected and followed by its set, and an update
@@ -309,7 +343,8 @@ Runs
        slot of five codes on neighbouring leaves
      - R2
 
-All twelve runs together take about 4 s of simulation on the RTL.
+All twelve runs together take 7 to 13 s of simulation on the RTL (the
+sign-off figure rtl_simulation_s of three runs on 4 threads).
 
 Slot rate
 ---------
@@ -327,20 +362,18 @@ five, 4,158.
 Not checked
 -----------
 
-``ring_dout`` is not compared between a ring reset and the first STATUS load
-after it, except through shifts, because the STATUS that RING1 loads there
-may be the old one or the new one. Nor is it compared once the ring clock has
-been switched for test mode. ``scan_out`` is not compared, because it follows
-the stitched chains in the netlist. Scan shift is left to the scan
-simulation, and ``scan_en`` is never raised, because it would shift the
-chains of a netlist. For ``job_ready`` and ``est_ready`` the bench checks
-only that each is low while the model holds the job buffer or the tap store
-taken, and that a word held across a core reset is taken at the fourth edge
-after ``rst_n`` rises. The edges at which they rise once the buffer or the
-store is free, which the Burgee-SMG interface manual gives in sections Slot
-job and Channel estimates, are not checked, and neither are the bound of
-K + 9 edges on a slot's first response word (section Slot start) or the two
-words that may wait at the port (section Combined responses).
+``ring_dout`` is not compared from the switch of the ring clock for test mode
+until the ring reset that follows it. ``scan_out`` is not compared, because it
+follows the stitched chains in the netlist. Scan shift is left to the scan
+simulation, and ``scan_en`` is never raised, because it would shift the chains
+of a netlist. For ``job_ready`` and ``est_ready`` the bench checks only that
+each is low while the model holds the job buffer or the tap store taken, and
+that a word held across a core reset is taken at the fourth edge after
+``rst_n`` rises. The edges at which they rise once the buffer or the store is
+free, which the Burgee-SMG interface manual gives in sections Slot job and
+Channel estimates, are not checked, and neither are the bound of K + 9 edges
+on a slot's first response word (section Slot start) or the two words that
+may wait at the port (section Combined responses).
 
 ``resp_last`` and ``resp_tag`` are compared only while ``resp_valid`` is high,
 and ``gram_tag`` only while ``gram_valid`` is high, because the interface
@@ -349,28 +382,39 @@ reset. The bound of four ``clk`` edges on the capture at the assertion of
 ``ring_rst_n`` is not measured, because the first slot in a held ring reset
 starts some tens of cycles after the assertion.
 
+The ring reset at an update's capture (ring_hold run) cannot fail in a
+two-state simulation on a design whose capture samples CFG while the ring
+reset clears it. In silicon such a design can give the core's copy any
+mixture of the old and the default bits, but in simulation all bits of CFG
+move at one instant, so the copy is the update's value or 4. The test
+therefore shows only that each slot takes an allowed shift.
+
 Mutants
 -------
 
 The sign-off command's coverage and mutant checks (``signoff run --only
-lock,design,bench,coverage,mutants``) ran on the RTL of revision 2.0, with
-the reject count held at 31 and the registered job check, and with the ten
-runs above (run "Revision 2.0 RTL checks"). Coverage was 99.6% of lines (475 of 477) and 99.1% of branches (213
-of 215). The mutant check caught 29 of 30 mutants over all modules and 19 of
-20 in control logic, and two survived, the same two as in revision 1.2.
+lock,design,bench,coverage,mutants``) ran on the current RTL with the twelve
+runs above. Coverage was 99.6% of lines (496 of 498) and 98.7% of branches
+(222 of 225). The mutant check caught 28 of 30 mutants over all modules and
+19 of 20 in control logic, where one more was proved equivalent. Two mutants
+of each draw were set aside by rule and drawn again, because each changed
+only a RAM's idle pins, unused reads or the order of words, or scan mode.
+Three survived.
 
-The first survivor inverts the value that the core's STATUS toggle rests at
-while the core sees a ring reset (1 instead of 0 in ``u_cfg_ring``). The ring
-side of the toggle is held in reset over the same window and the capture
-after the release forces the toggle to 1, so the mutant can only make the
-ring load the snapshot of the ring-reset capture one ring cycle earlier than
-the snapshot of the release capture. The two snapshots differ only when a job
-is rejected inside the ring reset, and ``ring_dout`` is not compared in that
-window (see Not checked), so no run reaches it.
+The first inverts ``test_mode`` at the bypass multiplexer of the ring's reset
+synchronizer (``u_cfg_ring.ring_reset_sync.bypass``), so that outside test
+mode ``ring_rst_n`` reaches the ring directly and the ring leaves its reset
+two ring edges early. The bench holds the ring idle over those edges, where
+RING1 keeps 0x04. No run has a reject count above 0 at a ring reset, so the
+earlier capture at the reset's end also returns 0x04.
 
-The second takes the reset away from the first stage of the synchronizer that
+The second removes the ``ahead_out_valid`` term from the enable of the idle
+clock gate of Gram element 3 (``rtl/gram_pe.v``). Every run still passes with
+it, and no run is aimed at it.
+
+The third takes the reset away from the first stage of the synchronizer that
 brings the STATUS toggle into the ring domain
-(``u_cfg_ring.status_sync.stage1``). Its only effect is that stage's value in
-the first ring cycle after a ring reset, which the synchronizer's second stage
-and the toggle comparison absorb within two ring cycles, inside the same
-window. Both stay listed here as known weaknesses of the bench.
+(``u_cfg_ring.status_sync.stage1``). The ring reset also clears the status
+toggle that this stage samples, so the stage takes 0 at the first ring edge
+in reset and equals its reset value from then on. All three stay listed here
+as known weaknesses of the bench.
