@@ -46,9 +46,8 @@ command's lock check (``signoff lock``, and the lock item of ``signoff run``)
 requires an equal copy of each in the checkout. Releases 1.0 to 2.0 were
 signed off against a lock that held only the limits file,
 ``signoff/burgee_smg.limits.toml``, with the specification's targets. The
-lock now also holds the testbench (``tb/burgee_smg_tb.sv`` and the SRAM
-models ``tb/models/*.v``) and the ten bench cases (``tests/cases/*.hex``) at
-release 2.0's content.
+lock now holds the SRAM models (``tb/models/*.v``), the ten bench cases
+(``tests/cases/*.hex``) and the limits file, but no longer the testbench.
 
 The commits of releases 1.0 to 1.3 hold an older testbench. At 1.2 and 1.3
 the bench still counts rejected jobs modulo 32, since change request C1
@@ -56,8 +55,8 @@ reached the bench only with revision 2.0, and 1.0 and 1.1 also lack the bench
 case ``reject_hold.hex``. With today's lock the rebuild of any of these four
 releases therefore fails the lock check. Their limits file equals the
 lock's, so their sign-off is repeated with a lock that holds the limits file
-alone, as it did when they were signed off. Release 2.0's testbench, models
-and bench cases equal the lock's.
+alone, as it did when they were signed off. Release 2.0's models and bench
+cases equal the lock's.
 
 Releases 1.0 to 1.3 were declared at commits that do not hold their own
 sign-off record. Their rebuild command therefore writes the record with
