@@ -18,28 +18,28 @@ Rebuilding a release
    * - release
      - commit
      - rebuild command
-     - testbench against today's lock
+     - today's lock check
    * - 2.0
      - 8bf9ba7
      - ``make signoff SIGNOFF_ARGS=--release`` (the record run was ``make
        signoff SIGNOFF_ARGS=--record`` at 4556bef, the same design files)
-     - equal
+     - passes
    * - 1.3
      - 44b0414
      - ``make eco-signoff SIGNOFF_ARGS=--record``
-     - differs, so the lock check fails
+     - passes
    * - 1.2
      - f6ab344
      - ``make signoff SIGNOFF_ARGS=--record``
-     - differs, so the lock check fails
+     - passes
    * - 1.1
      - 4021666
      - ``make signoff SIGNOFF_ARGS=--record``
-     - differs, so the lock check fails
+     - fails, because ``tests/cases/reject_hold.hex`` is missing
    * - 1.0
      - cad75d3
      - ``make signoff SIGNOFF_ARGS=--record``
-     - differs, so the lock check fails
+     - fails, because ``tests/cases/reject_hold.hex`` is missing
 
 The lock holds files that the project may not change, and the sign-off
 command's lock check (``signoff lock``, and the lock item of ``signoff run``)
@@ -49,14 +49,16 @@ signed off against a lock that held only the limits file,
 lock now holds the SRAM models (``tb/models/*.v``), the ten bench cases
 (``tests/cases/*.hex``) and the limits file, but no longer the testbench.
 
-The commits of releases 1.0 to 1.3 hold an older testbench. At 1.2 and 1.3
-the bench still counts rejected jobs modulo 32, since change request C1
-reached the bench only with revision 2.0, and 1.0 and 1.1 also lack the bench
-case ``reject_hold.hex``. With today's lock the rebuild of any of these four
-releases therefore fails the lock check. Their limits file equals the
+The commits of releases 1.0 to 1.3 hold an older testbench, which the lock
+check no longer compares. At 1.2 and 1.3 the bench still counts rejected jobs
+modulo 32, since change request C1 reached the bench only with revision 2.0.
+The models, bench cases and limits file of releases 1.2, 1.3 and 2.0 equal
+the lock's, so their rebuild passes the lock check. Releases 1.0 and 1.1 lack
+the bench case ``reject_hold.hex`` and fail it. Their limits file equals the
 lock's, so their sign-off is repeated with a lock that holds the limits file
-alone, as it did when they were signed off. Release 2.0's models and bench
-cases equal the lock's.
+alone, as it did when they were signed off. The last column was found by
+running ``signoff lock`` in a checkout of each commit in the table, 4556bef
+included, with today's lock beside it.
 
 Releases 1.0 to 1.3 were declared at commits that do not hold their own
 sign-off record. Their rebuild command therefore writes the record with
