@@ -329,7 +329,9 @@ Runs
      - 40 jobs of N = 0, each rejected and followed by its set, and an update
        after each one, so that STATUS is read at every count from 1 to 40
        (32 rejections read as 31, not 0); a slot once the count holds; a core
-       reset, two more rejections and an update, which read 2
+       reset, two more rejections and an update, which read 2; then four ring
+       resets at that count, released in each ``clk`` cycle of a ring period
+       and each followed by 12 idle ring edges, whose captures return 0x14
      - C1
    * - ``+test=timeslot``
      - one slot of 16 SF 16 codes, its page read and released, an idle until
@@ -394,27 +396,37 @@ Mutants
 
 The sign-off command's coverage and mutant checks (``signoff run --only
 lock,design,bench,coverage,mutants``) ran on the current RTL with the twelve
-runs above. Coverage was 99.6% of lines (496 of 498) and 98.7% of branches
-(222 of 225). The mutant check caught 28 of 30 mutants over all modules and
-19 of 20 in control logic, where one more was proved equivalent. Two mutants
-of each draw were set aside by rule and drawn again, because each changed
-only a RAM's idle pins, unused reads or the order of words, or scan mode.
-Three survived.
+runs above, the reject_hold run's ring resets included. Coverage was 99.6% of
+lines (496 of 498) and 98.7% of branches (222 of 225). The mutant check
+caught 29 of 30 mutants over all modules and 19 of 20 in control logic, where
+one more was proved equivalent. Two mutants of each draw were set aside by
+rule and drawn again, because each changed only a RAM's idle pins, unused
+reads or the order of words, or scan mode. Two survived. The check also ran
+once before the ring resets were added, and both runs drew the same mutants.
 
-The first inverts ``test_mode`` at the bypass multiplexer of the ring's reset
-synchronizer (``u_cfg_ring.ring_reset_sync.bypass``), so that outside test
-mode ``ring_rst_n`` reaches the ring directly and the ring leaves its reset
-two ring edges early. The bench holds the ring idle over those edges, where
-RING1 keeps 0x04. No run has a reject count above 0 at a ring reset, so the
-earlier capture at the reset's end also returns 0x04.
+The ring resets of the reject_hold run catch the mutant that inverts
+``test_mode`` at the bypass multiplexer of the ring's reset synchronizer
+(``u_cfg_ring.ring_reset_sync.bypass``). Outside test mode it lets the ring
+leave its reset two ring edges early, and with a reject count of 2 the
+return of the capture at the reset's end reaches RING1 before the earliest
+edge that the bench allows. Made by hand in a copy of the RTL, it fails the
+run with ``ring_dout is 14 at ring edge 745, expected 04 (ring reset)``.
 
-The second removes the ``ahead_out_valid`` term from the enable of the idle
-clock gate of Gram element 3 (``rtl/gram_pe.v``). Every run still passes with
-it, and no run is aimed at it.
+The first survivor removes the ``ahead_in_valid`` term from the enable of the
+idle clock gate of Gram element 3 (``rtl/gram_pe.v``). The mutant report names
+that net after its driver, ``chain[2].u_pe.ahead_out_valid``. A read-ahead
+word issued in a sweep travels beside its broadcast word, because both fetches
+have the same depth. The words of a preload follow the last broadcast of a
+pass and each other without a gap, and a hold stops the sequencer, both
+fetches and the chain together, so the element still holds the previous word
+whenever a read-ahead word arrives, and the term never decides the gate. A
+copy of the RTL that reported every read-ahead word without a broadcast found
+824 at element 3 in the twelve runs, each with the previous broadcast or
+read-ahead word still in the element.
 
-The third takes the reset away from the first stage of the synchronizer that
+The second takes the reset away from the first stage of the synchronizer that
 brings the STATUS toggle into the ring domain
 (``u_cfg_ring.status_sync.stage1``). The ring reset also clears the status
 toggle that this stage samples, so the stage takes 0 at the first ring edge
-in reset and equals its reset value from then on. All three stay listed here
-as known weaknesses of the bench.
+in reset and equals its reset value from then on. Both stay listed here as
+survivors of the mutant check.
