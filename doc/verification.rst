@@ -401,8 +401,9 @@ lines (496 of 498) and 98.7% of branches (222 of 225). The mutant check
 caught 29 of 30 mutants over all modules and 19 of 20 in control logic, where
 one more was proved equivalent. Two mutants of each draw were set aside by
 rule and drawn again, because each changed only a RAM's idle pins, unused
-reads or the order of words, or scan mode. Two survived. The check also ran
-once before the ring resets were added, and both runs drew the same mutants.
+reads or the order of words, or scan mode. Two survived. The check ran three
+times, once before the ring resets were added, and drew the same mutants each
+time.
 
 The ring resets of the reject_hold run catch the mutant that inverts
 ``test_mode`` at the bypass multiplexer of the ring's reset synchronizer
