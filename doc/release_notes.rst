@@ -128,6 +128,19 @@ detour that stage 15_nets now repairs came from this round's route. The
 banks' add and write-back registers stand a median 308 to 551 um from their
 macros' write pins, not the 150 um aimed for (design review R55).
 
+Release 2.0, like every release before it, has two faults on the
+configuration ring's crossings, which its sign-off did not see. A capture
+made while the previous STATUS return is still crossing (an update two to
+five ``clk`` cycles after a core reset ends, or two updates two ring edges
+apart) can leave RING1 with the STATUS from before it or with a mixture of
+two bytes. A ring reset at the ``clk`` edge of an update's capture can leave
+a shift that nobody wrote in the core copy for a slot that starts in the next
+two cycles. An integrator can avoid both by spacing updates at least eight
+ring edges apart and from the end of a core reset, by holding a core reset
+for at least four ring edges, and by not asserting
+``ring_rst_n`` within two ring edges after an update while slots can start.
+Revision 2.1's RTL repairs both (run record "Configuration ring crossings").
+
 Users get the LEF abstract, the Liberty views at ss, tt and ff and the SDC
 of each mode in ``views/``, from run P's final database. ``make views``
 builds the GDS, the netlist and the SPEFs. The Burgee-SMG integration

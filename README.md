@@ -25,8 +25,12 @@ whose rows `runs/signoff.csv` holds. Both runs are described in the run record
 verdict and its rebuild command are listed in the
 [Release notes](doc/release_notes.rst).
 
-Revision 2.1, which cuts the block's power, is in progress and not yet
-released. Its measurements of release 2.0, its RTL changes and its layout
+Release 2.0 has two faults on the configuration ring's crossings (STATUS
+lost or mixed for captures close together, and a shift that nobody wrote
+when a ring reset meets an update's capture); the
+[Release notes](doc/release_notes.rst) say how to avoid them. Revision 2.1,
+which cuts the block's power and repairs both faults in its RTL, is in
+progress and not yet released. Its measurements of release 2.0, its RTL changes and its layout
 runs so far are in the run records "Power of release 2.0", "RTL freeze for
 revision 2.1" and "Revision 2.1". On the routed database of its latest
 whole run before the ECO rounds (run T, flow of a7f3a65), the sign-off power
