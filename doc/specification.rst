@@ -600,7 +600,9 @@ The timeslot run sends the next timeslot's job after 51,874 idle cycles, so
 every unit gate opens again after an idle as long as a timeslot.
 ``make check-compare`` runs every run of the testbench on a wrapper that holds
 this RTL and release 2.0's, with the macro models' unknown data replaced by a
-fixed word. Every output port and the handshakes between the units (slot
+fixed word. Release 2.0's side takes this revision's ``cfg_ring``, whose
+crossing repair changes ``ring_dout`` on purpose and which the power changes
+do not touch. Every output port and the handshakes between the units (slot
 start and done, busy and done of the convolver, hold, page states, the
 chain's and the sums' valids, every macro chip select and the intake's
 pairing state) are compared at every edge, and in all twelve runs none

@@ -42,9 +42,11 @@ check-gram-reset: rtl/sram_gram.v rtl/clock_gate.v rtl/gated_register.v tests/ca
 
 # every bench run on the RTL beside release 2.0's RTL, compared at every edge
 COMPARE_REFERENCE ?= 8bf9ba7
+# the configuration ring's crossing repair changes ring_dout on purpose, so the reference takes it too
+COMPARE_CARRIED ?= rtl/cfg_ring.v
 
 check-compare: $(wildcard rtl/*.v) scripts/compare_rtl.py
-	scripts/compare_rtl.py $(COMPARE_REFERENCE) $(CHECKS)/compare
+	scripts/compare_rtl.py $(COMPARE_REFERENCE) $(CHECKS)/compare $(COMPARE_CARRIED)
 
 # manufacturability rules
 check-rules: $(RULES_DB)

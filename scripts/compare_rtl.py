@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""usage: scripts/compare_rtl.py REFERENCE_COMMIT OUT_DIR"""
+"""usage: scripts/compare_rtl.py REFERENCE_COMMIT OUT_DIR [RTL_FILE ...]
+
+Each RTL_FILE of this tree replaces the reference's own file of that name."""
 import json
 import os
 import re
@@ -76,9 +78,10 @@ def wrapper(top_text):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
     reference, out = sys.argv[1], os.path.abspath(sys.argv[2])
+    carried = sys.argv[3:]
     design = json.load(open("design.json"))
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
@@ -93,6 +96,11 @@ def main():
         shutil.copy(path, design_dir)
     archive = subprocess.run(["git", "archive", reference, "rtl"], check=True, capture_output=True).stdout
     subprocess.run(["tar", "-x", "-C", reference_dir, "--strip-components=1"], input=archive, check=True)
+    for path in carried:
+        target = os.path.join(reference_dir, os.path.basename(path))
+        if not os.path.exists(target):
+            sys.exit("compare_rtl: %s has no counterpart in %s" % (path, reference))
+        shutil.copy(path, target)
     rename_modules(design_dir, ["burgee_smg"], "_design")
     rename_modules(reference_dir, names, "_reference")
     os.rename(os.path.join(design_dir, "burgee_smg.v"), os.path.join(design_dir, "burgee_smg_design.v"))
@@ -141,7 +149,8 @@ def main():
         passed = "BENCH PASS" in lines and summary and summary[0].endswith(" 0 differences")
         failed += not passed
         print("%-32s %s" % (plusargs, " | ".join(lines[-3:])))
-    print("compare_rtl %s against %s" % ("FAILED" if failed else "PASSED", reference))
+    carried_note = " with %s carried over" % " ".join(carried) if carried else ""
+    print("compare_rtl %s against %s%s" % ("FAILED" if failed else "PASSED", reference, carried_note))
     sys.exit(1 if failed else 0)
 
 
