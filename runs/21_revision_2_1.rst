@@ -599,3 +599,58 @@ So three of release 2.0's flow findings (the rounds' congestion and the long
 move, and the antenna loop's spare round) are seen again on revision 2.1 and
 are not answered. The run had not reached sign-off when this record was
 written.
+
+Run W
+-----
+
+Run W is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 41c830c
+(run U's flow with the configuration ring's crossing repair in the RTL, run
+record "Configuration ring crossings"), on 8 threads, with the lock beside
+it. The tree ended at 3.678 ns of insertion and 0.250 ns of skew at the
+placement estimate, the first global route had no overflow (met1 24.2%, met4
+10.9%), and the routing stage reached +0.002 ns of setup at ss before its
+detailed route, which ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at ss (ns)
+     - hold at ff (ns)
+     - edits
+     - route
+   * - first ECO round, extracted before it
+     - -0.120
+     - 0.000
+     -
+     -
+   * - first ECO round, claimed
+     - +0.103
+     - +0.052
+     - 370 cells added (55 hold delay cells), 1,285 resized, largest move
+       48 um
+     - 0 violations; antenna loop to its third round, 2 nets left
+   * - second ECO round, extracted before it
+     - -0.035
+     - -0.006
+     -
+     -
+   * - second ECO round, claimed
+     - +0.250
+     - +0.058
+     - 97 cells added (50 hold delay cells), 115 resized, largest move
+       42.5 um
+     - 103 violations after 30 iterations, 203 in the first antenna
+       round's route
+
+The second round's route failed as run U's had, and the router's report
+names the cause. Every one of its 103 markers is a met1 short or spacing
+fault against a clock trunk net (``clk_delay_99_net`` 29 times,
+``clk_tap_centre_9`` 17 times, gate outputs of the crossbar and the
+elements), and each of those nets is one of the 78 trunk nets that the first
+round had changed and routed with the signal nets, so that they have wires
+below met3. The second round holds every trunk net with a wire as fixed
+wiring, and these low wires then block the cells and routes of its own
+edits. On the routing stage's database no trunk net has a shape below met3,
+so the first round holds the same nets as it always did. The run was stopped
+in the second round's antenna loop.
