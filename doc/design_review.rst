@@ -1052,3 +1052,34 @@ Change requests
        2092 (run record "Metal ECO for change request C1"). Revision 2.0
        makes the change in the RTL, and ``reject_hold`` is one of the
        bench's runs
+   * - C2
+     - A capture made while the previous STATUS return is still crossing
+       (an update two to five ``clk`` cycles after a core reset ends, or two
+       updates two ring edges apart) leaves RING1 with an older STATUS, or
+       loads a snapshot that is being rewritten. A core reset that clears a
+       status toggle at 1 is taken by the ring as a return.
+     - moderate
+     - STATUS crosses by a two-phase handshake: the core writes a snapshot
+       only after the ring's return of the previous toggle, sends the latest
+       capture when the crossing ends, and resets the handshake with the
+       ring reset alone. Revision 2.1's RTL.
+     - the bench's ``ring`` run (updates at each quarter cycle from 2 to 5
+       cycles after a core reset, with the ring running and with both
+       resets released together) and ``ring_hold`` run (two updates two ring
+       edges apart), both failing on the RTL before the repair; STATUS due
+       from the third ring edge after a core reset's capture in every run
+       (run record "Configuration ring crossings")
+   * - C3
+     - An update's capture samples CFG, which a ring reset clears
+       asynchronously, so a ring reset at the capture's edge can leave any
+       shift in the core copy for a slot that starts in the next cycles.
+     - moderate
+     - An update's capture reads a copy of CFG without reset, and the core
+       takes the default itself when it sees the ring reset. Revision 2.1's
+       RTL.
+     - the bench's ``ring_hold`` run, ring resets at each ``clk`` offset
+       around an update's capture with a slot starting after it, checked to
+       use the old shift, the update's or 4. A two-state simulation cannot
+       fail it on the old RTL; a scratch RTL that captures a mixed shift
+       fails it. The crossing entries of the sign-off configuration give the
+       reasons that hold after the repair.
