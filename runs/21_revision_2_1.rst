@@ -597,8 +597,8 @@ moved ``u_acc_xbar/wire5384`` by 115 um; its detailed route still held 101
 to 147 violations (met1 spacing and shorts) after 20 of its 30 iterations.
 So three of release 2.0's flow findings (the rounds' congestion and the long
 move, and the antenna loop's spare round) are seen again on revision 2.1 and
-are not answered. The run had not reached sign-off when this record was
-written.
+are not answered. The run was stopped in the second round's route and did
+not reach sign-off; run W below found the cause of that route's faults.
 
 Run W
 -----

@@ -476,10 +476,20 @@ blank where the run did not reach the stage that measures them.
      -
    * - Revision 2.1, run U
      - ``make signoff SIGNOFF_ARGS=--record`` of 4c91aaf in a clean clone
-     - second ECO round (running when recorded)
+     - second ECO round (stopped in its route)
      - -0.060 (second round, extracted)
      - -0.060
      - +0.021 (ff)
      - 0 (first route)
      - 101 to 147 in the second round's route
+     -
+   * - Revision 2.1, run W
+     - ``make signoff SIGNOFF_ARGS=--record`` of 41c830c in a clean clone
+     - second ECO round (stopped in its antenna loop)
+     - -0.035 (second round, extracted)
+     - -0.049
+     - -0.006 (ff)
+     - 0 (first route)
+     - 0 at the routing stage and in the first round; 103 in the second
+       round's route
      -
