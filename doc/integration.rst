@@ -187,6 +187,14 @@ runs, was 0.036% (0.64 mV). These are estimates at tt, and revision 2.1 is
 not released until its release run passes; until then release 2.0's views
 and figures stand.
 
+The configuration ring behaves as before for updates spaced by more than a
+STATUS return, which takes up to four ring edges. Captures closer together
+now show the latest capture's STATUS later, from the sixth ring edge after
+the previous return began, where release 2.0 could lose it or load a mixed
+byte, and a core reset no longer changes what RING1 shows until the status
+of its own capture arrives. The interface manual, section Configuration
+ring, gives the edges.
+
 Changes from release 1.2
 ------------------------
 
