@@ -731,6 +731,17 @@ if {[info exists ::env(ECO_TAKE_UP)]} {
 
 # The trunks' wiring is held. Trunk nets that this round changed are routed with the rest, and
 # the trunk stage after the last round routes them again from met3.
+# Trunk nets that an earlier round routed with the rest have wires below met3, which would be held
+# too, so they lose their wires and are routed with the rest again. Held, they took 103 met1 shorts
+# and spacing faults against the second round's cells and routes in run W, after 30 iterations.
+set low_trunks 0
+foreach net [trunk_nets] {
+    if {[$net getWire] ne "NULL" && [low_shapes $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr low_trunks
+    }
+}
+utl::info FLW 162 "$low_trunks trunk nets with wires below met3 from an earlier round taken up"
 route_around_trunks -droute_end_iter $end_iteration -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 utl::info FLW 96 "ECO route: [drt::detailed_route_num_drvs] violations left"
 
