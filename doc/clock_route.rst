@@ -319,7 +319,10 @@ of their own.
        the second, hold with 0.03 ns, gives hold endpoints that repair leaves
        a delay cell, legalizes the new, resized and moved cells around the
        locked rest, routes their nets again with the trunk wiring held, and
-       repairs antennas up to three times on the routed wires
+       repairs antennas up to three times on the routed wires. Trunk nets
+       that an earlier round routed with the rest, whose wires run below
+       met3, are not held: they lose their wires and are routed with the
+       rest again
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,

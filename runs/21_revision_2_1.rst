@@ -654,3 +654,24 @@ wiring, and these low wires then block the cells and routes of its own
 edits. On the routing stage's database no trunk net has a shape below met3,
 so the first round holds the same nets as it always did. The run was stopped
 in the second round's antenna loop.
+
+From 511b83d a round takes such trunk nets up before its route, and they are
+routed with the rest; the trunk stage after the last round still routes them
+again from met3. Run on run W's first-round database, with the extraction of
+run W's second round, the round took up 78 nets (``FLW-0162``) and routed
+with 0 violations after five iterations:
+
+.. code-block:: text
+
+   [INFO FLW-0162] 78 trunk nets with wires below met3 from an earlier round taken up
+   [INFO DRT-0199]   Number of violations = 2562.
+   [INFO DRT-0199]   Number of violations = 507.
+   [INFO DRT-0199]   Number of violations = 426.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0096] ECO route: 0 violations left
+
+Two tries before it failed in other ways and are not in the flow: leaving
+those nets unheld with their wires made the route stop on a pin without
+access point (``DRT-1231`` on ``clk_delay_158/X``), and, with that net taken
+up, on a net the router found open (``DRT-0206`` on ``clk_tap_centre_8``).
