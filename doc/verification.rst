@@ -208,10 +208,12 @@ together with the last request, or held until a release step.
        request taken before the third edge
 
 The bench takes each capture at the latest time that the interface manual
-allows. That is the ``ring_clk`` edge of an update, the ring's release at the
-end of a ring reset, and the sixth ``clk`` edge after ``rst_n`` rises after a
-core reset, which ends at the second edge and is followed by its capture
-within four cycles. A capture's STATUS is due from the third ``ring_clk`` edge
+allows, counted in ``ring_clk`` edges. An update's capture comes within four
+``clk`` cycles, before the next ring edge, so it counts at the update's own
+edge. The capture at a ring reset's end counts at the ring's release, and the
+one at a core reset's end at the sixth ``clk`` edge after ``rst_n`` rises,
+since the synchronizer releases the core at the second edge and the capture
+follows within four cycles. A capture's STATUS is due from the third ``ring_clk`` edge
 after that time, or from the sixth after the latest beginning of the return
 ahead of it, whichever is later. It may appear from the third ``ring_clk``
 edge after the earliest time of the capture, which is the update's edge or the
