@@ -671,6 +671,15 @@ with 0 violations after five iterations:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0096] ECO route: 0 violations left
 
+Run W's build then went on from that second round with 591a025's flow
+(``make signoff`` without ``--record``, its first round and everything before
+it kept, since the change takes up no net there). The trunk stage routed all
+1,672 trunk nets again from met3 with 0 violations and the 8,340 signal nets
+over their cells with 0 violations; the trunk antenna loop's first round left
+2 violations on the trunks and the second found 5 antenna nets. The run was
+in that loop, short of the final stage and sign-off, when this record was
+written, so none of its timing, power or sign-off figures are known.
+
 Two tries before it failed in other ways and are not in the flow: leaving
 those nets unheld with their wires made the route stop on a pin without
 access point (``DRT-1231`` on ``clk_delay_158/X``), and, with that net taken
