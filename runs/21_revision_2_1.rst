@@ -675,10 +675,18 @@ Run W's build then went on from that second round with 591a025's flow
 (``make signoff`` without ``--record``, its first round and everything before
 it kept, since the change takes up no net there). The trunk stage routed all
 1,672 trunk nets again from met3 with 0 violations and the 8,340 signal nets
-over their cells with 0 violations; the trunk antenna loop's first round left
-2 violations on the trunks and the second found 5 antenna nets. The run was
-in that loop, short of the final stage and sign-off, when this record was
-written, so none of its timing, power or sign-off figures are known.
+over their cells with 0 violations. The trunk antenna loop's first round
+left 2 route violations on 16 trunk nets, and its second round repaired 5
+antenna nets and ended with 0 route violations and 0 antenna violations. The
+final stage reported, on its own figures:
+
+.. code-block:: text
+
+   [INFO FLW-0040] final: WNS/TNS (ns) ss setup 0.064/0.000, hold 0.238/0.000; ff setup 4.248/0.000, hold 0.043/0.000
+
+The run was writing its GDS when this record was written. Its views and
+sign-off had not run, so its sign-off timing, clock, power and rule figures
+are not known.
 
 Two tries before it failed in other ways and are not in the flow: leaving
 those nets unheld with their wires made the route stop on a pin without

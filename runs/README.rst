@@ -485,7 +485,9 @@ blank where the run did not reach the stage that measures them.
      -
    * - Revision 2.1, run W
      - ``make signoff SIGNOFF_ARGS=--record`` of 41c830c in a clean clone
-     - second ECO round (stopped in its antenna loop)
+     - second ECO round (stopped in its antenna loop); the build continued
+       with 591a025's flow to the final stage (setup +0.064, hold +0.043 at
+       ff on the flow's figures) and the GDS, short of sign-off
      - -0.035 (second round, extracted)
      - -0.049
      - -0.006 (ff)
