@@ -114,7 +114,7 @@ reason = "an update's capture reads cfg_update, which has no reset and changes o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_ring.cfg_core", "u_cfg_ring.snapshot"]
+from = ["u_cfg_ring.snapshot"]
 reason = "the core writes the snapshot only when the ring's return of the previous status toggle has arrived, and flips the toggle at the same edge, so the snapshot holds from two ring edges before the ring loads it (at the edge after its synchronized toggle changes) until the return of that load reaches the core; a core reset does not touch it"
 
 # views
