@@ -323,6 +323,16 @@ of their own.
        that an earlier round routed with the rest, whose wires run below
        met3, are not held: they lose their wires and are routed with the
        rest again
+   * - clock ECO after the second round
+     - two edits to the tree on the second round's routed database, for the
+       two register groups that the extracted wires put farthest from the
+       rest (stage 13_clock, from revision 2.1): the balance buffer that
+       drives crossbar bank 1's far queue leaves shares them with a second
+       buffer of its size beside it, and the buffer after Gram bank 7's data
+       gate becomes a ``clkbuf_2``. The stage names the cells, which the tree
+       stage names alike at a fixed thread count, and stops if one is not as
+       expected; the changed trunk nets lose their wires and get guides from
+       an incremental global route, for the trunk stage to route
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,
@@ -394,9 +404,11 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
        trunks; detailed routing of the rest
      - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
    * - ``eco``
-     - two ECO rounds; the trunk nets that they changed routed again from
-       met3, then the signal nets over their cells; antenna rounds
-     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``,
+     - two ECO rounds; the clock ECO; the trunk nets that they changed
+       routed again from met3, then the signal nets over their cells;
+       antenna rounds
+     - ``12_eco.odb``, ``13_eco.odb``, ``13_clock.odb``, ``14_trunks.odb``,
+       ``14_routed.odb``,
        ``14_antennas.odb``
    * - ``final``
      - the read-net stage; fill, final database, netlist, extraction
