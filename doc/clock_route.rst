@@ -230,6 +230,64 @@ tree's repair, with the hold buffers and the tree's cells held out (trials
 HER and HR). The routing stage's repair put back more than that took, so the
 flow keeps no such recovery.
 
+Clock ECO (revision 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is balanced on placement estimates, and extraction moves some
+branches. On run W's final database (run record "Revision 2.1") the clock
+check read 3.927 ns of insertion and 0.853 ns of skew, against 3.678 ns and
+0.250 ns at the tree stage's estimate, with two groups apart from every other
+register (3.17 to 3.76 ns):
+
+- twelve registers of crossbar bank 1's queue at 3.87 to 3.93 ns. Their tap's
+  driver stands at x = 1,648 um, the bank's gates 550 um east of it, and the
+  ``clkbuf_16`` beside the queue's gate drove six leaves 620 to 970 um back to
+  the west over 1,554 um of met3 and met4 (0.351 pF; 0.61 ns in the buffer
+  and 0.45 ns in each leaf, behind 0.54 ns of slew);
+- sixteen data registers of Gram bank 7 at 3.074 ns, on the east strip's tap
+  ``east_3``, whose six-inverter trunk is 0.44 ns faster on the extracted
+  wires than at the estimate.
+
+The clock ECO stage mends both on the second ECO round's routed database. A
+copy of the queue's gate, on the same enable and scan enable, stands beside
+the tap's driver and clocks the far leaves' buffer, which moves beside it
+and becomes a ``clkbuf_4``; the buffer after bank 7's data gate becomes a
+``clkbuf_2``. Sign-off's equivalence check takes clock gates as enables, so
+the copy needs no entry. The enable reaches the copy from a buffer at
+x = 1,945 um, west of the first gate, where it had 0.42 ns of setup slack.
+
+Each step was tried on run W's second-round database, through the trunk,
+routing and final stages on 6 threads, and judged by the clock check on the
+extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - insertion (ns)
+     - skew (ns)
+     - what it showed
+   * - run W, no clock ECO
+     - 3.927
+     - 0.853
+     -
+   * - C: bank 7's buffer a ``clkbuf_2``; the far leaves split between two
+       ``clkbuf_16`` beside the gate
+     - 3.946
+     - 0.777
+     - bank 7's registers came 0.15 ns later; both halves kept wires as long
+       as before, and the queue's far registers came 0.02 ns later
+   * - D: bank 7's buffer a ``clkbuf_2``; the gate's copy beside the tap's
+       driver, the far buffer beside it still a ``clkbuf_16``
+     - 3.756
+     - 0.622
+     - the far registers came at 3.13 to 3.18 ns, the earliest of all, and
+       the scan hop from one of them kept 0.006 ns of hold at ff
+
+With the far buffer a ``clkbuf_4`` on trial D's extracted wires (its master
+swapped in a timing session), the far registers came at 3.70 to 3.76 ns and
+that hop kept 0.082 ns of hold at ff, so the stage makes it one.
+
 Ring clock
 ~~~~~~~~~~
 
@@ -326,13 +384,14 @@ of their own.
    * - clock ECO after the second round
      - two edits to the tree on the second round's routed database, for the
        two register groups that the extracted wires put farthest from the
-       rest (stage 13_clock, from revision 2.1): the balance buffer that
-       drives crossbar bank 1's far queue leaves shares them with a second
-       buffer of its size beside it, and the buffer after Gram bank 7's data
-       gate becomes a ``clkbuf_2``. The stage names the cells, which the tree
-       stage names alike at a fixed thread count, and stops if one is not as
-       expected; the changed trunk nets lose their wires and get guides from
-       an incremental global route, for the trunk stage to route
+       rest (stage 13_clock, from revision 2.1; section Clock ECO): a copy
+       of crossbar bank 1's queue gate beside its tap's driver clocks the
+       buffer of the queue's far leaves, which moves beside it and becomes a
+       ``clkbuf_4``, and the buffer after Gram bank 7's data gate becomes a
+       ``clkbuf_2``. The stage names the cells, which the tree stage names
+       alike at a fixed thread count, and stops if one is not as expected;
+       the changed nets lose their wires and get guides from an incremental
+       global route, for the trunk stage to route
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,
