@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/extract.tcl
-open_corners 15_nets
+open_corners 15_checked
 
 rename_driver_nets
 
