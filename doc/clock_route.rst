@@ -416,6 +416,16 @@ of their own.
        band it stands under, and is routed again on guides from the pin's
        gcell along met3 and up met2 to the buffer (stage 15_nets, from
        revision 2.0)
+   * - route check after the read-net stage
+     - the router's check over the whole database; the signal nets in a
+       fault between two nets lose their wires and are routed again around
+       the held trunks, and the flow stops on a fault between two trunk
+       nets, on any fault left after that route or on an antenna fault
+       (stage 15_checked, from revision 2.1). Each route session counts
+       only the faults of the nets that it routes, and in run X a session
+       that reported 0 violations had left a met3 spacing fault between a
+       signal net and a gate's output, which only sign-off's routing check
+       found
 
 A spacing rule on the clock nets (double spacing on met3 and met4)
 overflowed global routing whether it was given to every clock net, to the
@@ -470,9 +480,10 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
        ``14_routed.odb``,
        ``14_antennas.odb``
    * - ``final``
-     - the read-net stage; fill, final database, netlist, extraction
-     - ``15_nets.odb``, ``final.odb``, ``final.def``, ``final.v``,
-       ``final.spef``
+     - the read-net stage; the route check; fill, final database, netlist,
+       extraction
+     - ``15_nets.odb``, ``15_checked.odb``, ``final.odb``, ``final.def``,
+       ``final.v``, ``final.spef``
    * - ``gds``
      - streamed layout
      - ``final.gds``

@@ -103,7 +103,7 @@ spoiled input where the check is the project's own.
 | target | builds |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts` | synthesis, floorplan with power grid and scan flops, placement, eight scan chains, clock tree, each into `build/flow` |
-| `make route`, `make eco`, `make final`, `make gds` | routing, the ECO rounds, the clock ECO, the trunk stage and the antenna rounds, the read-net stage, final database and GDS |
+| `make route`, `make eco`, `make final`, `make gds` | routing, the ECO rounds, the clock ECO, the trunk stage and the antenna rounds, the read-net stage, the route check, final database and GDS |
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
 | `make check-abstract`, `make check-hold-cells` | project checks of `make signoff`, each with a `-spoiled` target that shows it failing |
