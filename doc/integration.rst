@@ -178,14 +178,16 @@ ports and their order, the supplies, the reserved tracks, the LEF abstract
 and the four SDCs stay release 2.0's, and sign-off's rebuilt check compares
 the ones that its runs build with the committed ones. What changes for the
 integrator is the Liberty views, rebuilt from the new layout, and the power
-figures: on the routed database of run T before its ECO rounds (run record
-"Revision 2.1"), the sustained workload drew 112.48 mW against release 2.0's
-132.59 mW, a timeslot with one slot job 49.26 mW against 85.02 mW, and the
-idle part of it 43.65 mW against 80.77 mW, each with the fixed 32.0 mW of the
-macros' figures. Static IR drop over a slot's first pass, when every unit
-runs, was 0.036% (0.64 mV). These are estimates at tt, and revision 2.1 is
-not released until its release run passes; until then release 2.0's views
-and figures stand.
+figures. The views in ``views/`` are those of revision 2.1's record run
+(run X, run record "Revision 2.1"), whose rebuilt check found its LEF
+abstract and SDCs equal to release 2.0's. On its final database the
+sustained workload drew 113.45 mW against release 2.0's 132.59 mW, a
+timeslot with one slot job 49.94 mW against 85.02 mW, and the idle part of it
+44.30 mW against 80.77 mW, each with the fixed 32.0 mW of the macros'
+figures; static IR drop over a slot's first pass, when every unit runs, was
+0.036% (0.64 mV). These are estimates at tt. Revision 2.1 is not released,
+so release 2.0's views (at 8bf9ba7) and figures stand for a chip that needs
+a signed-off release.
 
 The configuration ring behaves as before for updates spaced by more than a
 STATUS return, which takes up to four ring edges. Captures closer together

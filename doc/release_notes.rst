@@ -83,6 +83,12 @@ views, and the release run (``make signoff SIGNOFF_ARGS=--release``) at that
 commit. The run record "Revision 2.1" gives each run and where it stands.
 Until the release run has passed, release 2.0 is the current release.
 
+The record run, run X, ran at 2fc1d21 and ended in SIGNOFF OPEN, with 29 checks passed and every project check passed. Its
+``runs/signoff.csv`` and Liberty views are committed after it. The pending
+list holds the workload power goal (112.7 mW; run X 113.45 mW) and the idle
+goal, so ``--release``, under which nothing may be open, cannot pass until
+the power work closes them or states them as misses.
+
 Release 2.0
 -----------
 

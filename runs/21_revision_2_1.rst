@@ -684,11 +684,152 @@ final stage reported, on its own figures:
 
    [INFO FLW-0040] final: WNS/TNS (ns) ss setup 0.064/0.000, hold 0.238/0.000; ff setup 4.248/0.000, hold 0.043/0.000
 
-The run was writing its GDS when this record was written. Its views and
-sign-off had not run, so its sign-off timing, clock, power and rule figures
-are not known.
+Run W's build was then taken through its views and sign-off (``make signoff
+THREADS=4`` in the same folder, without ``--record``). The sign-off command
+failed four checks: ``rebuilt`` (the Liberty views of the new layout against
+the committed ones of release 2.0), ``record`` (figures against release
+2.0's record), ``crossings``, whose qualified entry for the status snapshot
+still named ``cfg_core``, which the two-phase status return no longer feeds
+into a crossing (3de8684 drops the name; the check then passed 13 of 13 on
+this database), and ``goals``, with the workload at 113.50 mW against 112.7
+mW. Setup was +0.064 ns at ss and hold +0.038 ns at ff in every mode, and
+27 checks passed. The project's clock check failed:
+
+.. code-block:: text
+
+   insertion delay             3.927      4.000
+   skew                        0.853      0.700
+   earliest arrival            3.074
+   latest at u_acc_xbar/bank[1].u_queue/value[30]$_DFF_P_/CLK
+   earliest at gram_sram[7].u_gram/u_data/value[11]$_DFF_P_/CLK
+   FAIL skew 0.853 ns over 0.7 ns
+
+Every other register stood between 3.17 and 3.76 ns. The clock ECO stage
+answers both groups (Clock tree and routing manual, section Clock ECO, with
+trials C and D on this run's second-round database).
 
 Two tries before it failed in other ways and are not in the flow: leaving
 those nets unheld with their wires made the route stop on a pin without
 access point (``DRT-1231`` on ``clk_delay_158/X``), and, with that net taken
 up, on a net the router found open (``DRT-0206`` on ``clk_tap_centre_8``).
+
+Run X
+-----
+
+Run X is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of main on
+8 threads, with the lock beside it. It started at 5b5ea84, and three commits
+reached its clone while it ran, each before the stage that it changes: the
+crossing entry of 3de8684 and the pending row of f742b6f before its sign-off
+command, the clock ECO stage of d73098e after its second ECO round, and the
+route check stage of 2fc1d21 after its read-net stage. Each time the running
+``make`` was stopped and started again in the same folder, and it kept every
+stage whose inputs' content had not changed, so every stage of the record
+ran from the files of 2fc1d21 (fd3cd05 adds only documents).
+
+Up to the second ECO round run X repeated run W line for line (tree 3.678 ns
+and 0.250 ns at the estimate, first global route without overflow, routing
+stage and both rounds with the same cells, figures and 0 route violations;
+``FLW-0162`` took up 78 trunk nets in the second round). From there:
+
+.. code-block:: text
+
+   [INFO FLW-0174] clock ECO: clk_delay_71 made a clkbuf_2; clk_eco_gate_0 at (1648.2, 903.0) um and clk_delay_92, a clkbuf_4, at (1648.2, 894.9) um for bank 1's far queue leaves; 8 nets lose their wires
+   [INFO FLW-0150] 14_trunks: 1673 clock-trunk nets routed from met3, 0 violations left
+   [INFO FLW-0154] nets around the rerouted trunks: 0 violations left
+   [INFO FLW-0150] 14_antennas_1_trunks: 16 clock-trunk nets routed from met3, 2 violations left
+   [INFO FLW-0348] 14_antennas_1_rest: nets around the rerouted trunks, 0 violations left
+   [INFO FLW-0097] 14_antennas_2: 0 violations left
+   [INFO FLW-0156] 14_antennas_2: 0 nets over the antenna rule
+   [INFO FLW-0354] no SRAM output net with a detour
+   [INFO FLW-0176] 15_nets: 2 faults between nets in the router's check, on 2 nets
+   [INFO FLW-0179] 15_checked: 1 signal nets routed again (net569), 0 violations left
+   [INFO FLW-0182] 15_checked: 0 faults between nets in the router's check
+   [INFO FLW-0040] final: WNS/TNS (ns) ss setup 0.083/0.000, hold 0.237/0.000; ff setup 4.244/0.000, hold 0.042/0.000
+
+The antenna loop ended in its second round, with one to spare. Before the
+route check existed, the final stage had read +0.083 ns of setup at ss and
++0.042 ns of hold at ff, and the sign-off command's routing check failed on
+two met3 spacing markers between ``net569`` and
+``u_acc_xbar/bank[2].u_add/gated_clock`` at (2019.8, 979.8) um, which no
+route session of the flow had reported; that sign-off run was stopped there
+and the route check stage written (2fc1d21). Its trial on this run's
+``15_nets`` database took 7.7 minutes on 6 threads.
+
+The sign-off command's Liberty views are built from the final database in
+the same run. Before the sign-off command ran, the three Liberty views that
+the run had just built were copied from ``build/views`` into the clone's
+``views/``, as the commit of its record then holds them, so that the
+``rebuilt`` check compared the LEF abstract and the four SDCs with release
+2.0's committed ones and the Liberty views with those of this run.
+
+The sign-off command (``--record``) ended:
+
+.. code-block:: text
+
+   FAIL  goals        7 of 8 items passed
+           fail power_mw: 113.45 (at most 112.7) [open: ...]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN burgee_smg (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+Every other check passed, crossings 13 of 13, routing 6 of 6, LVS 11 of 11
+and the rule deck 3 of 3 among them. Setup and hold in each mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ss
+     - setup ff
+     - hold ss
+     - hold ff
+   * - func, ring
+     - +0.083
+     - +4.275
+     - +0.278
+     - +0.038
+   * - shift, capture
+     - +19.100
+     - +22.887
+     - +0.278
+     - +0.038
+
+The worst setup path at ss is the element pipeline's own
+(``chain[2].u_pe/u_bcast`` to ``u_mul``), and the third worst, +0.163 ns,
+ends on the new gate's enable (``clk_eco_gate_0``); the worst hold at ff is
+between the response wrappers' read registers. ``runs/21_worst_paths_run_x.txt``
+lists the three worst of each mode and corner. Every project check of
+``make signoff`` passed; the clock check on the extracted wires:
+
+.. code-block:: text
+
+   insertion delay             3.757      4.000
+   skew                        0.591      0.700
+   earliest arrival            3.166
+   latest at u_gram_seq/u_ahead_fetch/u_addr/value[11]$_DFF_P_/CLK
+   earliest at gram_sram[7].u_gram/u_macro/clk1
+   clock check passed on build/flow/final.odb
+
+The rule check found 0 trunk shapes below met3 and passed reserved tracks,
+padding, the power layer and the macro lanes; utilization was 44.24% at the
+floorplan and 46.88% at the end; the scan check passed 8 chains; 305 hold
+buffers, none with under 0.1 ns of setup slack at ss. The sign-off figures
+(estimates where they rest on the macros' typical view): workload 113.45 mW
+(clock 17.69, sequential 11.37, combinational 34.61, macro 49.78), 6,025 nJ
+a slot, static IR drop 0.029% (0.52 mV); 37,099 cells from synthesis and
+scan, 49,624 placed, 551,396 um2 of cell area; clock slew 126 ps at tt and
+port skew 0.541 ns in shift.
+
+The same final database in the other power configurations (``--only
+bench,power``, and ``bench,power,ir`` for the first pass, each with its own
+``--out``): 49.94 mW over the timeslot, 44.30 mW idle and 127.27 mW over the
+first pass, with 0.036% (0.64 mV) of static IR drop there. The tables by unit
+and cell class of the timeslot and idle windows are in
+``runs/21_power_run_x.txt`` (``scripts/power_breakdown.py``); idle, the clock
+trunk and taps draw 8.63 of the 12.30 mW that the design's own cells draw.
+The workload misses its goal by 0.75 mW, which stays open in the pending
+list; against run T's routing-stage figure the combinational power is 1.2
+mW higher, the cost of the ECO rounds' repairs.
+
+.. image:: ../doc/images/routed_run_x.png
+   :alt: Final layout of run X
+   :width: 100%

@@ -94,4 +94,11 @@ Layout
 
 The repair adds 14 flip-flops and their logic to a block of about 37,000
 cells, so it is laid out anew with revision 2.1's flow rather than by an ECO
-on a routed database: run W, below, is that layout.
+on a routed database. Runs W and X of the run record "Revision 2.1" are
+that layout. On run W's final database the crossings check failed on the
+snapshot's entry, which still named ``cfg_core``; without that name
+(3de8684) it passed 13 of 13 there. Run X, the record run, is the layout
+that sign-off judged: its sign-off ended SIGNOFF OPEN with 29 checks
+passed, crossings 13 of 13, LVS and equivalence among them, setup and hold
+met in every mode at ss and ff, and only the workload power goal of the
+power work open.

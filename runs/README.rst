@@ -486,12 +486,25 @@ blank where the run did not reach the stage that measures them.
    * - Revision 2.1, run W
      - ``make signoff SIGNOFF_ARGS=--record`` of 41c830c in a clean clone
      - second ECO round (stopped in its antenna loop); the build continued
-       with 591a025's flow to the final stage (setup +0.064, hold +0.043 at
-       ff on the flow's figures) and the GDS, short of sign-off
-     - -0.035 (second round, extracted)
-     - -0.049
-     - -0.006 (ff)
+       with 591a025's flow to the final stage and through sign-off without
+       ``--record``: crossings, rebuilt, record and the workload power goal
+       failed, and the clock check read 0.853 ns of skew
+     - +0.064 (sign-off)
+     - 0.000
+     - +0.038 (ff, sign-off)
      - 0 (first route)
-     - 0 at the routing stage and in the first round; 103 in the second
-       round's route
+     - 103 in the second round's route before 511b83d; 0 in sign-off's
+       routing and rule deck checks
      -
+   * - Revision 2.1, run X
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of main,
+       every stage from the files of 2fc1d21
+     - sign-off, SIGNOFF OPEN (29 passed; the workload power goal open at
+       113.45 mW); every project check passed, clock 3.757 ns and 0.591 ns
+     - +0.083 (sign-off)
+     - 0.000
+     - +0.038 (ff, sign-off)
+     - 0 (first route)
+     - 0 in sign-off's routing and rule deck checks, after the route
+       check stage rerouted net569
+     - 551,396

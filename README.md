@@ -20,7 +20,7 @@ release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
 passed, its record check among them with all 19 items, and every project
 check passed on its database. The flow repeated the figures of the record
 run, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 4556bef,
-whose rows `runs/signoff.csv` holds. Both runs are described in the run record
+whose rows `runs/signoff.csv` holds at 8bf9ba7. Both runs are described in the run record
 "Revision 2.0", sections Release run and Release bars. Every release, its
 verdict and its rebuild command are listed in the
 [Release notes](doc/release_notes.rst).
@@ -28,42 +28,44 @@ verdict and its rebuild command are listed in the
 Release 2.0 has two faults on the configuration ring's crossings (STATUS
 lost or mixed for captures close together, and a shift that nobody wrote
 when a ring reset meets an update's capture); the
-[Release notes](doc/release_notes.rst) say how to avoid them. Revision 2.1,
-which cuts the block's power and repairs both faults in its RTL, is in
-progress and not yet released. Its measurements of release 2.0, its RTL changes and its layout
-runs so far are in the run records "Power of release 2.0", "RTL freeze for
-revision 2.1" and "Revision 2.1". On the routed database of its latest
-whole run before the ECO rounds (run T, flow of a7f3a65), the sign-off power
-check gave estimates of 112.48 mW in the sustained workload (132.59 mW in
-release 2.0), 49.26 mW over a timeslot and 43.65 mW idle, and the extracted
-clock check 3.845 ns of insertion and 0.631 ns of skew. The
-[Release notes](doc/release_notes.rst) say where its release stands.
+[Release notes](doc/release_notes.rst) say how to avoid them.
+
+Revision 2.1 cuts the block's power and repairs both faults in its RTL. Its
+record run, run X (`make signoff SIGNOFF_ARGS=--record` in a clean clone,
+every stage from the files of 2fc1d21), ended in SIGNOFF OPEN: 29 checks passed, setup and hold met in every mode at ss and ff, and only the workload power goal open, at 113.45 mW against 112.7 mW, on the pending list. Every project check of `make signoff` passed.
+Its figures are in the last column below and in `runs/signoff.csv`, and
+`views/` holds its Liberty views with release 2.0's LEF abstract and SDCs,
+which its rebuilt check found equal. Revision 2.1 is not released: no
+release run has been made, and with the power goal open `--release` cannot
+pass. Release 2.0's record and views stay at 8bf9ba7. The runs are in the
+run records "Power of release 2.0", "RTL freeze for revision 2.1",
+"Revision 2.1" and "Configuration ring crossings".
 
 ## Targets and results
 
-| target | limit | measured | run and commit |
-| --- | --- | --- | --- |
-| setup at ss, every mode | WNS >= 0 at 13.02 ns | +0.069 ns (estimate) | release run, 8bf9ba7 |
-| hold at ss and ff, every mode | WNS >= 0 | +0.076 ns, worst at ff (estimate) | release run, 8bf9ba7 |
-| slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | record run, 4556bef |
-| elements | 5 to 7 | 5 | record run, 4556bef |
-| cells from synthesis and scan | about 36,000, at most 72,000 | 36,966 | release run, 8bf9ba7 |
-| utilization at the floorplan | 44% | 44.21% (47.07% at the end) | release run, 8bf9ba7 |
-| outline | 3:2, die area 5.870 to 5.876 mm2 | die 2,963.32 x 1,982.88 um, 5.876 mm2, 1.494:1 | record run, 4556bef |
-| clock insertion and skew at ss, extracted | 4.0 ns, 0.7 ns | 3.827 ns, 0.669 ns | release run, 8bf9ba7 |
-| clock slew at tt, port skew | 150 ps, 0.5 ns | both pass | release run, 8bf9ba7 |
-| global route overflow | none | 0 at the first route after the tree and at the routing stage's route | `--release` run, 4556bef |
-| detailed routing, antennas | no violation, none | sign-off's routing and antenna checks pass | release run, 8bf9ba7 |
-| LVS, rule deck | clean | clean, 0 rule deck markers | release run, 8bf9ba7 |
-| equivalence, gate simulation, crossings, structure | pass | pass | release run, 8bf9ba7 |
-| static IR drop | 3% a rail | 0.04% (estimate) | run P, flow of fbb7d32 |
-| power in the sign-off workload | none | 132.6 mW (estimate) | record run, 4556bef |
-| slew and capacitance | Liberty and SDC limits | pass, 37 of 37 electrical items | record run, 4556bef |
-| manufacturability rules (project check) | reserved tracks, trunk layers, padding, met5 | pass, 0 clock-trunk shapes below met3 | release run, 8bf9ba7 |
-| scan shift on the final database (project check) | every chain | 8 chains pass | release run, 8bf9ba7 |
-| setup slack through hold buffers at ss (project check) | 0.1 ns | 311 buffers, none under (estimate) | release run, 8bf9ba7 |
-| bench coverage | 90% lines and branches | 99.6% lines, 99.1% branches | Revision 2.0 RTL checks, RTL of 8bf9ba7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Revision 2.0 RTL checks, RTL of 8bf9ba7 |
+| target | limit | release 2.0 | run and commit | revision 2.1, run X |
+| --- | --- | --- | --- | --- |
+| setup at ss, every mode | WNS >= 0 at 13.02 ns | +0.069 ns (estimate) | release run, 8bf9ba7 | +0.083 ns (estimate) |
+| hold at ss and ff, every mode | WNS >= 0 | +0.076 ns, worst at ff (estimate) | release run, 8bf9ba7 | +0.038 ns, worst at ff (estimate) |
+| slot cycles scaled to six elements | at most 3,465 | 3,399 (4,079 cycles at five elements) | record run, 4556bef | 3,399 (4,079 at five elements) |
+| elements | 5 to 7 | 5 | record run, 4556bef | 5 |
+| cells from synthesis and scan | about 36,000, at most 72,000 | 36,966 | release run, 8bf9ba7 | 37,099 |
+| utilization at the floorplan | 44% | 44.21% (47.07% at the end) | release run, 8bf9ba7 | 44.24% (46.88% at the end) |
+| outline | 3:2, die area 5.870 to 5.876 mm2 | die 2,963.32 x 1,982.88 um, 5.876 mm2, 1.494:1 | record run, 4556bef | same as release 2.0 (rebuilt check) |
+| clock insertion and skew at ss, extracted | 4.0 ns, 0.7 ns | 3.827 ns, 0.669 ns | release run, 8bf9ba7 | 3.757 ns, 0.591 ns |
+| clock slew at tt, port skew | 150 ps, 0.5 ns | both pass | release run, 8bf9ba7 | both pass |
+| global route overflow | none | 0 at the first route after the tree and at the routing stage's route | `--release` run, 4556bef | 0 at the first route after the tree |
+| detailed routing, antennas | no violation, none | sign-off's routing and antenna checks pass | release run, 8bf9ba7 | sign-off's routing and antenna checks pass |
+| LVS, rule deck | clean | clean, 0 rule deck markers | release run, 8bf9ba7 | clean, 0 rule deck markers |
+| equivalence, gate simulation, crossings, structure | pass | pass | release run, 8bf9ba7 | pass |
+| static IR drop | 3% a rail | 0.04% (estimate) | run P, flow of fbb7d32 | 0.036% over a slot's first pass, 0.029% in the workload (estimate) |
+| power in the sign-off workload | none | 132.6 mW (estimate) | record run, 4556bef | 113.45 mW (estimate); goal 112.7 mW open |
+| slew and capacitance | Liberty and SDC limits | pass, 37 of 37 electrical items | record run, 4556bef | pass, 37 of 37 |
+| manufacturability rules (project check) | reserved tracks, trunk layers, padding, met5 | pass, 0 clock-trunk shapes below met3 | release run, 8bf9ba7 | pass, 0 clock-trunk shapes below met3 |
+| scan shift on the final database (project check) | every chain | 8 chains pass | release run, 8bf9ba7 | 8 chains pass |
+| setup slack through hold buffers at ss (project check) | 0.1 ns | 311 buffers, none under (estimate) | release run, 8bf9ba7 | 305 buffers, none under (estimate) |
+| bench coverage | 90% lines and branches | 99.6% lines, 99.1% branches | Revision 2.0 RTL checks, RTL of 8bf9ba7 | 99.6% lines, 98.7% branches |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | Revision 2.0 RTL checks, RTL of 8bf9ba7 | 29 of 30, 19 of 20 |
 
 Every figure of this README marked as an estimate rests on the SRAM macros'
 Liberty view, which exists only at tt, 1.8 V, 25 C. Timing uses that view at
