@@ -51,7 +51,6 @@ module burgee_smg #(
   );
 
   // configuration
-  wire [4:0] reject_count;
   wire [2:0] cfg_shift;
 
   cfg_ring u_cfg_ring (
@@ -64,7 +63,7 @@ module burgee_smg #(
     .ring_upd(ring_upd),
     .ring_din(ring_din),
     .ring_dout(ring_dout),
-    .reject_count(reject_count),
+    .job_err(job_err),
     .cfg_shift(cfg_shift)
   );
 
@@ -106,8 +105,7 @@ module burgee_smg #(
     .col_desc(col_desc),
     .taps(taps),
     .slot_start(slot_start),
-    .conv_done(conv_done),
-    .reject_count(reject_count)
+    .conv_done(conv_done)
   );
 
   convolver u_convolver (

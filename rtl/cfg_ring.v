@@ -8,7 +8,7 @@ module cfg_ring (
   input ring_upd,
   input [7:0] ring_din,
   output [7:0] ring_dout,
-  input [4:0] reject_count,
+  input job_err,
   output [2:0] cfg_shift
 );
 
@@ -33,7 +33,7 @@ module cfg_ring (
   // ring domain
   reg [7:0] ring0;
   reg [7:0] ring1;
-  reg [2:0] cfg;
+  reg cfg_written;
   reg [2:0] cfg_update;
   reg update_toggle;
   reg [7:0] status;
@@ -53,11 +53,13 @@ module cfg_ring (
   wire status_new = status_toggle_ring ^ status_seen;
   wire [7:0] status_now = status_new ? snapshot : status;
 
+  // CFG is cfg_update once cfg_written is set, and the default, 4, before the first update
+  // after a ring reset
   always @(posedge ring_clock or negedge ring_live_n) begin
     if (!ring_live_n) begin
       ring0 <= 8'h00;
       ring1 <= 8'h04;
-      cfg <= 3'd4;
+      cfg_written <= 1'b0;
       update_toggle <= 1'b0;
       status <= 8'h04;
       status_seen <= 1'b0;
@@ -68,7 +70,7 @@ module cfg_ring (
         ring1 <= ring0;
         ring0 <= ring_din;
       end else if (ring_upd) begin
-        cfg <= ring0[2:0];
+        cfg_written <= 1'b1;
         update_toggle <= ~update_toggle;
       end else begin
         ring1 <= status_now;
@@ -76,97 +78,118 @@ module cfg_ring (
     end
   end
 
-  // An update's capture reads this copy of CFG, which has no reset, so that a ring reset at the
-  // capture edge cannot move it. The core takes the default itself once it sees the ring reset.
+  // The core reads this copy, which no ring reset clears, so that a ring reset cannot move it
+  // while the core samples it. It is written only outside the ring reset.
   always @(posedge ring_clock) begin
-    if (!ring_en && ring_upd) begin
+    if (ring_live_n && !ring_en && ring_upd) begin
       cfg_update <= ring0[2:0];
     end
   end
 
-  // core domain
-  reg [1:0] wake;
-  reg armed;
-  reg update_seen;
-  reg ring_seen;
-  reg [2:0] cfg_core;
-  reg [7:0] status_latest;
-  reg status_waiting;
+  // core domain: no register here has an asynchronous reset, so each changes only at a clk
+  // edge. Both resets, the ring's toggles and flag, and job_err, which the core reset clears
+  // asynchronously, enter through two-stage synchronizers.
+  wire core_up;
+  wire ring_up;
   wire update_toggle_core;
+  wire cfg_written_core;
   wire status_taken;
+  wire reject_seen;
 
-  // the ring reset, released on clk, is also data to the core, which takes the default when it
-  // falls and when it rises
-  /* verilator lint_off SYNCASYNCNET */
-  wire ring_live_core;
-  /* verilator lint_on SYNCASYNCNET */
+  sync_cell core_reset_seen (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_up)
+  );
+
+  sync_cell ring_reset_seen (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(ring_live_n),
+    .q(ring_up)
+  );
 
   sync_cell update_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(update_toggle),
     .q(update_toggle_core)
   );
 
-  // The status return is reset by the ring reset alone, so that a core reset cannot cut a return
-  // short while the ring samples the snapshot.
-  reset_sync ring_reset_core (
+  sync_cell written_sync (
     .clk(clk),
-    .rst_n_in(ring_live_n),
-    .test_mode(test_mode),
-    .rst_n_out(ring_live_core)
+    .rst_n(1'b1),
+    .d(cfg_written),
+    .q(cfg_written_core)
   );
 
   sync_cell status_return (
     .clk(clk),
-    .rst_n(ring_live_core),
+    .rst_n(1'b1),
     .d(status_seen),
     .q(status_taken)
   );
 
-  // captures: core reset end once both synchronizers have filled, each update, ring reset both ways
-  wire startup = wake[1] & ~armed;
+  sync_cell reject_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(job_err),
+    .q(reject_seen)
+  );
+
+  reg armed;
+  reg update_seen;
+  reg ring_seen;
+  reg [2:0] cfg_core;
+  reg [4:0] reject_total;
+  reg [7:0] status_latest;
+  reg status_waiting;
+
+  // captures: the core reset's end, each update, the ring reset's start and its end
+  wire startup = core_up & ~armed;
   wire update_seen_now = armed & (update_toggle_core ^ update_seen);
-  wire ring_stop = armed & ~ring_live_core & ring_seen;
-  wire ring_restart = armed & ring_live_core & ~ring_seen;
+  wire ring_stop = armed & ~ring_up & ring_seen;
+  wire ring_restart = armed & ring_up & ~ring_seen;
   wire capture = startup | update_seen_now | ring_stop | ring_restart;
 
-  // A ring reset start takes the default whatever the update count, since the toggle it clears
-  // shows as an update only when it was 1. A ring reset end takes the default rather than sampling
-  // CFG, which may move on the next ring edge. Only the capture at the core reset's end reads CFG
-  // unqualified, and a later capture replaces its value before any slot can start.
+  // The ring reset's start and end take the default, whatever the update count. An update
+  // takes cfg_update, and the core reset's end takes CFG as the ring holds it.
   reg [2:0] cfg_next;
 
   always @(*) begin
-    if (!ring_live_core || (ring_restart && !update_seen_now)) begin
+    if (!ring_up) begin
       cfg_next = 3'd4;
     end else if (update_seen_now) begin
       cfg_next = cfg_update;
+    end else if (ring_restart || !cfg_written_core) begin
+      cfg_next = 3'd4;
     end else begin
-      cfg_next = cfg;
+      cfg_next = cfg_update;
     end
   end
 
-  wire [7:0] status_next = {reject_count, cfg_next};
+  wire [7:0] status_next = {reject_total, cfg_next};
 
   // status return: one snapshot crosses at a time, and a capture during a return waits for it
   wire status_busy = status_toggle ^ status_taken;
-  wire status_send = ring_live_core & ~status_busy & (capture | status_waiting);
+  wire status_send = core_up & ring_up & ~status_busy & (capture | status_waiting);
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wake <= 2'b00;
+  // cleared while the core sees its reset
+  always @(posedge clk) begin
+    if (!core_up) begin
       armed <= 1'b0;
       update_seen <= 1'b0;
       ring_seen <= 1'b0;
       cfg_core <= 3'd4;
+      reject_total <= 5'd0;
       status_latest <= 8'h04;
       status_waiting <= 1'b0;
     end else begin
-      wake <= {wake[0], 1'b1};
-      armed <= armed | wake[1];
+      armed <= 1'b1;
       update_seen <= update_toggle_core;
-      ring_seen <= ring_live_core;
+      ring_seen <= ring_up;
+      reject_total <= reject_total + {4'd0, reject_seen & ~&reject_total};
       if (capture) begin
         cfg_core <= cfg_next;
         status_latest <= status_next;
@@ -175,8 +198,9 @@ module cfg_ring (
     end
   end
 
-  always @(posedge clk or negedge ring_live_core) begin
-    if (!ring_live_core) begin
+  // cleared while the core sees the ring reset, so that a core reset lets a return finish
+  always @(posedge clk) begin
+    if (!ring_up) begin
       snapshot <= 8'h04;
       status_toggle <= 1'b0;
     end else if (status_send) begin

@@ -21,8 +21,7 @@ module job_intake (
   output [16*11-1:0] col_desc,
   output [32*24-1:0] taps,
   input slot_start,
-  input conv_done,
-  output [4:0] reject_count
+  input conv_done
 );
 
   function [15:0] leaf_span;
@@ -54,7 +53,6 @@ module job_intake (
   reg job_decided;
   reg job_rejected;
   reg slot_running;
-  reg [4:0] reject_total;
 
   reg est_ready_q;
   reg [5:0] est_count;
@@ -175,11 +173,9 @@ module job_intake (
       job_decided <= 1'b0;
       job_rejected <= 1'b0;
       slot_running <= 1'b0;
-      reject_total <= 5'd0;
     end else begin
       job_ready_q <= ~(job_end | (job_known & ~release_job));
       job_err_q <= reject_now;
-      reject_total <= reject_total + {4'd0, job_err_q & ~&reject_total};
       end_check <= job_end;
       word_present <= present_next;
       length_fault <= length_next;
@@ -317,6 +313,5 @@ module job_intake (
   assign slot_columns = expand_column;
   assign slot_scramble = scramble;
   assign slot_tag = job_tag;
-  assign reject_count = reject_total;
 
 endmodule

@@ -77,6 +77,31 @@ def wrapper(top_text):
     return "\n".join(lines) + "\n"
 
 
+# A carried unit whose ports changed is wired in the reference as this tree wires it. Since
+# revision 2.1 the configuration ring counts rejections from job_err itself.
+REWIRED = {
+    "cfg_ring.v": ("u_cfg_ring", ".reject_count(reject_count)", ".job_err(job_err)"),
+}
+
+
+def rewire(reference_dir, carried):
+    top_path = os.path.join(reference_dir, "burgee_smg.v")
+    top = open(top_path).read()
+    for path in carried:
+        if os.path.basename(path) not in REWIRED:
+            continue
+        instance, old, new = REWIRED[os.path.basename(path)]
+        if new.split("(")[0][1:] not in open(path).read():
+            continue
+        start = top.index(" %s (" % instance)
+        end = top.index(");", start)
+        block = top[start:end]
+        if old not in block:
+            sys.exit("compare_rtl: %s has no %s in the reference" % (instance, old))
+        top = top[:start] + block.replace(old, new) + top[end:]
+    open(top_path, "w").write(top)
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
@@ -101,6 +126,7 @@ def main():
         if not os.path.exists(target):
             sys.exit("compare_rtl: %s has no counterpart in %s" % (path, reference))
         shutil.copy(path, target)
+    rewire(reference_dir, carried)
     rename_modules(design_dir, ["burgee_smg"], "_design")
     rename_modules(reference_dir, names, "_reference")
     os.rename(os.path.join(design_dir, "burgee_smg.v"), os.path.join(design_dir, "burgee_smg_design.v"))
