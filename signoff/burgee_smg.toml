@@ -98,24 +98,24 @@ from = ["ring_rst_n"]
 reason = "ring reset, asserted asynchronously and released by its two-stage synchronizer on the ring clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_cfg_ring.ring_reset_sync.release_sync.stage2"]
-reason = "the ring domain's released reset, which clears the core's reset synchronizer for the ring (ring_reset_core) at once and is released by it two clk edges later; that output resets the status return and starts the captures at the ring reset's start and end"
+reason = "the ring domain's released reset, which the core samples as data through its own two-stage synchronizer (ring_reset_seen) and uses as no reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_ring.update_toggle", "u_cfg_ring.status_toggle", "u_cfg_ring.status_seen"]
-reason = "the update toggle into the core, the status toggle into the ring and the ring's return of it (status_seen) into the core, each through a two-stage synchronizer"
+from = ["u_cfg_ring.update_toggle", "u_cfg_ring.cfg_written", "u_cfg_ring.status_toggle", "u_cfg_ring.status_seen"]
+reason = "the update toggle and the written flag of CFG into the core, the status toggle into the ring and the ring's return of it (status_seen) into the core, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_ring.cfg", "u_cfg_ring.cfg_update"]
-reason = "an update's capture reads cfg_update, which has no reset and changes only at a ring_upd edge, whose toggle the core sees two or three clk edges later, before the next ring edge can bring another update; the core takes the default without sampling whenever it sees the ring reset. The capture at the core reset's end reads cfg unqualified, and an update or ring reset that meets it is followed by its own capture within four cycles, while the emptied job buffer keeps any slot from starting"
+from = ["u_cfg_ring.cfg_update"]
+reason = "written only at an update's ring edge outside the ring reset, where the update toggle flips; an update's capture reads it when the synchronized toggle changes, two or three clk edges later and before the next ring edge can bring another update. The capture at the core reset's end reads it only once the synchronized written flag is set, and an update that meets that capture is followed by its own within four cycles. While the core sees the ring reset it takes the default and reads nothing from the ring"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_ring.snapshot"]
-reason = "the core writes the snapshot only when the ring's return of the previous status toggle has arrived, and flips the toggle at the same edge, so the snapshot holds from two ring edges before the ring loads it (at the edge after its synchronized toggle changes) until the return of that load reaches the core; a core reset does not touch it"
+reason = "the core writes the snapshot only when the ring's return of the previous status toggle has arrived, and flips the toggle at the same edge, so the snapshot holds from two ring edges before the ring loads it (at the edge after its synchronized toggle changes) until the return of that load reaches the core; it changes only at clk edges, cleared while the core sees the ring reset, and no core reset reaches it"
 
 # views
 # make signoff builds every view afresh into build/views from the final database. Only the
