@@ -230,8 +230,8 @@ tree's repair, with the hold buffers and the tree's cells held out (trials
 HER and HR). The routing stage's repair put back more than that took, so the
 flow keeps no such recovery.
 
-Clock ECO (revision 2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Clock ECO of run X
+~~~~~~~~~~~~~~~~~~
 
 The tree is balanced on placement estimates, and extraction moves some
 branches. On run W's final database (run record "Revision 2.1") the clock
@@ -248,7 +248,10 @@ register (3.17 to 3.76 ns):
   ``east_3``, whose six-inverter trunk is 0.44 ns faster on the extracted
   wires than at the estimate.
 
-The clock ECO stage mends both on the second ECO round's routed database. A
+A clock ECO stage (``eco/clock_eco.tcl``, stage ``13_clock``) mended both on
+the second ECO round's routed database of run X, at commit 2fc1d21. It names
+cells of that run's tree and stops if one is not as it expects, so it is not
+part of the flow for any other netlist, and neither ``make`` nor CI runs it. A
 copy of the queue's gate, on the same enable and scan enable, stands beside
 the tap's driver and clocks the far leaves' buffer, which moves beside it
 and becomes a ``clkbuf_4``; the buffer after bank 7's data gate becomes a
@@ -381,17 +384,6 @@ of their own.
        that an earlier round routed with the rest, whose wires run below
        met3, are not held: they lose their wires and are routed with the
        rest again
-   * - clock ECO after the second round
-     - two edits to the tree on the second round's routed database, for the
-       two register groups that the extracted wires put farthest from the
-       rest (stage 13_clock, from revision 2.1; section Clock ECO): a copy
-       of crossbar bank 1's queue gate beside its tap's driver clocks the
-       buffer of the queue's far leaves, which moves beside it and becomes a
-       ``clkbuf_4``, and the buffer after Gram bank 7's data gate becomes a
-       ``clkbuf_2``. The stage names the cells, which the tree stage names
-       alike at a fixed thread count, and stops if one is not as expected;
-       the changed nets lose their wires and get guides from an incremental
-       global route, for the trunk stage to route
    * - trunk stage after the ECO
      - the trunk nets that the ECO left unrouted, with shapes below met3 or
        in its router's last report, routed again alone on met3 and met4,
@@ -473,11 +465,10 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
        trunks; detailed routing of the rest
      - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
    * - ``eco``
-     - two ECO rounds; the clock ECO; the trunk nets that they changed
+     - two ECO rounds; the trunk nets that they changed
        routed again from met3, then the signal nets over their cells;
        antenna rounds
-     - ``12_eco.odb``, ``13_eco.odb``, ``13_clock.odb``, ``14_trunks.odb``,
-       ``14_routed.odb``,
+     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``,
        ``14_antennas.odb``
    * - ``final``
      - the read-net stage; the route check; fill, final database, netlist,

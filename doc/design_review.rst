@@ -1083,3 +1083,20 @@ Change requests
        fail it on the old RTL; a scratch RTL that captures a mixed shift
        fails it. The crossing entries of the sign-off configuration give the
        reasons that hold after the repair.
+   * - C4
+     - The core side of the ring used the ring reset's synchronizer output,
+       which falls asynchronously, as data, so a ring reset falling just
+       before a ``clk`` edge could leave the core copy at its old value for
+       the whole ring reset. The status sender, cleared by the ring reset
+       alone, sampled registers that the core reset clears asynchronously,
+       so a core reset at the edge of a send could load a STATUS that no
+       capture made.
+     - moderate
+     - No register of ``cfg_ring`` on ``clk`` has an asynchronous reset.
+       Both resets, the ring's toggles and written flag and ``job_err`` enter
+       through two-stage synchronizers, and the unit counts rejections
+       itself. Revision 2.1's RTL.
+     - ``make check-ring-race``, a simulation of the unit's netlist with cell
+       delays that sweeps the fall of ``ring_rst_n`` over a ``clk`` period and
+       the fall of the core reset around a STATUS send, and fails on the RTL
+       before the repair

@@ -194,8 +194,9 @@ STATUS return, which takes up to four ring edges. Captures closer together
 now show the latest capture's STATUS later, from the sixth ring edge after
 the previous return began, where release 2.0 could lose it or load a mixed
 byte, and a core reset no longer changes what RING1 shows until the status
-of its own capture arrives. The interface manual, section Configuration
-ring, gives the edges.
+of its own capture arrives. A rejection counts in STATUS two ``clk`` cycles
+later than in release 2.0. The interface manual, section Configuration ring,
+gives the edges.
 
 Changes from release 1.2
 ------------------------

@@ -423,7 +423,8 @@ is RING1.
      - 0
      - jobs rejected since the core reset, at the last capture, as the
        revision table below gives. The count includes a rejected job whose
-       ``job_err`` pulse comes before the capture edge.
+       ``job_err`` pulse ends at least three ``clk`` cycles before the capture
+       edge.
    * - STATUS
      - 2:0
      - 4
@@ -472,8 +473,11 @@ for a ``ring_clk`` period of at least 52.08 ns.
 
 After a ring reset RING1 shows 0x04 at idle edges until the return of the
 capture at the reset's end arrives. A core reset leaves the ring and a return
-already crossing untouched, so from its assertion RING1 shows the STATUS of
-the last return, until the return of the capture at the reset's end arrives.
+already crossing untouched. The ring's side of the core sees the core reset
+through a synchronizer, so a capture up to the third ``clk`` edge after the
+assertion still returns its STATUS, with the count of before the reset. After
+that RING1 shows the STATUS of the last return, until the return of the
+capture at the reset's end arrives.
 
 Resets
 ------

@@ -235,10 +235,7 @@ in the stitched database, sized to ``sdlclkp_4`` by the clock tree stage).
 Each gate's GATE pin takes its register group's enable and its SCE pin takes
 ``scan_en`` through the scan enable buffers. With ``scan_en`` high every gate
 is open and its registers shift on every clock. In a capture cycle
-(``scan_en`` low) each gate follows its functional enable. From revision
-2.1 the clock ECO stage adds one gate, a copy of crossbar bank 1's queue
-gate on the same GATE and SCE nets, for the queue's far registers (Clock
-tree and routing manual, section Clock ECO).
+(``scan_en`` low) each gate follows its functional enable.
 
 Capture mode
 ~~~~~~~~~~~~

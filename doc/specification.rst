@@ -54,7 +54,8 @@ slot they hold.
    * - ``gram_port``
      - Gram read port and page control
    * - ``cfg_ring``
-     - configuration ring, its synchronizers to and from the core
+     - configuration ring, its synchronizers to and from the core, reject
+       count
    * - ``sram_resp``, ``sram_gram``
      - wrappers of the 512 x 32 and 256 x 32 macros
    * - ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
@@ -323,18 +324,40 @@ together with ``gram_valid`` and ``gram_page``.
 Configuration and clocks
 ------------------------
 
-The ring registers run on ``ring_clk``. ``ring_upd`` copies RING0 to CFG and
-to a second copy without reset, and flips a toggle, which crosses to the core
-through a two-stage synchronizer. When the core sees the toggle change, it
-captures the copy without reset, which was written at least two ``clk``
-cycles earlier and which no ring reset can change. The core also captures CFG
-when its own reset ends. That capture is not qualified, but an update or a
-ring reset that meets it is followed by its own capture within four cycles,
-long before a slot can start on an emptied job buffer. The core takes the
-default, 4, whenever it sees the synchronized ring reset asserted, and again
-when it sees it released. A ring reset clears the update toggle, which shows
-as a change only when the toggle was 1, so without the capture at the
-assertion the copy would depend on the number of earlier updates.
+The ring registers run on ``ring_clk``. ``ring_upd`` writes RING0 bits 2:0
+into ``cfg_update``, a copy without reset, sets a written flag and flips a
+toggle. CFG is ``cfg_update`` while the flag is set and 4 before the first
+update after a ring reset. The toggle and the flag cross to the core through
+two-stage synchronizers. When the core sees the toggle change, it captures
+``cfg_update``, which was written at least two ``clk`` cycles earlier and
+which only the next update can change. ``cfg_update`` is written only outside
+the ring reset.
+
+The core side of ``cfg_ring`` has no asynchronous reset. Its registers change
+only at ``clk`` edges, and everything that another clock or another reset can
+change reaches them through a two-stage synchronizer: the core reset, the
+ring's released reset, the two toggles, the written flag and ``job_err``. A
+register cleared by one reset asynchronously can therefore never feed a
+register that this reset does not clear. The core part (the captures, the
+core copy, the reject count and the waiting STATUS) is cleared while the
+synchronized core reset is low. The status sender (the snapshot and the
+status toggle) is cleared while the synchronized ring reset is low, so a core
+reset lets a return finish.
+
+The core captures CFG when its own synchronized reset ends. An update that
+meets that capture is followed by its own capture within four cycles, long
+before a slot can start on an emptied job buffer. The core takes the default,
+4, whenever it sees the synchronized ring reset asserted, and again when it
+sees it released. A ring reset clears the update toggle, which shows as a
+change only when the toggle was 1, so without the capture at the assertion
+the copy would depend on the number of earlier updates. The core sees a
+reset up to three ``clk`` edges after its assertion, so a capture can still
+be made in that time.
+
+The unit counts rejected jobs itself, from ``job_err`` through a synchronizer,
+because the job intake's registers are cleared by the core reset
+asynchronously and the status sender must not sample them. The count
+saturates at 31 and is cleared with the core part.
 
 Each capture returns STATUS to the ring through a two-phase handshake. The
 core writes a snapshot and flips a status toggle. The ring loads the snapshot
@@ -343,10 +366,8 @@ toggle through a second synchronizer. The core writes the next snapshot only
 once that return has arrived, so the ring never samples a snapshot that can
 change. A capture made while a snapshot is crossing is held in the core and
 sent when the crossing ends, and a later capture replaces it, so the ring
-always ends with the STATUS of the latest capture. The snapshot, the status
-toggle and the return synchronizer are reset by the ring reset alone,
-released on ``clk`` by a synchronizer of their own. A core reset therefore
-lets a crossing finish, and the capture at its end waits for it.
+always ends with the STATUS of the latest capture. The capture at the end of
+a core reset waits for a crossing that the reset met.
 
 In test mode ``clock_mux`` puts the ring registers on ``clk``, the reset
 synchronizers pass their inputs through and every SRAM is deselected.
@@ -361,7 +382,7 @@ the memories are then undefined and no page is offered until a new slot
 finishes. The slot's responses stop without a last mark, and both pages are
 freed, so a page that was being written or offered is abandoned. A ring reset
 restores the ring's registers, and the core takes the default configuration
-from its assertion, so slots that start during the ring reset or after it,
+within four ``clk`` cycles of its assertion, so slots that start during the ring reset or after it,
 before the next update, use a shift of 4.
 
 Power
@@ -486,7 +507,7 @@ data gate enabled by the code word transfer, like the code store, since they
 are read only where ``word_present`` marks that transfer.
 
 The following stay on the ungated clock: the job and estimate port logic of
-the intake (handshakes, framing, check state, pairing, reject count, set tag),
+the intake (handshakes, framing, check state, pairing, set tag),
 the Gram port's request capture (``read_valid`` and ``u_request``), the
 wrappers' ``read_taken`` and trailing select flip-flops, ``cfg_ring`` with its
 synchronizers in both domains, and both reset synchronizers. A job word, an

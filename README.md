@@ -105,7 +105,7 @@ spoiled input where the check is the project's own.
 | target | builds |
 | --- | --- |
 | `make synth`, `make floorplan`, `make place`, `make stitch`, `make cts` | synthesis, floorplan with power grid and scan flops, placement, eight scan chains, clock tree, each into `build/flow` |
-| `make route`, `make eco`, `make final`, `make gds` | routing, the ECO rounds, the clock ECO, the trunk stage and the antenna rounds, the read-net stage, the route check, final database and GDS |
+| `make route`, `make eco`, `make final`, `make gds` | routing, the ECO rounds, the trunk stage and the antenna rounds, the read-net stage, the route check, final database and GDS |
 | `make views` | the LEF abstract, Liberty at three corners and SDC by mode into `views/`, and the GDS, netlist and SPEF at three corners into `build/views` |
 | `make signoff` | every stage, the views into `build/views`, then the sign-off command and the project's own checks |
 | `make check-abstract`, `make check-hold-cells` | project checks of `make signoff`, each with a `-spoiled` target that shows it failing |
@@ -117,7 +117,9 @@ the end if any failed. `SIGNOFF_ARGS=--record` writes the run's figures to
 under which nothing may be open. The metal-ECO scripts and patch in `eco/`
 (`make eco-rtl`, `eco-layout` and the other targets of `eco/eco.mk`) build
 release 1.3 on release 1.2's database and run only at commit 44b0414; later
-layouts do not need them, and neither `make signoff` nor CI runs them. The release run took 2 hours 23 minutes on 8 threads. `build/` holds
+layouts do not need them, and neither `make signoff` nor CI runs them. The
+clock ECO `eco/clock_eco.tcl` names cells of run X's clock tree and ran as
+stage `13_clock` only at commit 2fc1d21; it is outside the build too. The release run took 2 hours 23 minutes on 8 threads. `build/` holds
 every generated file and can be removed at any time, and a stage is redone
 when the content of its inputs changes.
 
