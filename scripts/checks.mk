@@ -15,8 +15,9 @@ CLOCK_DB ?= $(CTS_DB)
 CLOCK_SPEF ?=
 UTILIZATION_DB ?= $(ROUTED_DB)
 
-.PHONY: check-fourstate check-fourstate-spoiled check-gram-reset check-compare check-rules check-rules-spoiled \
-	check-clock check-clock-spoiled check-utilization check-utilization-spoiled
+.PHONY: check-fourstate check-fourstate-spoiled check-gram-reset check-ring-race check-ring-race-spoiled \
+	check-compare check-rules check-rules-spoiled check-clock check-clock-spoiled check-utilization \
+	check-utilization-spoiled
 
 # four-state simulation
 check-fourstate: $(wildcard rtl/*.v) tests/cases/fourstate_tb.v $(FOURSTATE_NETLIST)
@@ -39,6 +40,28 @@ check-gram-reset: rtl/sram_gram.v rtl/clock_gate.v rtl/gated_register.v tests/ca
 		tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(GRAM_RESET_CELLS)/primitives.v $(GRAM_RESET_CELLS)/sky130_fd_sc_hd.v
 	vvp -n $(CHECKS)/gram_reset/gram_reset.vvp | tee $(CHECKS)/gram_reset/sim.log
 	grep -q "^gram_reset PASSED" $(CHECKS)/gram_reset/sim.log
+
+# configuration ring alone as tt gates with Liberty delays: a ring reset at every phase of clk, and
+# a core reset at every offset around an update's STATUS return
+RING_RACE_FILES = rtl/cfg_ring.v rtl/sync_cell.v rtl/reset_sync.v rtl/clock_mux.v tests/cases/ring_race_tb.v \
+	scripts/ring_race.sh scripts/ring_race_synth.tcl scripts/ring_race_sdf.tcl
+# revision 2.1's committed ring, whose core side takes both resets asynchronously and reject_count
+# from the intake
+RING_RACE_SPOILED ?= 6ae0bca
+
+check-ring-race: $(RING_RACE_FILES)
+	scripts/ring_race.sh $(CHECKS)/ring_race rtl/cfg_ring.v
+	grep -q "^ring_race PASSED$$" $(CHECKS)/ring_race/sim.log
+
+check-ring-race-spoiled: $(RING_RACE_FILES)
+	mkdir -p $(CHECKS)/ring_race_spoiled
+	git show $(RING_RACE_SPOILED):rtl/cfg_ring.v > $(CHECKS)/ring_race_spoiled/cfg_ring_rtl.v
+	if scripts/ring_race.sh $(CHECKS)/ring_race_spoiled $(CHECKS)/ring_race_spoiled/cfg_ring_rtl.v REJECT_COUNT_PORT \
+		> $(CHECKS)/ring_race_spoiled.log 2>&1; then \
+		echo "ring_race passed the configuration ring of $(RING_RACE_SPOILED)"; exit 1; fi
+	grep -q "^ring_race delays from " $(CHECKS)/ring_race_spoiled.log
+	grep -q "^ring_race FAILED$$" $(CHECKS)/ring_race_spoiled.log
+	grep -E "^ring_race sweep [a-z_]+: [0-9]+ [a-z]+, [1-9][0-9]* failed$$" $(CHECKS)/ring_race_spoiled.log
 
 # every bench run on the RTL beside release 2.0's RTL, compared at every edge
 COMPARE_REFERENCE ?= 8bf9ba7

@@ -34,6 +34,8 @@ step signoff-function signoff run signoff/burgee_smg.toml --only lock,design,ben
 step fourstate make --no-print-directory check-fourstate
 step fourstate-spoiled make --no-print-directory check-fourstate-spoiled
 step gram-reset make --no-print-directory check-gram-reset
+step ring-race make --no-print-directory check-ring-race
+step ring-race-spoiled make --no-print-directory check-ring-race-spoiled
 step compare make --no-print-directory check-compare
 
 # flow through global placement, with its constraint, macro and supply checks
