@@ -382,9 +382,10 @@ may wait at the port (section Combined responses).
 ``resp_last`` and ``resp_tag`` are compared only while ``resp_valid`` is high,
 and ``gram_tag`` only while ``gram_valid`` is high, because the interface
 defines them only then. Outside that, the three are compared only in a core
-reset. The bound of four ``clk`` edges on the capture at the assertion of
-``ring_rst_n`` is not measured, because the first slot in a held ring reset
-starts some tens of cycles after the assertion.
+reset. The bench does not measure the bound of four ``clk`` edges on the
+capture at the assertion of ``ring_rst_n``, because the first slot in a held
+ring reset starts some tens of cycles after the assertion. The ring race
+check below measures it on the unit's netlist.
 
 The ring reset at an update's capture (ring_hold run) cannot fail in a
 two-state simulation on a design whose capture samples CFG while the ring
@@ -392,6 +393,42 @@ reset clears it. In silicon such a design can give the core's copy any
 mixture of the old and the default bits, but in simulation all bits of CFG
 move at one instant, so the copy is the update's value or 4. The test
 therefore shows only that each slot takes an allowed shift.
+
+Ring races
+----------
+
+A zero-delay simulation cannot show a race between two paths from one
+asynchronous reset, so ``make check-ring-race`` simulates ``cfg_ring`` alone
+as a netlist of tt cells, synthesized by yosys, with the cells' delays from
+the Liberty view written to an SDF by OpenSTA and annotated in Icarus
+Verilog (``tests/cases/ring_race_tb.v``, ``scripts/ring_race.sh``). Wires
+have no delay. Each phase starts from both resets and two updates, 0x05 and
+then 0x03, so the update toggle is back at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - stimulus
+     - pass condition
+   * - ring reset
+     - ``ring_rst_n`` falls at each of 651 points of a ``clk`` period, 20 ps
+       apart, and is held for 30 cycles
+     - ``cfg_shift`` is 4 within four ``clk`` cycles of the fall and stays 4
+       through the ring reset and after it; RING1 shows 0x04 at idle edges
+   * - core reset
+     - after an update to 6, ``rst_n`` falls at each of 3001 points from 0 to
+       60 ns after the update's ring edge and is held four cycles
+     - RING1 shows 0x03 or 0x06 at every idle edge, and ends at 0x06 with
+       ``cfg_shift`` at 6
+
+``make check-ring-race-spoiled`` runs the same bench on the unit as it stood
+at 6ae0bca and passes only if the bench fails there, which it does in 36
+phases of the first sweep and 16 offsets of the second. The simulator takes
+no timing checks, so a flip-flop whose data moves at its edge takes one side
+of it. Metastability, wire delays and the ss and ff corners are not part of
+the check, and ``job_err`` is held low, so the reject count is not exercised
+here.
 
 Mutants
 -------
@@ -403,9 +440,10 @@ lines (496 of 498) and 98.7% of branches (222 of 225). The mutant check
 caught 29 of 30 mutants over all modules and 19 of 20 in control logic, where
 one more was proved equivalent. Two mutants of each draw were set aside by
 rule and drawn again, because each changed only a RAM's idle pins, unused
-reads or the order of words, or scan mode. Two survived. The check ran three
-times, once before the ring resets were added, and drew the same mutants each
-time.
+reads or the order of words, or scan mode. Two survived. The check ran four
+times, once before the ring resets were added and last on the configuration
+ring without asynchronous resets on ``clk`` (7d1c9f5), and drew the same
+mutants each time.
 
 The ring resets of the reject_hold run catch the mutant that inverts
 ``test_mode`` at the bypass multiplexer of the ring's reset synchronizer
@@ -430,6 +468,7 @@ read-ahead word still in the element.
 The second takes the reset away from the first stage of the synchronizer that
 brings the STATUS toggle into the ring domain
 (``u_cfg_ring.status_sync.stage1``). The ring reset also clears the status
-toggle that this stage samples, so the stage takes 0 at the first ring edge
-in reset and equals its reset value from then on. Both stay listed here as
+toggle that this stage samples, within three ``clk`` cycles of the
+assertion, so the stage takes 0 at a ring edge in the reset, which lasts at
+least two ring cycles, and equals its reset value from then on. Both stay listed here as
 survivors of the mutant check.

@@ -97,7 +97,8 @@ coverage and mutant bars also passed in the release run. The run records and a t
 
 The test command is `make ci` (also run by `.ci/run`). It runs the model's
 test, the sign-off command's lock, design, bench, coverage and mutant checks,
-the four-state reset simulation, the flow through global placement with its
+the four-state reset simulation, the configuration ring's race simulation
+with cell delays, the flow through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
 database, and the floorplan, utilization and padding checks, each with a
 spoiled input where the check is the project's own.
