@@ -102,3 +102,66 @@ that sign-off judged: its sign-off ended SIGNOFF OPEN with 29 checks
 passed, crossings 13 of 13, LVS and equivalence among them, setup and hold
 met in every mode at ss and ff, and only the workload power goal of the
 power work open.
+
+Reset races
+-----------
+
+The two-phase return left two races on the resets, which neither a
+zero-delay simulation nor the crossings check, which does not judge reset
+domains, could show.
+
+- The core took the ring reset from a reset synchronizer on ``clk``
+  (``ring_reset_core``), whose output falls a few gate delays after
+  ``ring_rst_n``, and used that output as data. When it fell just before a
+  ``clk`` edge, ``ring_seen`` took 0 while the capture term behind it still
+  saw 1, so no capture was made at that edge and none after it. With an even
+  number of updates since the last ring reset, the cleared update toggle made
+  no change either, and the core copy kept the last update through the whole
+  ring reset.
+- The snapshot and the status toggle, cleared by the ring reset alone,
+  sampled ``status_latest`` and the capture terms, which the core reset
+  clears asynchronously. A core reset falling just before a send edge could
+  flip the toggle while the snapshot already took the reset value, and RING1
+  showed 0x04, which no capture made.
+
+The repair (7d1c9f5) takes every asynchronous reset off the unit's ``clk``
+registers. Both resets, the update toggle, a new written flag of CFG, the
+ring's return of the status toggle and ``job_err`` enter through two-stage
+synchronizers, the core part is cleared while the synchronized core reset is
+low, and the sender while the synchronized ring reset is low. The reject
+count moved from the job intake into the unit, because the sender could not
+sample a count that the core reset clears; a rejection now counts in STATUS
+two ``clk`` cycles later. The captures keep their edges, and the bench
+passes all 16 items with the same coverage and mutant figures.
+
+``make check-ring-race`` (acced2d) simulates the unit's tt netlist with the
+Liberty delays. Before and after the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - 6ae0bca
+     - 7d1c9f5
+   * - ring reset, 651 phases of ``clk``
+     - 36 fail (the fall 11.12 to 11.82 ns after a ``clk`` edge)
+     - 0 fail
+   * - core reset, 3001 offsets after an update
+     - 16 fail (33.80 to 34.10 ns after the update's ring edge)
+     - 0 fail
+
+.. code-block:: text
+
+   ring_race ring_reset phase 556 (11.12 ns after clk): cfg_shift 3 four clk cycles after the fall
+   ring_race core_reset offset 1690 (33.80 ns after the update edge): RING1 04 at an idle edge 139.80 ns after the fall
+
+The same netlists with the ss and ff views, run by hand, gave 0 and 0 after
+the repair, and 73 and 33 (ss) and 23 and 9 (ff) before it.
+
+Two exposures are left. ``cfg_update`` has no reset and samples RING0, which
+the ring reset clears, at an update's ring edge; its enable is the ring's
+released reset, which a ring reset falling within that edge's setup window
+can still pass. The core reads that copy then only if the cleared update
+toggle reaches it one edge before the synchronized ring reset does, and it
+takes the default at the next edge. Metastability is not modelled by the
+race check, so that ordering of two synchronizers is shown by reasoning only.
