@@ -118,11 +118,13 @@ foreach pin $candidates {
 }
 lassign [span $all_sinks] first_arrival last_arrival
 set skew_before [expr {$last_arrival - $first_arrival}]
-set aimed_skew 0.58
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1}
+set aimed_skew 0.6
 
-# early subtrees under the tree's buffers, largest first
+# buffers of the tree, then its delay cells, from fastest to slowest
+set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# early subtrees under the tree's buffers, earliest first
 set subtrees {}
 foreach inst [$block getInsts] {
     if {![string match clk_* [$inst getName]]} continue
@@ -131,15 +133,16 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL"} continue
     set pins [sinks_below $output]
     lassign [span $pins] earliest latest
-    if {$earliest eq {} || $latest >= $last_arrival - $aimed_skew} continue
-    lappend subtrees [list $inst $pins]
+    if {$earliest eq {} || $earliest >= $last_arrival - $aimed_skew || $latest >= $last_arrival - 0.25} continue
+    lappend subtrees [list $inst $pins $earliest]
 }
-set subtrees [lsort -decreasing -integer -command {apply {{a b} {
-    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $subtrees]
+set subtrees [lsort -real -index 2 $subtrees]
 
 set report [open $build_dir/reports/13_clock.rpt w]
 puts $report [format "clock at ss before: %.3f to %.3f ns, skew %.3f ns; aimed skew %.2f ns" \
     $first_arrival $last_arrival $skew_before $aimed_skew]
+# A smaller buffer also loads its own driver less, which can bring the subtree earlier, so a step
+# is kept only where it brings the subtree's earliest register later and the clock's span shrinks.
 set covered [dict create]
 set changed {}
 foreach entry $subtrees {
@@ -152,29 +155,35 @@ foreach entry $subtrees {
         }
     }
     if {$inside} continue
-    foreach pin $pins {
-        dict set covered [get_full_name $pin] 1
-    }
     set original [[$inst getMaster] getName]
     lassign [span $pins] earliest latest
+    if {$earliest >= $last_arrival - $aimed_skew} continue
     lassign [margins $pins] setup hold
+    lassign [span $all_sinks] first last
     set kept $original
     foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
-        if {$earliest >= $last_arrival - $aimed_skew} break
         $inst swapMaster [[ord::get_db] findMaster $size]
         lassign [span $pins] step_earliest step_latest
         lassign [margins $pins] step_setup step_hold
-        if {$step_latest > $last_arrival - 0.05 || $step_setup < min($setup, 0.1) || $step_hold < min($hold, 0.05)} {
+        lassign [span $all_sinks] step_first step_last
+        if {$step_earliest < $earliest + 0.005 || $step_latest > $last_arrival - 0.1 || $step_last > $last + 0.002
+                || $step_last - $step_first > $last - $first + 0.002
+                || $step_setup < min($setup, 0.1) || $step_hold < min($hold, 0.05)} {
             $inst swapMaster [[ord::get_db] findMaster $kept]
             break
         }
         set kept $size
         set earliest $step_earliest
         set latest $step_latest
+        set first $step_first
+        set last $step_last
+        if {$earliest >= $last_arrival - $aimed_skew} break
     }
-    if {$kept ne $original} {
-        lappend changed $inst
+    if {$kept eq $original} continue
+    foreach pin $pins {
+        dict set covered [get_full_name $pin] 1
     }
+    lappend changed $inst
     puts $report [format "%s (%d clock pins): %s to %s, %.3f to %.3f ns" [$inst getName] [llength $pins] $original $kept \
         $earliest $latest]
 }
