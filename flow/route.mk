@@ -77,17 +77,8 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 	ECO_IN=12_eco ECO_OUT=13_eco ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/13_eco_extract.log
 	$(call eco_round,12_eco,13_eco)
 
-# clock balance on the second round's result: early subtrees on the extracted wires get smaller
-# buffers (flow/clock_balance.tcl)
-$(BUILD)/clock_balance.sum: FORCE flow/clock_balance.tcl flow/trunk.tcl flow/extract.tcl $(STAGE_CORNERS) $(STAGE_COMMON) \
-		$(BUILD)/13_eco.odb
-	@$(call content_sum,$(filter-out FORCE,$^))
-
-$(BUILD)/13_clock.odb: $(BUILD)/clock_balance.sum
-	$(call openroad_stage,flow/clock_balance.tcl,13_clock)
-
 # trunk nets that the ECO changed, routed again from met3, then the nets over their cells
-$(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_clock.odb
+$(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/14_trunks.odb: $(BUILD)/trunk_repair.sum
