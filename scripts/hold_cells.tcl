@@ -33,7 +33,12 @@ if {![llength $found]} {
 set rows {}
 set idle {}
 foreach name $found {
-    set output [get_pins -quiet "[string map {\\ \\\\} $name]/X"]
+    # A name inside the hierarchy keeps the database's escaped brackets, which get_pins reads as
+    # literal brackets.
+    set output [get_pins -quiet "$name/X"]
+    if {[llength $output] != 1} {
+        set output [get_pins -quiet "[string map {\\ \\\\} $name]/X"]
+    }
     if {[llength $output] != 1} {
         utl::error CHK 102 "$name has no output X"
     }
