@@ -251,7 +251,10 @@ register (3.17 to 3.76 ns):
 A clock ECO stage (``eco/clock_eco.tcl``, stage ``13_clock``) mended both on
 the second ECO round's routed database of run X, at commit 2fc1d21. It names
 cells of that run's tree and stops if one is not as it expects, so it is not
-part of the flow for any other netlist, and neither ``make`` nor CI runs it. A
+part of the flow for any other netlist, and neither ``make`` nor CI runs it.
+Run Y, the first layout without it, read 0.701 ns of skew, its earliest
+registers those of Gram banks 3 and 5 (run record "Revision 2.1", section
+Run Y). A
 copy of the queue's gate, on the same enable and scan enable, stands beside
 the tap's driver and clocks the far leaves' buffer, which moves beside it
 and becomes a ``clkbuf_4``; the buffer after bank 7's data gate becomes a

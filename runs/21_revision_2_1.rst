@@ -833,3 +833,65 @@ mW higher, the cost of the ECO rounds' repairs.
 .. image:: ../doc/images/routed_run_x.png
    :alt: Final layout of run X
    :width: 100%
+
+Run Y
+-----
+
+Run Y is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 7d1c9f5
+on 8 threads, with the lock beside it: the configuration ring without
+asynchronous resets on ``clk`` (run record "Configuration ring crossings",
+section Reset races), and the flow without run X's clock ECO, whose named
+cells no longer exist. Every stage ran from the files of that commit, in 3
+hours 25 minutes to the end of sign-off. As for run X, the Liberty views
+that the run built were copied into the clone's ``views/`` when the sign-off
+command started, and the command was started again.
+
+.. code-block:: text
+
+   SIGNOFF FAIL burgee_smg (not signed off): 28 passed; failed: crossings, goals; not applicable: frozen, levels, faults, record
+   crossings: 1 crossings with no [[crossing]] entry: u_cfg_ring.cfg_written (ring_clk) to u_cfg_ring.written_sync.stage1 (clk)
+   crossings: u_cfg_ring.cfg: matches no crossing that an earlier entry has not taken
+   goals: nothing fails under the pending row burgee_smg:goals:power_mw: remove the row
+   power_mw=112.62 setup_slack_ns=0.011948 hold_slack_ns=0.049501 synth_cells=37120 ir_drop_pct=0.0287
+
+Both failures are of inputs that 7d1c9f5 did not yet hold. The crossing
+entries of the repaired ring came in the next commit; with them, ``signoff
+run --only crossings`` on run Y's final database passed 13 of 13. The
+workload power goal is met at 112.62 mW, so its pending row went. Setup and
+hold are met in func, ring, shift and capture at ss and ff, with +0.012 ns
+of setup at ss and +0.050 ns of hold at ff; LVS, the rule deck, routing,
+antennas, equivalence and the gate simulation passed.
+
+The project checks of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run Y
+   * - extracted clock at ss
+     - 3.671 ns of insertion, 0.701 ns of skew against 0.7 ns: fails. Earliest
+       ``gram_sram[5].u_gram/read_taken``, latest ``chain[3].u_pe/u_mul``
+   * - rules, utilization, scan, floorplan, abstract, four-state
+     - pass; 44.24% at the floorplan, 46.85% at the end, 8 chains
+   * - hold buffers
+     - stopped with CHK-0102 on ``chain[3].u_pe/hold5135``, the first hold
+       buffer inside the hierarchy; with the check mended, run by hand on
+       the same database: 344 hold buffers, 325 on func paths, none under
+       0.1 ns of setup
+
+The skew comes from leaves of Gram banks 3 and 5 and the Gram port's result
+register, which the extracted wires bring 0.1 to 0.3 ns earlier than the
+tree's estimate. The clock check's method read 0.711 ns on the first-round
+database with the second round's extraction, and 0.709 ns on the second
+round's database, so the ECO rounds did not move it. A clock balance stage
+that slowed early subtrees by stepping their top buffer to a delay cell was
+tried in a second clone (runs of 13_clock onward from run Y's second-round
+database, c1d8e1b and db59faf): it made 25 leaf buffers delay cells and
+estimated 0.595 ns on the same wires, and the trunk stage's second session
+then stopped with DRT-1010. The stage was taken out of the flow again, and
+the skew stays open.
+
+.. image:: ../doc/images/routed_run_y.png
+   :alt: Final layout of run Y
+   :width: 100%

@@ -165,3 +165,8 @@ can still pass. The core reads that copy then only if the cleared update
 toggle reaches it one edge before the synchronized ring reset does, and it
 takes the default at the next edge. Metastability is not modelled by the
 race check, so that ordering of two synchronizers is shown by reasoning only.
+
+Run Y of the run record "Revision 2.1" is the layout of the repaired unit,
+from every stage at 7d1c9f5. Its sign-off met setup and hold in every mode at
+ss and ff, and its crossings check, with the entries committed after that
+clone, passed 13 of 13.

@@ -508,3 +508,15 @@ blank where the run did not reach the stage that measures them.
      - 0 in sign-off's routing and rule deck checks, after the route
        check stage rerouted net569
      - 551,396
+   * - Revision 2.1, run Y
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 7d1c9f5,
+       every stage from the files of that commit
+     - sign-off, SIGNOFF FAIL (28 passed; crossings on that commit's entries,
+       13 of 13 with the later ones; goals asking for the met power row to
+       go); workload power 112.62 mW; clock 3.671 ns and 0.701 ns, over 0.7
+     - +0.012 (sign-off)
+     - 0.000
+     - +0.050 (ff, sign-off)
+     - not read
+     - 0 in sign-off's routing and rule deck checks
+     - 549,656
