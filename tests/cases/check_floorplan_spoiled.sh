@@ -21,7 +21,7 @@ expect_failure() {
 }
 
 expect_failure pin tests/cases/spoil_pin.tcl "port gram_ack is not on the east edge"
-expect_failure scan_enable tests/cases/spoil_scan_enable.tcl "scan flop u_job_intake/reject_total.*0.*has its enable off scan_en"
+expect_failure scan_enable tests/cases/spoil_scan_enable.tcl "scan flop u_cfg_ring/reject_total.*0.*has its enable off scan_en"
 expect_failure clock_pin tests/cases/spoil_clock_pin.tcl "port ring_clk at .* is within the met4 spacing of the reserved group"
 
 exit $status
