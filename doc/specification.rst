@@ -335,10 +335,14 @@ the ring reset.
 
 The core side of ``cfg_ring`` has no asynchronous reset. Its registers change
 only at ``clk`` edges, and everything that another clock or another reset can
-change reaches them through a two-stage synchronizer: the core reset, the
-ring's released reset, the two toggles, the written flag and ``job_err``. A
-register cleared by one reset asynchronously can therefore never feed a
-register that this reset does not clear. The core part (the captures, the
+change reaches them through a two-stage synchronizer (the core reset, the
+ring's released reset, the two toggles, the written flag and ``job_err``),
+except ``cfg_update``, which the update toggle and the written flag qualify.
+No register of the core side is cleared asynchronously. ``cfg_update`` itself
+can be left mixed by a ring reset that falls at an update's ``ring_clk`` edge;
+the core reads it then only if the cleared update toggle reaches it one edge
+before the synchronized ring reset does, and it takes the default at the next
+edge. The core part (the captures, the
 core copy, the reject count and the waiting STATUS) is cleared while the
 synchronized core reset is low. The status sender (the snapshot and the
 status toggle) is cleared while the synchronized ring reset is low, so a core
