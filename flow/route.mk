@@ -77,8 +77,19 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco2.sum
 	ECO_IN=12_eco ECO_OUT=13_eco ECO_EXTRACT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/13_eco_extract.log
 	$(call eco_round,12_eco,13_eco)
 
+# clock balance on the second round's result: early subtrees on the extracted wires get smaller
+# buffers or delay cells (flow/clock_balance.tcl), extracted in a session of their own first
+$(BUILD)/clock_balance.sum: FORCE flow/clock_balance.tcl flow/trunk.tcl flow/extract.tcl $(STAGE_CORNERS) $(STAGE_COMMON) \
+		$(BUILD)/13_eco.odb
+	@$(call content_sum,$(filter-out FORCE,$^))
+
+$(BUILD)/13_clock.odb: $(BUILD)/clock_balance.sum
+	mkdir -p $(BUILD)/logs
+	CLOCK_BALANCE_EXTRACT=1 $(OPENROAD) flow/clock_balance.tcl 2>&1 | tee $(BUILD)/logs/13_clock_extract.log
+	$(call openroad_stage,flow/clock_balance.tcl,13_clock)
+
 # trunk nets that the ECO changed, routed again from met3, then the nets over their cells
-$(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_eco.odb
+$(BUILD)/trunk_repair.sum: FORCE flow/trunk_repair.tcl flow/trunk.tcl $(STAGE_CORNERS) $(STAGE_COMMON) $(BUILD)/13_clock.odb
 	@$(call content_sum,$(filter-out FORCE,$^))
 
 $(BUILD)/14_trunks.odb: $(BUILD)/trunk_repair.sum

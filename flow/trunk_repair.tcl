@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/trunk.tcl
-open_corners 13_eco
+open_corners 13_clock
 apply_routing_rules
 apply_padding
 

@@ -1,0 +1,237 @@
+source flow/corners.tcl
+source flow/trunk.tcl
+source flow/extract.tcl
+
+# Clock balance on the second ECO round's routed database, ahead of the trunk stage, which routes
+# the changed trunk nets again from met3 and the nets over their cells around them.
+#
+# The tree is balanced on placement estimates. On the extracted wires some branches come early,
+# most of all the Gram banks and the Gram port's result on the east strip, whose trunk is faster
+# extracted than estimated (0.709 ns of skew at ss on run Y's second-round database, 0.701 ns in
+# the clock check of its final database, against 0.7 ns). The stage slows each early subtree by
+# stepping its topmost clock buffer through smaller drives and then delay cells, until the
+# subtree's earliest register is within the aimed skew of the latest register of all, and keeps
+# a step only while the subtree stays below the latest and the paths at its registers keep their
+# setup and hold margins.
+#
+# The stage runs twice. With CLOCK_BALANCE_EXTRACT=1 it extracts the wires at both corners and
+# writes them; the second session reads them and makes the edits. Extraction drops the router's
+# patches from the wires in memory, and a database saved after it in the same session left
+# non-orthogonal wires that stopped the trunk stage's second session with DRT-1010.
+set stage_in [expr {[info exists ::env(CLOCK_BALANCE_IN)] ? $::env(CLOCK_BALANCE_IN) : "13_eco"}]
+open_corners $stage_in
+rename_driver_nets
+apply_routing_rules
+apply_padding
+set block [ord::get_db_block]
+
+if {[info exists ::env(CLOCK_BALANCE_EXTRACT)] && $::env(CLOCK_BALANCE_EXTRACT) eq "1"} {
+    foreach corner {ss ff} rules [corner_rules] {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules
+        write_spef $build_dir/13_clock_before_$corner.spef
+    }
+    utl::info FLW 191 "clock balance: wires of $stage_in extracted at ss and ff"
+    exit
+}
+
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+    set spef $build_dir/13_clock_before_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 192 "clock balance: $spef not found; run the stage with CLOCK_BALANCE_EXTRACT=1 first"
+    }
+    read_spef -corner $corner $spef
+}
+
+# func mode arrivals, as the clock check takes them
+set_case_analysis 0 [get_ports test_mode]
+
+proc clock_arrival_ss {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 6.0} {
+        return {}
+    }
+    return $arrival
+}
+
+proc pin_slack {pin property} {
+    set slack [get_property $pin $property]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+        return 1e6
+    }
+    return $slack
+}
+
+# register and SRAM clock pins below a clock net, through the tree's buffers and gates
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {([string match clk_* [$inst getName]] || [$master findMTerm GCLK] ne "NULL") && ![$master isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[sinks_below [$output getNet]]
+                }
+            }
+        } else {
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [dict exists $::sink_names [get_full_name $pin]]} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc span {pins} {
+    set earliest {}
+    set latest {}
+    foreach pin $pins {
+        set arrival [clock_arrival_ss $pin]
+        if {$arrival eq {}} continue
+        if {$earliest eq {} || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq {} || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return [list $earliest $latest]
+}
+
+# worst setup of the paths that the registers launch and capture, and worst hold of those they
+# capture and launch
+proc margins {pins} {
+    set setup 1e6
+    set hold 1e6
+    foreach pin $pins {
+        foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+            if {[get_full_name $other] eq [get_full_name $pin]} continue
+            set setup [expr {min($setup, [pin_slack $other slack_max])}]
+            set hold [expr {min($hold, [pin_slack $other slack_min])}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+# Registers that func mode clocks from ring_clk, behind the ring's clock multiplexer, are left out,
+# as the clock check leaves them out.
+set all_sinks {}
+set sink_names [dict create]
+set candidates [all_registers -clock clk -clock_pins]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "lib_pin_name =~ clk*"] {
+    lappend candidates $pin
+}
+foreach pin $candidates {
+    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+    lappend all_sinks $pin
+    dict set sink_names [get_full_name $pin] 1
+}
+lassign [span $all_sinks] first_arrival last_arrival
+set skew_before [expr {$last_arrival - $first_arrival}]
+set aimed_skew 0.6
+
+# buffers of the tree, then its delay cells, from fastest to slowest
+set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# early subtrees under the tree's buffers, earliest first
+set subtrees {}
+foreach inst [$block getInsts] {
+    if {![string match clk_* [$inst getName]]} continue
+    if {[lsearch -exact [lrange $sizes 0 end-1] [[$inst getMaster] getName]] < 0} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set pins [sinks_below $output]
+    lassign [span $pins] earliest latest
+    if {$earliest eq {} || $earliest >= $last_arrival - $aimed_skew || $latest >= $last_arrival - 0.25} continue
+    lappend subtrees [list $inst $pins $earliest]
+}
+set subtrees [lsort -real -index 2 $subtrees]
+
+set report [open $build_dir/reports/13_clock.rpt w]
+puts $report [format "clock at ss before: %.3f to %.3f ns, skew %.3f ns; aimed skew %.2f ns" \
+    $first_arrival $last_arrival $skew_before $aimed_skew]
+# A smaller buffer also loads its own driver less, which can bring the subtree earlier, so a step
+# is kept only where it brings the subtree's earliest register later and the clock's span shrinks.
+set covered [dict create]
+set changed {}
+foreach entry $subtrees {
+    lassign $entry inst pins
+    set inside 0
+    foreach pin $pins {
+        if {[dict exists $covered [get_full_name $pin]]} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} continue
+    set original [[$inst getMaster] getName]
+    lassign [span $pins] earliest latest
+    if {$earliest >= $last_arrival - $aimed_skew} continue
+    lassign [margins $pins] setup hold
+    lassign [span $all_sinks] first last
+    set kept $original
+    foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        lassign [span $pins] step_earliest step_latest
+        lassign [margins $pins] step_setup step_hold
+        lassign [span $all_sinks] step_first step_last
+        if {$step_earliest < $earliest + 0.005 || $step_latest > $last_arrival - 0.1 || $step_last > $last + 0.002
+                || $step_last - $step_first > $last - $first + 0.002
+                || $step_setup < min($setup, 0.1) || $step_hold < min($hold, 0.05)} {
+            $inst swapMaster [[ord::get_db] findMaster $kept]
+            break
+        }
+        set kept $size
+        set earliest $step_earliest
+        set latest $step_latest
+        set first $step_first
+        set last $step_last
+        if {$earliest >= $last_arrival - $aimed_skew} break
+    }
+    if {$kept eq $original} continue
+    foreach pin $pins {
+        dict set covered [get_full_name $pin] 1
+    }
+    lappend changed $inst
+    puts $report [format "%s (%d clock pins): %s to %s, %.3f to %.3f ns" [$inst getName] [llength $pins] $original $kept \
+        $earliest $latest]
+}
+lassign [span $all_sinks] first_after last_after
+puts $report [format "clock at ss after, on the same wires: %.3f to %.3f ns, skew %.3f ns" \
+    $first_after $last_after [expr {$last_after - $first_after}]]
+close $report
+
+# The resized buffers are legalized with every other cell locked, and their nets lose their wires.
+global_route -start_incremental -allow_congestion
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && $inst ni $changed && ![[$inst getMaster] isBlock]} {
+        lappend placed [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+legalize 13_clock
+foreach entry $placed {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+global_connect
+set nets 0
+foreach inst $changed {
+    foreach pin {A X} {
+        set net [[$inst findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+        }
+    }
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 190 [format "clock balance: %d buffers resized, %d nets lose their wires; skew at ss %.3f ns before, %.3f ns estimated after" \
+    [llength $changed] $nets $skew_before [expr {$last_after - $first_after}]]
+save_stage 13_clock
