@@ -297,7 +297,7 @@ that hop kept 0.082 ns of hold at ff, so the stage makes it one.
 Ring clock
 ~~~~~~~~~~
 
-``ring_clk`` reaches the 33 ring registers through the clock multiplexer,
+``ring_clk`` reaches the 34 ring registers through the clock multiplexer,
 which ``clk`` reaches on its other input from the ``north`` tap. In ``func``
 and ``ring`` the ring registers are clocked by ``ring_clk`` only, so they are
 left out of the core clock's figures. In ``capture`` and ``shift`` they are

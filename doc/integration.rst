@@ -840,10 +840,11 @@ Test
 ``test_mode`` puts the ring registers on ``clk``, bypasses both reset
 synchronizers and deselects every SRAM. With ``scan_en`` high the eight
 chains shift from ``scan_in`` to ``scan_out`` at 20 MHz, and every clock gate
-is open. The chains are 807 and 806 flip-flops long, and the configuration
-ring's registers sit in chain 5 between two lockup latches. The SRAMs are not
-tested by scan and need the modem's memory test. The chains and the test-mode
-timing are in the Burgee-SMG scan manual, sections Chains and Test mode.
+is open. In run Y of run record "Revision 2.1" the chains are 819 and 818
+flip-flops long, and the 34 registers behind the ring clock multiplexer sit
+in chain 4 between two lockup latches. The SRAMs are not tested by scan and
+need the modem's memory test. The chains and the test-mode timing are in the
+Burgee-SMG scan manual, sections Chains and Test mode.
 
 Spare cells
 -----------

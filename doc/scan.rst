@@ -1,19 +1,21 @@
 Burgee-SMG scan
 ===============
 
-The 6,453 flip-flops of ``burgee_smg`` form eight scan chains, from
+The 6,549 flip-flops of ``burgee_smg`` form eight scan chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The chains shift at 20 MHz on ``clk`` with
 ``test_mode`` and ``scan_en`` high. The floorplan stage replaces every flop by
 the scan flop of the same drive and reset, with its scan enable on
 ``scan_en``, and each scan input takes the flop's own output until the chains
 are stitched. ``scan_en`` reaches the flops and clock gates through a buffer
-tree that the floorplan stage builds in netlist order (13 branches and 207
+tree that the floorplan stage builds in netlist order (14 branches and 211
 leaves) and the stitch stage builds again by place: at most 32 loads to a
-leaf, within 250 um each way, and at most 16 leaves to a branch (32 branches
-and 327 leaves in run F of run record "Closure run F", the farthest load
-320 um from its leaf). The chains are stitched after detailed placement by
-``flow/stitch.tcl`` (``make stitch``), which starts from ``7_placed.odb`` and
-writes ``8_stitched.odb`` and the chain list ``8_stitched.chains``, both under
+leaf, within 250 um each way, and at most 16 loads to a branch. The buffers
+that design repair put into the tree before stitching stay in place and count
+among the loads of a branch. In run Y of run record "Revision 2.1" the stitch
+stage left 8 branches and 195 leaves, the farthest load 300 um from its leaf.
+The chains are stitched after detailed placement by ``flow/stitch.tcl``
+(``make stitch``), which starts from ``7_placed.odb`` and writes
+``8_stitched.odb`` and the chain list ``8_stitched.chains``, both under
 ``build/flow``.
 
 Chains
@@ -29,50 +31,50 @@ Chains
      - wire between cells (um)
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 807
+     - 819
      - 0
-     - 18,511
+     - 17,679
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 807
+     - 819
      - 0
-     - 18,821
+     - 19,243
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 807
+     - 819
      - 0
-     - 15,637
+     - 16,644
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 807
+     - 819
      - 0
-     - 15,005
+     - 15,832
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 807
-     - 0
-     - 14,442
+     - 819
+     - 2
+     - 15,506
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 806
-     - 2
-     - 15,295
+     - 818
+     - 0
+     - 14,458
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 806
+     - 818
      - 0
-     - 14,859
+     - 17,624
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 806
+     - 818
      - 0
-     - 19,029
+     - 28,071
 
-The wire column is the Manhattan distance from cell to cell along the chain,
-port ends included, 131.6 mm in all or 20 um a link. The chain list gives one
-line for each chain, ``chain`` with its index, ports and number of
-flip-flops, followed by its flip-flops and latches in shift order from the
-input port.
+The table gives the chains of run Y of run record "Revision 2.1". The wire
+column is the Manhattan distance from cell to cell along the chain, port ends
+included, 145.1 mm in all or 22 um a link. The chain list gives one line for
+each chain, ``chain`` with its index, ports and number of flip-flops,
+followed by its flip-flops and latches in shift order from the input port.
 
 Order
 ~~~~~
@@ -83,8 +85,9 @@ flip-flops are cut into eight sectors of equal count, one chain each, and the
 first five chains take the one flip-flop left over. A chain walks the west
 half of its sector outward and the east half back in, each in bands of 16 um
 of radius taken in alternate directions, so it leaves its input port and
-returns to its output port. No flip-flop lies within 0.34 mm of the middle of
-the ports, and the chain ends are 0.4 to 2.1 mm from their ports.
+returns to its output port. In run Y the nearest flip-flop lies 0.32 mm from
+the middle of the ports, and the chain ends are 0.37 to 1.38 mm from their
+ports, measured as the wire column is.
 
 A synchronizer's second stage always follows its first stage on the chain. A
 first stage therefore drives its own second stage and nothing else, and no
@@ -96,17 +99,19 @@ chain, the one whose move to the end adds the least wire is moved there.
 Lockup latches
 ~~~~~~~~~~~~~~
 
-In test mode all registers run on ``clk``. The 33 ring registers take it
+In test mode all registers run on ``clk``. The 34 ring registers take it
 through the ring clock multiplexer, on a branch of their own whose insertion
-delay is not balanced against the core tree. They are kept together in chain
-5, as its flip-flops 370 to 402, with a lockup latch
-(``sky130_fd_sc_hd__dlxtn_1``) at each boundary between them and the core
-registers. Each latch is clocked by the clock of the register before it and
-is transparent while that clock is low, so the register after it takes the
-bit half a shift period later. This gives 25 ns of hold margin at both
-boundaries whatever the skew between the two branches. Registers behind clock
-gates are on the core tree and need no latch, because ``scan_en`` opens every
-gate.
+delay is not balanced against the core tree. They are kept together, with a
+lockup latch (``sky130_fd_sc_hd__dlxtn_1`` as inserted, which the stage's
+design repair can size up) at each boundary between them and the core
+registers. In run Y they are flip-flops 410 to 443 of chain 4, entries 411 to
+444 of its chain list with the first latch counted. Each latch is clocked by
+the clock of the register before it and is transparent while that clock is
+low, so the register after it takes the bit half a shift period later. This
+gives 25 ns of hold margin at both boundaries whatever the skew between the
+two branches. Registers behind clock gates are on the core tree and need no
+latch, because ``scan_en`` opens every gate. A latch after such a register
+takes the gated clock, which follows ``clk`` during shift.
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -115,21 +120,26 @@ gate.
      - after
      - before
      - clocked by
+     - cell in run Y
    * - ``scan_lockup_0``
-     - ``u_cfg_ring/snapshot[7]`` (core)
-     - ``u_cfg_ring/update_toggle`` (ring)
-     - ``clk``
+     - ``chain[4].u_pe/u_mul/value[91]`` (core)
+     - ``u_cfg_ring/status_seen`` (ring)
+     - ``chain[4].u_pe/u_mul/gated_clock``, ``clk`` through the clock gate
+       ``chain[4].u_pe/u_mul/gate/gate``
+     - ``dlxtn_2``
    * - ``scan_lockup_1``
-     - ``u_cfg_ring/ring1[6]`` (ring)
-     - ``u_acc_xbar/bank[3].u_recent/value[59]`` (core)
-     - ``u_cfg_ring/ring_clock``
+     - ``u_cfg_ring/update_toggle`` (ring)
+     - ``u_cfg_ring/status_toggle`` (core)
+     - ``u_cfg_ring/ring_clock``, from
+       ``u_cfg_ring/ring_clock_select/select_mux``
+     - ``dlxtn_1``
 
 Flip-flops off the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stitched database holds 6,498 scan flip-flops. The 6,453 on the chains
-and the two lockup latches make up the chain list, and the rest are the spare
-flip-flops.
+The stitched database of run Y holds 6,594 scan flip-flops. The 6,549 on the
+chains and the two lockup latches make up the chain list, and the rest are
+the spare flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +156,8 @@ flip-flops.
        leaves out every instance named ``spare_*``.
 
 No other flip-flop or latch is off the chains. A search for the cells named
-``*df*`` and ``*dl*`` also finds the 162 clock gates and 85 delay buffers
-(``clkdlybuf4s15_2``, ``dlymetal6s2s_1`` and ``dlymetal6s4s_1``), which are
-not scan cells.
+``*df*`` and ``*dl*`` also finds the 196 clock gates and 3 delay buffers
+(``dlymetal6s2s_1``), which are not scan cells.
 
 Stitching
 ~~~~~~~~~
@@ -164,31 +173,37 @@ Each flip-flop output now also carries the wire to the next scan input, and
 the chain ends are long. The stage therefore repairs the design rules with a
 10% margin and then setup, as detailed placement does.
 
-.. list-table:: Stitching, ``func`` at ss
+.. list-table:: Stitching in run Y, ``func`` at ss
    :header-rows: 1
 
    * - quantity
      - before
      - after
    * - instances, macros and taps included
-     - 82,460
-     - 83,010
+     - 88,440
+     - 88,472
    * - design area (um2)
-     - 2,601,357
-     - 2,605,616
+     - 2,637,116
+     - 2,637,958
    * - WNS (ns)
-     - -0.016
-     - -0.001
+     - +0.016
+     - +0.031
    * - TNS (ns)
-     - -0.031
-     - -0.001
+     - 0.000
+     - 0.000
 
-Before repair the stitched design had 50 slew and 260 capacitance violations.
-Design repair resized 19 cells and inserted 541 buffers on 304 nets. Timing
-repair then found 11 endpoints with setup violations, the worst at -0.091 ns
-on ``chain[4].u_pe/u_mul/value[44]``, resized 8 cells and left one endpoint,
-``chain[2].u_pe/u_mul/value[94]``, at -0.001 ns. The legalization after
-repair moved cells by 1.3 um on average and by 518.2 um at most.
+Besides the 10 cells that the stitching adds and the 1 it removes, the
+instance count takes in the 45 buffers of design repair and loses 22
+scan-enable buffers to the regrouping (211 leaves and 14 branches before, 195
+and 8 after).
+
+Before repair the stitched design had 67 slew violations and 1 capacitance
+violation. Design repair resized 63 cells and inserted 45 buffers on 47 nets.
+Timing repair then found 2 endpoints with setup violations, the worst at
+-0.085 ns on ``chain[3].u_pe/u_mul/value[23]``, and resized 2 cells, after
+which every endpoint met setup (+0.031 ns worst, on
+``chain[2].u_pe/u_mul/value[23]``). The legalization after repair moved
+cells by 176.5 um at most.
 
 Test mode
 ---------
@@ -203,7 +218,7 @@ SRAM selects. ``scan_en`` controls the scan inputs and the clock gates.
    * - item
      - ``test_mode`` low
      - ``test_mode`` high
-   * - clock of the 33 ring registers
+   * - clock of the 34 ring registers
      - ``ring_clk``
      - ``clk``, through ``u_cfg_ring/ring_clock_select/select_mux``
        (``mux2_2``, select on ``test_mode``)
@@ -230,8 +245,9 @@ during shift so that the registers are not cleared.
 Clock gates
 ~~~~~~~~~~~
 
-The 162 clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells (``sdlclkp_2``
-in the stitched database, sized to ``sdlclkp_4`` by the clock tree stage).
+The 196 clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells, all
+``sdlclkp_2`` in the stitched database. In run Y the clock tree stage sized
+176 of them to ``sdlclkp_4``.
 Each gate's GATE pin takes its register group's enable and its SCE pin takes
 ``scan_en`` through the scan enable buffers. With ``scan_en`` high every gate
 is open and its registers shift on every clock. In a capture cycle
@@ -312,8 +328,9 @@ chain gets its own sequence from a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 +
    * - spoiled input
      - ``make check-scan-spoiled`` connects the scan input of the 401st cell
        of chain 5 to that of the 400th in a copy of the database, so that the
-       400th (``u_cfg_ring/ring0[6]`` in the present chains) is skipped, and
-       expects chain 5 alone to fail
+       400th is skipped, and expects chain 5 alone to fail. In run Y's chains
+       the 400th is ``u_cfg_ring/update_seen``, a register of the ring unit
+       on ``clk``, and chain 5 holds no lockup latch
 
 The flip-flops start unknown, so a chain one flip-flop longer than its list
 shows X at its first judged edge, and one shorter shows the sequence one bit
@@ -322,10 +339,9 @@ no stage adds or removes a flip-flop.
 
 The simulation is run on the final netlist, with ``SCAN_DB`` set on the make
 command line (``make check-scan SCAN_DB=build/flow/final.odb``, as ``make signoff`` does) and the chain
-list of the stitched database. On the final database of run G in run record
-"Closure run G", in ``make signoff``, it passed every chain (``scan: 8 chains
-passed, 0 failed``), as it did on runs C, E and F. In run G sign-off also
-finds the shift and capture modes' hold and removal met at every corner
-(+0.054 ns worst, at ff), with the test-mode budgets of ``rst_n``,
-``ring_din``, ``ring_en`` and ``ring_upd`` in the flow's hold repair (design
-review R30).
+list of the stitched database. On the final database of run Y in run record
+"Revision 2.1", in ``make signoff``, it passed every chain (``scan: 8 chains
+passed, 0 failed``). In run Y sign-off also finds the shift and capture
+modes' hold and removal met at every corner (+0.050 ns worst, at ff), with
+the test-mode budgets of ``rst_n``, ``ring_din``, ``ring_en`` and
+``ring_upd`` in the flow's hold repair (design review R30).
