@@ -138,7 +138,19 @@ set aimed_skew 0.6
 set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 
-# early subtrees under the tree's buffers, earliest first
+# Largest load in fF for each size, so that its own output stays under about 0.125 ns at tt
+# against the 150 ps clock slew limit, as in the tree stage's sizing. Run Z's first balance made
+# leaves of up to 11 registers delay cells, whose registers then had 182.7 ps at tt in sign-off.
+set size_loads {sky130_fd_sc_hd__clkbuf_8 65.0 sky130_fd_sc_hd__clkbuf_4 35.0 sky130_fd_sc_hd__clkdlybuf4s18_2 20.0
+    sky130_fd_sc_hd__clkdlybuf4s25_2 20.0 sky130_fd_sc_hd__clkdlybuf4s50_2 20.0}
+
+proc output_load {inst} {
+    set net [get_nets -of_objects [get_pins "[$inst getName]/X"]]
+    return [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+# early subtrees under the tree's buffers, earliest first, and of two with the same earliest
+# register the larger first, so that a subtree is slowed at its top rather than leaf by leaf
 set subtrees {}
 foreach inst [$block getInsts] {
     if {![string match clk_* [$inst getName]]} continue
@@ -148,9 +160,9 @@ foreach inst [$block getInsts] {
     set pins [sinks_below $output]
     lassign [span $pins] earliest latest
     if {$earliest eq {} || $earliest >= $last_arrival - $aimed_skew || $latest >= $last_arrival - 0.25} continue
-    lappend subtrees [list $inst $pins $earliest]
+    lappend subtrees [list $inst $pins $earliest [llength $pins]]
 }
-set subtrees [lsort -real -index 2 $subtrees]
+set subtrees [lsort -real -index 2 [lsort -integer -decreasing -index 3 $subtrees]]
 
 set report [open $build_dir/reports/13_clock.rpt w]
 puts $report [format "clock at ss before: %.3f to %.3f ns, skew %.3f ns; aimed skew %.2f ns" \
@@ -175,7 +187,9 @@ foreach entry $subtrees {
     lassign [margins $pins] setup hold
     lassign [span $all_sinks] first last
     set kept $original
+    set load [output_load $inst]
     foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
+        if {$load > [dict get $size_loads $size]} break
         $inst swapMaster [[ord::get_db] findMaster $size]
         lassign [span $pins] step_earliest step_latest
         lassign [margins $pins] step_setup step_hold
