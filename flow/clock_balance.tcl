@@ -134,28 +134,56 @@ lassign [span $all_sinks] first_arrival last_arrival
 set skew_before [expr {$last_arrival - $first_arrival}]
 set aimed_skew 0.6
 
-# buffers of the tree, then its delay cells, from fastest to slowest
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+# buffers of the tree, then its delay cells, from fastest to slowest, and the clock gates
+set buffer_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 
 # Largest load in fF for each size, so that its own output stays under about 0.125 ns at tt
 # against the 150 ps clock slew limit, as in the tree stage's sizing. Run Z's first balance made
 # leaves of up to 11 registers delay cells, whose registers then had 182.7 ps at tt in sign-off.
 set size_loads {sky130_fd_sc_hd__clkbuf_8 65.0 sky130_fd_sc_hd__clkbuf_4 35.0 sky130_fd_sc_hd__clkdlybuf4s18_2 20.0
-    sky130_fd_sc_hd__clkdlybuf4s25_2 20.0 sky130_fd_sc_hd__clkdlybuf4s50_2 20.0}
+    sky130_fd_sc_hd__clkdlybuf4s25_2 20.0 sky130_fd_sc_hd__clkdlybuf4s50_2 20.0
+    sky130_fd_sc_hd__sdlclkp_2 20.0 sky130_fd_sc_hd__sdlclkp_1 12.0}
+
+# sizes after a cell's own, and its output pin
+proc smaller_sizes {inst} {
+    set master [[$inst getMaster] getName]
+    foreach sizes [list $::buffer_sizes $::gate_sizes] {
+        set index [lsearch -exact $sizes $master]
+        if {$index >= 0} {
+            return [lrange $sizes [expr {$index + 1}] end]
+        }
+    }
+    return {}
+}
+
+proc output_pin {inst} {
+    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" ? "GCLK" : "X"}]
+}
 
 proc output_load {inst} {
-    set net [get_nets -of_objects [get_pins "[$inst getName]/X"]]
+    set net [get_nets -of_objects [get_pins "[$inst getName]/[output_pin $inst]"]]
     return [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
 }
 
-# early subtrees under the tree's buffers, earliest first, and of two with the same earliest
-# register the larger first, so that a subtree is slowed at its top rather than leaf by leaf
+# A clock gate's own enable is timed at its clock pin, so a gate's margins count its other pins.
+proc own_pins {inst} {
+    if {[output_pin $inst] ne "GCLK"} {
+        return {}
+    }
+    return [get_pins "[$inst getName]/CLK"]
+}
+
+# Early subtrees under the tree's buffers and gates, earliest first, and of two with the same
+# earliest register the larger first, so that a subtree is slowed at its top rather than leaf by
+# leaf. A gate comes in where slowing one of its buffers alone brings the other's registers
+# earlier, as the Gram port's result gate with its two buffers did.
 set subtrees {}
 foreach inst [$block getInsts] {
-    if {![string match clk_* [$inst getName]]} continue
-    if {[lsearch -exact [lrange $sizes 0 end-1] [[$inst getMaster] getName]] < 0} continue
-    set output [[$inst findITerm X] getNet]
+    if {![llength [smaller_sizes $inst]]} continue
+    if {[output_pin $inst] eq "X" && ![string match clk_* [$inst getName]]} continue
+    set output [[$inst findITerm [output_pin $inst]] getNet]
     if {$output eq "NULL"} continue
     set pins [sinks_below $output]
     lassign [span $pins] earliest latest
@@ -167,7 +195,7 @@ set subtrees [lsort -real -index 2 [lsort -integer -decreasing -index 3 $subtree
 set report [open $build_dir/reports/13_clock.rpt w]
 puts $report [format "clock at ss before: %.3f to %.3f ns, skew %.3f ns; aimed skew %.2f ns" \
     $first_arrival $last_arrival $skew_before $aimed_skew]
-# A smaller buffer also loads its own driver less, which can bring the subtree earlier, so a step
+# A smaller buffer also loads its own driver less, which can bring the subtree earlier, so a size
 # is kept only where it brings the subtree's earliest register later and the clock's span shrinks.
 set covered [dict create]
 set changed {}
@@ -184,22 +212,24 @@ foreach entry $subtrees {
     set original [[$inst getMaster] getName]
     lassign [span $pins] earliest latest
     if {$earliest >= $last_arrival - $aimed_skew} continue
-    lassign [margins $pins] setup hold
+    lassign [margins [concat $pins [own_pins $inst]]] setup hold
     lassign [span $all_sinks] first last
     set kept $original
     set load [output_load $inst]
-    foreach size [lrange $sizes [expr {[lsearch -exact $sizes $original] + 1}] end] {
+    foreach size [smaller_sizes $inst] {
         if {$load > [dict get $size_loads $size]} break
         $inst swapMaster [[ord::get_db] findMaster $size]
         lassign [span $pins] step_earliest step_latest
-        lassign [margins $pins] step_setup step_hold
+        lassign [margins [concat $pins [own_pins $inst]]] step_setup step_hold
         lassign [span $all_sinks] step_first step_last
-        if {$step_earliest < $earliest + 0.005 || $step_latest > $last_arrival - 0.1 || $step_last > $last + 0.002
+        if {$step_latest > $last_arrival - 0.1 || $step_last > $last + 0.002
                 || $step_last - $step_first > $last - $first + 0.002
                 || $step_setup < min($setup, 0.1) || $step_hold < min($hold, 0.05)} {
-            $inst swapMaster [[ord::get_db] findMaster $kept]
             break
         }
+
+        # a size that gains less than 5 ps is passed over for the next
+        if {$step_earliest < $earliest + 0.005} continue
         set kept $size
         set earliest $step_earliest
         set latest $step_latest
@@ -207,6 +237,7 @@ foreach entry $subtrees {
         set last $step_last
         if {$earliest >= $last_arrival - $aimed_skew} break
     }
+    $inst swapMaster [[ord::get_db] findMaster $kept]
     if {$kept eq $original} continue
     foreach pin $pins {
         dict set covered [get_full_name $pin] 1
@@ -215,12 +246,46 @@ foreach entry $subtrees {
     puts $report [format "%s (%d clock pins): %s to %s, %.3f to %.3f ns" [$inst getName] [llength $pins] $original $kept \
         $earliest $latest]
 }
+# The latest leaves are then sped up, one size a step, while the clock's latest register comes
+# earlier and the setup and hold margins at their registers hold. In run Y eleven registers of
+# chain[3].u_pe/u_mul on one clkbuf_4 leaf came 0.04 ns after every other register.
+set faster {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+while 1 {
+    lassign [span $all_sinks] first last
+    set leaf {}
+    foreach pin $all_sinks {
+        if {[clock_arrival_ss $pin] < $last - 0.001} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq {}} break
+        set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        break
+    }
+    if {$leaf eq {} || ![string match clk_leaf_* [$leaf getName]] || $leaf in $changed} break
+    set original [[$leaf getMaster] getName]
+    set index [lsearch -exact $faster $original]
+    if {$index < 0 || $index == [llength $faster] - 1} break
+    set pins [sinks_below [[$leaf findITerm X] getNet]]
+    lassign [margins $pins] setup hold
+    set size [lindex $faster [expr {$index + 1}]]
+    $leaf swapMaster [[ord::get_db] findMaster $size]
+    lassign [span $all_sinks] step_first step_last
+    lassign [margins $pins] step_setup step_hold
+    if {$step_last > $last - 0.005 || $step_first < $first - 0.002
+            || $step_setup < min($setup, 0.1) || $step_hold < min($hold, 0.05)} {
+        $leaf swapMaster [[ord::get_db] findMaster $original]
+        break
+    }
+    lappend changed $leaf
+    puts $report [format "%s (%d clock pins): %s to %s, latest of all %.3f to %.3f ns" [$leaf getName] [llength $pins] \
+        $original $size $last $step_last]
+}
+
 lassign [span $all_sinks] first_after last_after
 puts $report [format "clock at ss after, on the same wires: %.3f to %.3f ns, skew %.3f ns" \
     $first_after $last_after [expr {$last_after - $first_after}]]
 close $report
 
-# The resized buffers are legalized with every other cell locked, and their nets lose their wires.
+# The resized cells are legalized with every other cell locked, and their nets lose their wires.
 global_route -start_incremental -allow_congestion
 set placed {}
 foreach inst [$block getInsts] {
@@ -237,9 +302,9 @@ foreach entry $placed {
 global_connect
 set nets 0
 foreach inst $changed {
-    foreach pin {A X} {
-        set net [[$inst findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr nets
         }
