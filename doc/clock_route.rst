@@ -230,6 +230,71 @@ tree's repair, with the hold buffers and the tree's cells held out (trials
 HER and HR). The routing stage's repair put back more than that took, so the
 flow keeps no such recovery.
 
+Clock balance on the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is balanced on placement estimates, and the extracted wires bring
+some branches earlier. The east strip's trunk is the fastest against its
+estimate, so the Gram banks and the Gram port's result register come first.
+The clock balance stage (``flow/clock_balance.tcl``, stage ``13_clock``)
+therefore runs on the second ECO round's routed database, ahead of the trunk
+stage, and judges the tree on that database's extraction at ss, in ``func``
+as the clock check does.
+
+A clock buffer or clock gate heads an early subtree when its earliest
+register comes more than the aimed skew of 0.6 ns before the tree's latest
+register and its latest register at least 0.25 ns before it. Earliest first,
+and the larger of two subtrees with the same earliest register first, each
+head steps through smaller sizes: a buffer through ``clkbuf_8``,
+``clkbuf_4`` and the delay cells ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2``
+and ``clkdlybuf4s50_2``, a gate through ``sdlclkp_2`` and ``sdlclkp_1``. A
+size is kept where the subtree's earliest register comes at least 5 ps
+later, and the steps stop at the first size that breaks one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - why
+   * - the cell's load is within the size's limit (``clkbuf_8`` 65 fF,
+       ``clkbuf_4`` 35 fF, the delay cells and ``sdlclkp_2`` 20 fF,
+       ``sdlclkp_1`` 12 fF)
+     - keeps the cell's own output under about 0.125 ns at tt against the
+       150 ps clock slew limit, as the tree stage's sizing does
+   * - the subtree's latest register stays 0.1 ns before the tree's latest
+     - the subtree must not become the late end
+   * - the tree's span does not grow
+     - a smaller cell loads its driver less, which brings its siblings
+       earlier
+   * - setup and hold at the subtree's registers, and at a gate's enable,
+       stay at 0.1 ns and 0.05 ns or at what they were
+     - the later clock takes setup from the paths that the registers launch
+       and hold from those that they capture
+
+A gate comes in where slowing one of its buffers alone brings the other's
+registers earlier, as with the Gram port's result gate and its two buffers.
+The leaf of the tree's latest register is then sped up one size a step
+(``clkbuf_4`` to ``clkbuf_8`` to ``clkbuf_16``), while the latest register
+comes at least 5 ps earlier and the same margins hold.
+
+The stage extracts both corners in a session of its own and makes the edits
+in a second one that reads the written parasitics. Extraction drops the
+router's patches from the wires in memory, and a database saved after it
+in the same session left non-orthogonal wires that stopped the trunk stage's
+second session with ``DRT-1010``. The resized cells are legalized with every
+other cell locked, their nets lose their wires, and the trunk stage routes
+them again.
+
+On run Z2's second-round database (run record "Revision 2.1", section Run Z2)
+the stage made seven leaves ``clkdlybuf4s18_2``, three balance buffers
+``clkbuf_8`` in place of ``clkbuf_16``, and two balance delay cells one step
+slower, and then made ``clkbuf_8`` the leaves of the eleven latest registers
+(in ``chain[3].u_pe/u_mul``) and of crossbar bank 1's fetch stage. The
+estimate at ss went from 0.709 ns to 0.626 ns of skew on the same wires. The
+result gate's step to ``sdlclkp_2`` left 0.048 ns of hold and was not kept,
+so the result register stayed the earliest. The clock check of the final
+database read 3.622 ns of insertion and 0.634 ns of skew.
+
 Clock ECO of run X
 ~~~~~~~~~~~~~~~~~~
 
@@ -252,10 +317,7 @@ A clock ECO stage (``eco/clock_eco.tcl``, stage ``13_clock``) mended both on
 the second ECO round's routed database of run X, at commit 2fc1d21. It names
 cells of that run's tree and stops if one is not as it expects, so it is not
 part of the flow for any other netlist, and neither ``make`` nor CI runs it.
-Run Y, the first layout without it, read 0.701 ns of skew, its earliest
-registers those of Gram banks 3 and 5 (run record "Revision 2.1", section
-Run Y). A
-copy of the queue's gate, on the same enable and scan enable, stands beside
+A copy of the queue's gate, on the same enable and scan enable, stands beside
 the tap's driver and clocks the far leaves' buffer, which moves beside it
 and becomes a ``clkbuf_4``; the buffer after bank 7's data gate becomes a
 ``clkbuf_2``. Sign-off's equivalence check takes clock gates as enables, so
@@ -468,10 +530,11 @@ Pins are drawn on datatype 16, which the sign-off rule deck counts as metal.
        trunks; detailed routing of the rest
      - ``10_grouted.odb``, ``11_trunks.odb``, ``11_routed.odb``
    * - ``eco``
-     - two ECO rounds; the trunk nets that they changed
+     - two ECO rounds; the clock balance; the trunk nets that they changed
        routed again from met3, then the signal nets over their cells;
        antenna rounds
-     - ``12_eco.odb``, ``13_eco.odb``, ``14_trunks.odb``, ``14_routed.odb``,
+     - ``12_eco.odb``, ``13_eco.odb``, ``13_clock.odb``, ``14_trunks.odb``,
+       ``14_routed.odb``,
        ``14_antennas.odb``
    * - ``final``
      - the read-net stage; the route check; fill, final database, netlist,

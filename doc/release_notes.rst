@@ -83,15 +83,14 @@ views, and the release run (``make signoff SIGNOFF_ARGS=--release``) at that
 commit. The run record "Revision 2.1" gives each run and where it stands.
 Until the release run has passed, release 2.0 is the current release.
 
-The record run, run Y, ran at 7d1c9f5, the configuration ring without
-asynchronous resets on ``clk``. Setup, hold and the workload power goal
-(112.62 mW against 112.7 mW) are met; sign-off ended in SIGNOFF FAIL on the
-crossing entries and the power row of that commit, both mended after it, and
-the extracted clock check read 0.701 ns of skew against 0.7 ns (run record
-"Revision 2.1", section Run Y). Its ``runs/signoff.csv`` and Liberty views are
-committed after it. The pending list holds the idle goal, so ``--release``,
-under which nothing may be open, cannot pass until the power work closes it
-or states it as a miss.
+The record run, run Z2, ran at 958f4da, with the configuration ring
+without asynchronous resets on ``clk`` and the clock balance stage. It ended
+in SIGNOFF PASS (30 passed), with setup, hold, the workload power goal
+(112.63 mW against 112.7 mW) and every project check met, the extracted
+clock at 3.622 ns and 0.634 ns (run record "Revision 2.1", section Run Z2).
+Its ``runs/signoff.csv`` and Liberty views are committed after it. The
+release run at that commit has not been made, so release 2.0 stays the
+current release.
 
 Release 2.0
 -----------

@@ -892,6 +892,135 @@ estimated 0.595 ns on the same wires, and the trunk stage's second session
 then stopped with DRT-1010. The stage was taken out of the flow again, and
 the skew stays open.
 
+In the same clone, moved to c662d06 (the crossing entries and the pending
+list of main, with no input of a layout stage changed), ``make signoff
+SIGNOFF_ARGS=--record`` kept every stage and ran the sign-off command again:
+SIGNOFF PASS with 30 passed, the same 18 figures in ``runs/signoff.csv``,
+and of the project checks only the clock check failed, at 0.701 ns as
+before. ``signoff run signoff/burgee_smg.toml --release`` on that build
+passed as well (31 passed). That was not a release run, whose build must be
+fresh.
+
 .. image:: ../doc/images/routed_run_y.png
    :alt: Final layout of run Y
+   :width: 100%
+
+Run Z
+-----
+
+Run Z took run Y's stages up to the second ECO round, whose inputs the
+clock balance does not change, and ran ``make signoff SIGNOFF_ARGS=--record``
+from there in a clean clone of 0a2f368 on 8 threads: the clock balance stage
+of db59faf with its extraction in a session of its own. The trunk stage's
+second session routed without ``DRT-1010`` this time, so that stop came from
+saving the database after extraction in one session.
+
+.. code-block:: text
+
+   [INFO FLW-0190] clock balance: 25 buffers resized, 46 nets lose their wires; skew at ss 0.709 ns before, 0.595 ns estimated after
+   clock check on the final database: 3.088 to 3.675 ns, skew 0.587 ns, passed
+   FAIL  antenna      1 nets break an antenna rule: sum_imag[64] on met1 at u_acc_xbar/skid[2].slot[2].u_entry/value[55]$_DFF_P_/SCD (ratio 445.01, at most 400.00)
+   FAIL  clocks       slew/func/tt_025C_1v80: 182.7 ps (at most 150), u_gram_port/u_result/value[60]$_DFF_P_/CLK; 26 of 6551 pins over
+   SIGNOFF FAIL burgee_smg (not signed off): 28 passed; failed: antenna, clocks
+
+Setup was +0.014 ns at ss and hold +0.050 ns at ff in every mode, and every
+project check passed. Two faults remained:
+
+- The stage had made 23 leaves ``clkdlybuf4s18_2``, among them the five
+  leaves of the Gram port's result register with 7 to 11 registers each.
+  A delay cell driving 26 to 35 fF gives about 0.15 to 0.19 ns of slew at
+  tt, and the stage judged no slew. Each size now has a largest load, as in
+  the tree stage's sizing.
+- The trunk stage routed ``sum_imag[64]`` again around the resized cells,
+  with about 100 um of met1 from its scan input. The three antenna rounds
+  each gave it a diode beside the pin, on a met1 piece other than the
+  gate's, and the net still broke the side-area rule after the third.
+
+Without the delay cells on heavy leaves, slowing the result register's
+leaves one by one reached only 0.688 ns in the estimate, because a smaller
+buffer under its gate brought the gate's other buffer earlier. The stage
+therefore also takes clock gates, slows the larger of two subtrees with the
+same earliest register first, passes over a size that gains under 5 ps, and
+then speeds up the latest leaf (commits 24f1f4e and 958f4da, tried on run Y's
+second-round wires in a spare clone, 1.5 minutes a try).
+
+.. list-table:: Clock balance at ss on run Y's second-round wires
+   :header-rows: 1
+
+   * - stage version
+     - cells resized
+     - estimated skew (ns)
+   * - none (run Y)
+     - 0
+     - 0.709
+   * - 0a2f368 (run Z)
+     - 25
+     - 0.595 (final 0.587)
+   * - load limits
+     - 12
+     - 0.688
+   * - 958f4da: gates, larger subtree first, latest leaf sped up
+     - 14
+     - 0.626
+
+Run Z2
+------
+
+Run Z2 is revision 2.1's record run. It took run Y's stages up to the second
+ECO round, whose inputs no later commit changed, and ran ``make signoff
+SIGNOFF_ARGS=--record`` from there in a clean clone of 958f4da on 8 threads,
+with the lock beside it, so every stage ran from the files of that commit.
+The clock balance to the end of sign-off took 2 hours 15 minutes. As before,
+the Liberty views that the run built were copied into the clone's ``views/``
+when the sign-off command started, and the command was started again.
+
+.. code-block:: text
+
+   [INFO FLW-0190] clock balance: 14 buffers resized, 27 nets lose their wires; skew at ss 0.709 ns before, 0.626 ns estimated after
+   [INFO FLW-0156] 14_antennas_3: 0 nets over the antenna rule
+   SIGNOFF PASS burgee_smg: 30 passed; not applicable: frozen, levels, faults, record
+   power_mw=112.63 setup_slack_ns=0.005182 hold_slack_ns=0.048555 synth_cells=37120 cell_area_um2=5.4968e+05
+   insertion delay             3.622      4.000
+   skew                        0.634      0.700
+   every check passed
+
+Setup and hold are met in func, ring, shift and capture at ss and ff, with
++0.005 ns of setup at ss and +0.049 ns of hold at ff, and the clock slew at
+tt passes on every pin. The workload power is 112.63 mW against the goal of
+112.7 mW, and the static IR drop 0.029%. Every project check of ``make
+signoff`` passed: the extracted clock at 3.622 ns and 0.634 ns, with
+``u_gram_port/u_result`` earliest and ``chain[3].u_pe/u_mul`` latest, 44.24%
+utilization at the floorplan and 46.85% at the end, eight scan chains, and
+344 hold buffers with none under 0.1 ns of setup.
+
+.. list-table:: Run Y and run Z2
+   :header-rows: 1
+
+   * - figure
+     - run Y
+     - run Z2
+   * - clock insertion and skew at ss, extracted (ns)
+     - 3.671, 0.701
+     - 3.622, 0.634
+   * - setup at ss, hold at ff (ns)
+     - +0.012, +0.050
+     - +0.005, +0.049
+   * - workload power (mW)
+     - 112.62
+     - 112.63
+   * - cell area (um2)
+     - 549,656
+     - 549,678
+   * - sign-off with the files of main
+     - SIGNOFF PASS, 30 passed (c662d06)
+     - SIGNOFF PASS, 30 passed (958f4da)
+
+The worst setup path is run Y's, ``chain[0].u_pe/u_bcast/value[19]`` to
+``chain[0].u_pe/u_mul/value[46]`` inside one element, and it lost 7 ps
+(+0.0119 to +0.0052 ns). The balance moved no clock cell of that element;
+where the 7 ps came from (the trunk stage's new routes or the trunk's load
+above the resized cells) was not traced. No release run has been made.
+
+.. image:: ../doc/images/routed_run_z2.png
+   :alt: Final layout of run Z2
    :width: 100%

@@ -520,3 +520,27 @@ blank where the run did not reach the stage that measures them.
      - not read
      - 0 in sign-off's routing and rule deck checks
      - 549,656
+   * - Revision 2.1, run Z
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 0a2f368
+       from run Y's second ECO round: the first clock balance stage
+     - sign-off, SIGNOFF FAIL (28 passed; antenna on one scan input, clock
+       slew 182.7 ps at tt behind delay-cell leaves); clock 3.675 ns and
+       0.587 ns
+     - +0.014 (sign-off)
+     - 0.000
+     - +0.050 (ff, sign-off)
+     - not read
+     - 0 in sign-off's routing and rule deck checks
+     - 549,711
+   * - Revision 2.1, run Z2
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 958f4da
+       from run Y's second ECO round, every stage from the files of that
+       commit
+     - sign-off, SIGNOFF PASS (30 passed); workload power 112.63 mW; every
+       project check passed, clock 3.622 ns and 0.634 ns
+     - +0.005 (sign-off)
+     - 0.000
+     - +0.049 (ff, sign-off)
+     - not read
+     - 0 in sign-off's routing and rule deck checks
+     - 549,678
